@@ -11,6 +11,85 @@ synth = "build/gwf_top/synth.v"
 odb = "build/gwf_top/final.odb"
 gds = "build/gwf_top/final.gds"
 
+# Supply at the flip-chip bumps, fed at points on the M9 straps under each
+# pad. The table is written by scripts/top_bump_points.py.
+[power.sources]
+VDD = [
+  ["M9", 18.08, 19.00], ["M9", 18.08, 23.00], ["M9", 18.08, 27.00], ["M9", 18.08, 31.00],
+  ["M9", 30.08, 19.00], ["M9", 30.08, 23.00], ["M9", 30.08, 27.00], ["M9", 30.08, 31.00],
+  ["M9", 78.08, 19.00], ["M9", 78.08, 23.00], ["M9", 78.08, 27.00], ["M9", 78.08, 31.00],
+  ["M9", 126.08, 19.00], ["M9", 126.08, 23.00], ["M9", 126.08, 27.00], ["M9", 126.08, 31.00],
+  ["M9", 174.08, 19.00], ["M9", 174.08, 23.00], ["M9", 174.08, 27.00], ["M9", 174.08, 31.00],
+  ["M9", 222.08, 19.00], ["M9", 222.08, 23.00], ["M9", 222.08, 27.00], ["M9", 222.08, 31.00],
+  ["M9", 270.08, 19.00], ["M9", 270.08, 23.00], ["M9", 270.08, 27.00], ["M9", 270.08, 31.00],
+  ["M9", 282.08, 19.00], ["M9", 282.08, 23.00], ["M9", 282.08, 27.00], ["M9", 282.08, 31.00],
+  ["M9", 318.08, 19.00], ["M9", 318.08, 23.00], ["M9", 318.08, 27.00], ["M9", 318.08, 31.00],
+  ["M9", 330.08, 19.00], ["M9", 330.08, 23.00], ["M9", 330.08, 27.00], ["M9", 330.08, 31.00],
+  ["M9", 378.08, 19.00], ["M9", 378.08, 23.00], ["M9", 378.08, 27.00], ["M9", 378.08, 31.00],
+  ["M9", 18.08, 69.00], ["M9", 18.08, 73.00], ["M9", 18.08, 77.00], ["M9", 18.08, 81.00],
+  ["M9", 30.08, 69.00], ["M9", 30.08, 73.00], ["M9", 30.08, 77.00], ["M9", 30.08, 81.00],
+  ["M9", 78.08, 69.00], ["M9", 78.08, 73.00], ["M9", 78.08, 77.00], ["M9", 78.08, 81.00],
+  ["M9", 126.08, 69.00], ["M9", 126.08, 73.00], ["M9", 126.08, 77.00], ["M9", 126.08, 81.00],
+  ["M9", 174.08, 69.00], ["M9", 174.08, 73.00], ["M9", 174.08, 77.00], ["M9", 174.08, 81.00],
+  ["M9", 222.08, 69.00], ["M9", 222.08, 73.00], ["M9", 222.08, 77.00], ["M9", 222.08, 81.00],
+  ["M9", 270.08, 69.00], ["M9", 270.08, 73.00], ["M9", 270.08, 77.00], ["M9", 270.08, 81.00],
+  ["M9", 282.08, 69.00], ["M9", 282.08, 73.00], ["M9", 282.08, 77.00], ["M9", 282.08, 81.00],
+  ["M9", 318.08, 69.00], ["M9", 318.08, 73.00], ["M9", 318.08, 77.00], ["M9", 318.08, 81.00],
+  ["M9", 330.08, 69.00], ["M9", 330.08, 73.00], ["M9", 330.08, 77.00], ["M9", 330.08, 81.00],
+  ["M9", 378.08, 69.00], ["M9", 378.08, 73.00], ["M9", 378.08, 77.00], ["M9", 378.08, 81.00],
+  ["M9", 18.08, 119.00], ["M9", 18.08, 123.00], ["M9", 18.08, 127.00], ["M9", 18.08, 131.00],
+  ["M9", 30.08, 119.00], ["M9", 30.08, 123.00], ["M9", 30.08, 127.00], ["M9", 30.08, 131.00],
+  ["M9", 78.08, 119.00], ["M9", 78.08, 123.00], ["M9", 78.08, 127.00], ["M9", 78.08, 131.00],
+  ["M9", 126.08, 119.00], ["M9", 126.08, 123.00], ["M9", 126.08, 127.00], ["M9", 126.08, 131.00],
+  ["M9", 174.08, 119.00], ["M9", 174.08, 123.00], ["M9", 174.08, 127.00], ["M9", 174.08, 131.00],
+  ["M9", 222.08, 119.00], ["M9", 222.08, 123.00], ["M9", 222.08, 127.00], ["M9", 222.08, 131.00],
+  ["M9", 270.08, 119.00], ["M9", 270.08, 123.00], ["M9", 270.08, 127.00], ["M9", 270.08, 131.00],
+  ["M9", 282.08, 119.00], ["M9", 282.08, 123.00], ["M9", 282.08, 127.00], ["M9", 282.08, 131.00],
+  ["M9", 318.08, 119.00], ["M9", 318.08, 123.00], ["M9", 318.08, 127.00], ["M9", 318.08, 131.00],
+  ["M9", 330.08, 119.00], ["M9", 330.08, 123.00], ["M9", 330.08, 127.00], ["M9", 330.08, 131.00],
+  ["M9", 378.08, 119.00], ["M9", 378.08, 123.00], ["M9", 378.08, 127.00], ["M9", 378.08, 131.00],
+  ["M9", 18.08, 169.00], ["M9", 18.08, 173.00], ["M9", 18.08, 177.00], ["M9", 18.08, 181.00],
+  ["M9", 30.08, 169.00], ["M9", 30.08, 173.00], ["M9", 30.08, 177.00], ["M9", 30.08, 181.00],
+  ["M9", 78.08, 169.00], ["M9", 78.08, 173.00], ["M9", 78.08, 177.00], ["M9", 78.08, 181.00],
+  ["M9", 126.08, 169.00], ["M9", 126.08, 173.00], ["M9", 126.08, 177.00], ["M9", 126.08, 181.00],
+  ["M9", 174.08, 169.00], ["M9", 174.08, 173.00], ["M9", 174.08, 177.00], ["M9", 174.08, 181.00],
+  ["M9", 222.08, 169.00], ["M9", 222.08, 173.00], ["M9", 222.08, 177.00], ["M9", 222.08, 181.00],
+  ["M9", 270.08, 169.00], ["M9", 270.08, 173.00], ["M9", 270.08, 177.00], ["M9", 270.08, 181.00],
+  ["M9", 282.08, 169.00], ["M9", 282.08, 173.00], ["M9", 282.08, 177.00], ["M9", 282.08, 181.00],
+  ["M9", 318.08, 169.00], ["M9", 318.08, 173.00], ["M9", 318.08, 177.00], ["M9", 318.08, 181.00],
+  ["M9", 330.08, 169.00], ["M9", 330.08, 173.00], ["M9", 330.08, 177.00], ["M9", 330.08, 181.00],
+  ["M9", 378.08, 169.00], ["M9", 378.08, 173.00], ["M9", 378.08, 177.00], ["M9", 378.08, 181.00],
+]
+VSS = [
+  ["M9", 52.08, 44.00], ["M9", 52.08, 48.00], ["M9", 52.08, 52.00], ["M9", 52.08, 56.00],
+  ["M9", 100.08, 44.00], ["M9", 100.08, 48.00], ["M9", 100.08, 52.00], ["M9", 100.08, 56.00],
+  ["M9", 148.08, 44.00], ["M9", 148.08, 48.00], ["M9", 148.08, 52.00], ["M9", 148.08, 56.00],
+  ["M9", 196.08, 44.00], ["M9", 196.08, 48.00], ["M9", 196.08, 52.00], ["M9", 196.08, 56.00],
+  ["M9", 244.08, 44.00], ["M9", 244.08, 48.00], ["M9", 244.08, 52.00], ["M9", 244.08, 56.00],
+  ["M9", 256.08, 44.00], ["M9", 256.08, 48.00], ["M9", 256.08, 52.00], ["M9", 256.08, 56.00],
+  ["M9", 292.08, 44.00], ["M9", 292.08, 48.00], ["M9", 292.08, 52.00], ["M9", 292.08, 56.00],
+  ["M9", 304.08, 44.00], ["M9", 304.08, 48.00], ["M9", 304.08, 52.00], ["M9", 304.08, 56.00],
+  ["M9", 352.08, 44.00], ["M9", 352.08, 48.00], ["M9", 352.08, 52.00], ["M9", 352.08, 56.00],
+  ["M9", 52.08, 94.00], ["M9", 52.08, 98.00], ["M9", 52.08, 102.00], ["M9", 52.08, 106.00],
+  ["M9", 100.08, 94.00], ["M9", 100.08, 98.00], ["M9", 100.08, 102.00], ["M9", 100.08, 106.00],
+  ["M9", 148.08, 94.00], ["M9", 148.08, 98.00], ["M9", 148.08, 102.00], ["M9", 148.08, 106.00],
+  ["M9", 196.08, 94.00], ["M9", 196.08, 98.00], ["M9", 196.08, 102.00], ["M9", 196.08, 106.00],
+  ["M9", 244.08, 94.00], ["M9", 244.08, 98.00], ["M9", 244.08, 102.00], ["M9", 244.08, 106.00],
+  ["M9", 256.08, 94.00], ["M9", 256.08, 98.00], ["M9", 256.08, 102.00], ["M9", 256.08, 106.00],
+  ["M9", 292.08, 94.00], ["M9", 292.08, 98.00], ["M9", 292.08, 102.00], ["M9", 292.08, 106.00],
+  ["M9", 304.08, 94.00], ["M9", 304.08, 98.00], ["M9", 304.08, 102.00], ["M9", 304.08, 106.00],
+  ["M9", 352.08, 94.00], ["M9", 352.08, 98.00], ["M9", 352.08, 102.00], ["M9", 352.08, 106.00],
+  ["M9", 52.08, 144.00], ["M9", 52.08, 148.00], ["M9", 52.08, 152.00], ["M9", 52.08, 156.00],
+  ["M9", 100.08, 144.00], ["M9", 100.08, 148.00], ["M9", 100.08, 152.00], ["M9", 100.08, 156.00],
+  ["M9", 148.08, 144.00], ["M9", 148.08, 148.00], ["M9", 148.08, 152.00], ["M9", 148.08, 156.00],
+  ["M9", 196.08, 144.00], ["M9", 196.08, 148.00], ["M9", 196.08, 152.00], ["M9", 196.08, 156.00],
+  ["M9", 244.08, 144.00], ["M9", 244.08, 148.00], ["M9", 244.08, 152.00], ["M9", 244.08, 156.00],
+  ["M9", 256.08, 144.00], ["M9", 256.08, 148.00], ["M9", 256.08, 152.00], ["M9", 256.08, 156.00],
+  ["M9", 292.08, 144.00], ["M9", 292.08, 148.00], ["M9", 292.08, 152.00], ["M9", 292.08, 156.00],
+  ["M9", 304.08, 144.00], ["M9", 304.08, 148.00], ["M9", 304.08, 152.00], ["M9", 304.08, 156.00],
+  ["M9", 352.08, 144.00], ["M9", 352.08, 148.00], ["M9", 352.08, 152.00], ["M9", 352.08, 156.00],
+]
+
 # Hardened slice, from the slice flow
 [[macro]]
 name = "gwf_slice"

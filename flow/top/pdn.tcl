@@ -1,7 +1,9 @@
 # Top power grid: rails in the standard-cell area, M8 and M9 over the whole
 # die, and M7 straps over every slice that reach its M5 supply pins through
-# two M6 straps per rail, so that M6 over the slice rows stays free for the
-# crossbar.
+# fourteen narrow M6 straps per rail, 4.94 um apart. The slice's own drop
+# falls with the number of feed rows (two per rail gave 4.9% against its
+# 0.75% share, six 1.47% and twelve 0.78%). The straps take about 8% of the
+# M6 tracks over the slice rows and leave the rest to the crossbar.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -66,8 +68,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Slices
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells gwf_slice \
   -halo [lrepeat 4 $slice_halo]
-add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.5 \
-  -pitch [expr {$slice_height / 2}] -offset [expr {$slice_height / 4}]
+add_pdn_stripe -grid slices -layer M6 -width 0.160 -spacing 0.5 \
+  -pitch [expr {$slice_height / 14}] -offset [expr {$slice_height / 28}]
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid slices -layers {M5 M6}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
