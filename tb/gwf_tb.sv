@@ -2431,6 +2431,25 @@ module gwf_tb;
     ugal_head(DEST_G4, 8'd66, id);
     expect_route(id, 1'b1, "tie between lanes 1 and 3, written");
 
+    // the same between lanes 0 and 1, both still pending behind four older updates
+    set_estimate(5, 2, 50);
+    clocks(20);
+    set_lfsr(0, 16'h5A42);
+    clocks(2);
+    at_negedge();
+    for (int k = 2; k < NUM_LINKS; k++) begin
+      link_control(k, 48 + k, 5);
+    end
+    at_negedge();
+    link_control(0, 2, 0);
+    link_control(1, 2, 4095);
+    repeat (UPDATE_VISIBLE - 1) at_negedge();
+    id = send_packet(0, 0, 2, 0, DEST_G4, 0);
+    expect_route(id, 1'b1, "tie between lanes 0 and 1");
+    clocks(40);
+    ugal_head(DEST_G4, 8'd66, id);
+    expect_route(id, 1'b1, "tie between lanes 0 and 1, written");
+
     // age limit on the destination and on the candidate
     set_age_limit(0, 16'd300);
     set_estimate(1, 4, 4000);
@@ -2466,6 +2485,12 @@ module gwf_tb;
       set_bias(s, 16'd60);
     end
     ugal_every(0, DEST_G4, 8'd66, 1'b0, "minimal cost 200 equal to 140 plus BIAS 60");
+    set_estimate(2, 4, 100);
+    set_estimate(1, 2, 20);
+    for (int s = 0; s < NUM_LINKS; s++) begin
+      set_bias(s, 16'd59);
+    end
+    ugal_every(0, DEST_G4, 8'd66, 1'b1, "minimal cost 200 above 140 plus BIAS 59, lanes swapped");
     for (int s = 0; s < NUM_LINKS; s++) begin
       set_bias(s, 16'd0);
     end
@@ -2610,6 +2635,34 @@ module gwf_tb;
     set_stall(4, 1'b0);
     wait_idle(3000, "congestion");
     check_settled("congestion");
+
+    // A core reset empties the histories, also of an update still pending when
+    // it comes. Lane 4 queues behind five older updates, so it is pending when
+    // the slices enter reset, and afterwards its candidate reads as never written.
+    set_own_global(6'd0, 6'd0, 1'b0);
+    at_negedge();
+    for (int k = 0; k < NUM_LINKS; k++) begin
+      if (k != 4) begin
+        link_control(k, 48 + k, 5);
+      end
+    end
+    at_negedge();
+    link_control(4, 2, 0);
+    at_negedge();
+    core_reset();
+    wait_core_up();
+    restore_after_core_reset();
+    set_bias(0, 16'd0);
+    set_estimate(1, 4, 4000);
+    clocks(40);
+    ugal_head(DEST_G4, 8'd66, id);
+    expect_route(id, 1'b0, "candidate last written before a core reset");
+    set_estimate(2, 2, 0);
+    clocks(40);
+    ugal_head(DEST_G4, 8'd66, id);
+    expect_route(id, 1'b1, "candidate written after the core reset");
+    wait_idle(1000, "after a core reset");
+    check_settled("after a core reset");
   endtask
 
   // an entry idle for one and for two stamp wraps reads as stale
@@ -2982,6 +3035,9 @@ module gwf_tb;
     end
   endtask
 
+  // Six lanes violate in every cycle of the flood, so 12,000 cycles count about 72,000.
+  localparam int RATE_FLOOD = 12000;
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] words [256];
@@ -3124,6 +3180,33 @@ module gwf_tb;
     wait_idle(500, "discards");
     check_settled("discards");
 
+    // Discards on link 0 while its own stream is granted in every cycle, so a
+    // discarded flit's credit meets a granted flit's credit. Every one returns.
+    stream(0, 3, 4'b0010, 2, 4, 3'b010);
+    clocks(100);
+    for (int n = 0; n < 4; n++) begin
+      flit_t f;
+      at_negedge();
+      f.head = 1'b1;
+      f.tail = 1'b1;
+      f.vc = 2'd2;
+      f.data = head_data(next_id++, 1, 0, 2, pick_dest(0, 3), 0, 1'b1, 1'b0, 0, 0);
+      partner_push(0, 2, f);
+      f.head = 1'b0;
+      f.tail = 1'b0;
+      f.vc = 2'd3;
+      f.data = body_data(next_id++, 1, 2, 0, 3);
+      partner_push(0, 3, f);
+      clocks(30);
+    end
+    stop_streams();
+    wait_idle(1000, "discards under a stream");
+    check_counters(0, 0, expected_drops[0], 0, "discards under a stream");
+    reg_write(slice_address(0, A_ERR_DROP), 32'hFFFF_FFFF);
+    check_counters(0, 0, 0, 0, "discards cleared by a write of ones");
+    expected_drops[0] = 0;
+    check_settled("discards under a stream");
+
     // STATUS shows held flits and QEST follows the credits in use
     set_stall(3, 1'b1);
     at_negedge();
@@ -3140,6 +3223,29 @@ module gwf_tb;
     set_stall(3, 1'b0);
     wait_idle(1000, "held flits");
     check_settled("registers");
+
+    // Control flits in every cycle on every link. Each slice counts the
+    // violations of all lanes, so ERR_RATE passes 0xFFFF, holds there and
+    // clears on a write of any value.
+    at_negedge();
+    for (int n = 0; n < RATE_FLOOD; n++) begin
+      for (int k = 0; k < NUM_LINKS; k++) begin
+        link_control(k, 60 + k % 4, n % 4096);
+      end
+    end
+    clocks(RATE_FLOOD + 40);
+    for (int s = 0; s < NUM_LINKS; s++) begin
+      reg_read(slice_address(s, A_ERR_RATE), data);
+      $display("note: ERR_RATE of slice %0d reads 0x%04x after the flood", s, data[15:0]);
+      if (data[15:0] != 16'hFFFF) begin
+        fail($sformatf("ERR_RATE of slice %0d reads 0x%04x after %0d control flits a link, expected 0xFFFF", s,
+                       data[15:0], RATE_FLOOD));
+      end
+      reg_write(slice_address(s, A_ERR_RATE), 32'h0000_5A5A);
+    end
+    for (int s = 0; s < NUM_LINKS; s++) begin
+      check_counters(s, 0, 0, 0, "after the flood and a clearing write");
+    end
 
     // access while the core is in reset
     fork
@@ -3321,6 +3427,44 @@ module gwf_tb;
                      expected_out_drops[3]));
     end
     check_counters(1, 1, 0, 0, "cut with only the head buffered");
+
+    // The same cut on link 0, with eight whole packets of VC 1 buffered behind
+    // the stalled output. They must leave intact. A three-flit packet between
+    // the rounds puts their tails at the other half of the buffer positions.
+    for (int round = 0; round < 2; round++) begin
+      set_stall(3, 1'b1);
+      at_negedge();
+      for (int n = 0; n < VC_DEPTH; n++) begin
+        void'(send_routed(0, 1, 2, 1, 3));
+      end
+      for (int n = 0; n < VC_DEPTH / 2; n++) begin
+        void'(send_routed(0, 0, 2, 1, 3));
+      end
+      clocks(100);
+      at_negedge();
+      cuts_before = partner_cuts(0);
+      begin
+        flit_t f;
+        f.head = 1'b1;
+        f.tail = 1'b0;
+        f.vc = 2'd0;
+        f.data = head_data(next_id++, 4, 0, 0, pick_dest(0, 3), 0, 1'b1, 1'b0, 0, 0);
+        partner_push(0, 0, f);
+      end
+      clocks(40);
+      partner_reset(0, 1'b1);
+      clocks(40);
+      partner_reset(0, 1'b0);
+      set_stall(3, 1'b0);
+      wait_links_up(400);
+      wait_idle(2000, $sformatf("cut on link 0 with VC 1 buffered, round %0d", round));
+      if (partner_cuts(0) - cuts_before != 1) begin
+        fail($sformatf("link 0 partner cut %0d packets in round %0d, expected 1", partner_cuts(0) - cuts_before, round));
+      end
+      void'(send_routed(0, 1, 3, 1, 3));
+      wait_idle(500, "three-flit packet on VC 1");
+    end
+    check_counters(0, 2, 0, 0, "two cuts on link 0");
     check_settled("link reset");
     credit_probe("after link resets");
   endtask
