@@ -28,7 +28,7 @@ Findings on the plan
      - A 4-cycle ``rst_n`` in mid-stream costs the partner 4 credits for good. Restoring full credits while the partner still holds our flits overruns its buffer, and the first head after reset reads an unprogrammed route table.
      - serious
      - A ``ready`` each way per link, counters held at zero while the partner is not ready, full credits when ready rises, and links enabled by software after the route table is written.
-     - ``+test=resets``, ``+test=link_reset`` (credit conservation at every port, no unknown value on link outputs after reset)
+     - ``+test=resets``, ``+test=linkreset`` (credit conservation at every port, no unknown value on link outputs after reset)
    * - R3
      - ``scan_en`` was held at one value in every mode, which sign-off fails for an inserted enable. With the test enable held at 1, no edge passes the clock gates in the timer, so gated registers went untimed in shift.
      - serious
@@ -43,7 +43,7 @@ Findings on the plan
      - A route-table access waiting on the ``clk`` side outlived ``hresetn``, and its acknowledge completed the next access. Under ``rst_n`` alone a raised request could write after the reset, and in BIST a route-table read returned BIST data with OKAY.
      - serious
      - ``hresetn`` clears both sides of the handshake, a core reset ends an outstanding access with ERROR on the ``clk`` side, route-table accesses answer ERROR in BIST, and the minimum ``hresetn`` covers the 64-cycle wait.
-     - ``+test=resets``, ``+test=ahb``, ``+test=bist`` (each reset in each cycle of a transfer, an access in the first cycle after each reset)
+     - ``+test=resets``, ``+test=registers``, ``+test=bist`` (each reset in each cycle of a transfer, an access in the first cycle after each reset)
    * - R6
      - The grant is known a cycle after the request, so after a tail the slice could not request the next head's output. Back-to-back two-flit packets on one VC ran H, T, gap, which is 2/3 flit per cycle.
      - serious
@@ -63,12 +63,12 @@ Findings on the plan
      - Only mates' control flits fed the histories, so a decision whose minimal path leaves on this NIC's own global link read an entry that was never written.
      - serious
      - A seventh update lane carries the own two global outputs' filtered estimates.
-     - ``+test=updates`` (own global output congested, decision turns non-minimal)
+     - ``+test=congestion`` (own global output congested, decision turns non-minimal)
    * - R10
      - Six control flits in one cycle leave three writes to copy B pending past the 6-cycle bound, and only copy A was merged with pending updates.
      - serious
      - Both history reads are merged with the pending lanes before the multiply, inside the existing stages.
-     - ``+test=updates`` (six simultaneous control flits, then decisions at exactly 6 cycles whose candidate link is each of the six)
+     - ``+test=congestion`` (six simultaneous control flits, then decisions at exactly 6 cycles whose candidate link is each of the six)
    * - R11
      - A two-entry host skid buffer turns each entry round in 3 cycles (request, grant, read), so host ingress reached 2/3 flit per cycle at best.
      - serious
@@ -83,7 +83,7 @@ Findings on the plan
      - Heads on different VCs can arrive on consecutive cycles while decisions start at most every two cycles.
      - minor
      - Heads wait in per-VC packet queues (sized by R23).
-     - ``+test=contention`` (interleaved heads on all VCs)
+     - ``+test=arbitration`` and ``+test=headqueue`` (interleaved heads on all VCs)
    * - R14
      - One 256-address March stream aliases on the 64-deep SRAMs, so all of them would flag.
      - minor
@@ -93,17 +93,17 @@ Findings on the plan
      - A mate that stops sending looks fresh again once the age stamp wraps.
      - minor
      - An epoch bit per history entry.
-     - ``+test=updates`` (a lane idled past one wrap)
+     - ``+test=stampwrap`` (an entry idle for one and for two wraps)
    * - R16
      - Above the control-flit rate, a second update on a lane could replace the first after only one copy was written, and the copies would disagree.
      - minor
      - The second update waits for both writes and is counted in ``ERR_RATE``.
-     - ``+test=rate`` (both copies compared after rate violations)
+     - ``+test=congestion`` (both copies compared after rate violations) and ``+test=registers`` (``ERR_RATE`` saturation and clear)
    * - R17
      - Every route-table register access steals decision slots under full traffic.
      - minor
      - Accesses wait for a free cycle and take one after 64 cycles, and the cost is stated (one decision slot).
-     - ``+test=route_load`` (AHB writes during the workload, throughput recorded)
+     - ``+test=workload`` (route-table accesses under traffic) and ``+test=headqueue``
    * - R18
      - The synchronizer and the slice's reset register delay every reset promise by 3 to 4 cycles after the pin.
      - minor
@@ -144,12 +144,12 @@ review. Their fixes are in the specification as well.
      - When one NIC alone is reset in mid-packet, its partner keeps a received packet that will never get its tail and an output VC owned by a packet whose remaining flits wait for credits that never come. Both VCs stay owned, and the link never comes back.
      - serious
      - The sender discards cut packets, the receiver ends partly received packets with a tail, both drain, and full credits are loaded whenever own enable and the partner's ready are both high.
-     - ``+test=link_reset``
+     - ``+test=linkreset``
    * - R23
      - Under full load with two-flit packets, route-table accesses delay decisions while heads keep arriving, and a head queue of ``NUM_VC`` entries overflows.
      - serious
      - A queue entry for every head the staging buffer can hold (8 per VC, 32 in all).
-     - ``+test=route_load``
+     - ``+test=headqueue`` (head queues under route-table access)
    * - R24
      - With a fixed two-cycle slot pattern, every second head of a stream of odd-length packets waits one cycle for its slot, which stretches that VC's credit loop to 17 cycles (0.94 flit per cycle).
      - serious
@@ -159,4 +159,4 @@ review. Their fixes are in the specification as well.
      - With one epoch bit, an entry not written for two wraps of the stamp carries the current epoch again and reads as fresh.
      - minor
      - At each wrap, every valid entry whose epoch differs from the period just ended is invalidated.
-     - ``+test=updates`` (a lane idled past two wraps)
+     - ``+test=stampwrap`` (an entry idle for two wraps)
