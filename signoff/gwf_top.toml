@@ -70,6 +70,7 @@ VSS = [
   ["M9", 292.08, 44.00], ["M9", 292.08, 48.00], ["M9", 292.08, 52.00], ["M9", 292.08, 56.00],
   ["M9", 304.08, 44.00], ["M9", 304.08, 48.00], ["M9", 304.08, 52.00], ["M9", 304.08, 56.00],
   ["M9", 352.08, 44.00], ["M9", 352.08, 48.00], ["M9", 352.08, 52.00], ["M9", 352.08, 56.00],
+  ["M9", 400.08, 44.00], ["M9", 400.08, 48.00], ["M9", 400.08, 52.00], ["M9", 400.08, 56.00],
   ["M9", 52.08, 94.00], ["M9", 52.08, 98.00], ["M9", 52.08, 102.00], ["M9", 52.08, 106.00],
   ["M9", 100.08, 94.00], ["M9", 100.08, 98.00], ["M9", 100.08, 102.00], ["M9", 100.08, 106.00],
   ["M9", 148.08, 94.00], ["M9", 148.08, 98.00], ["M9", 148.08, 102.00], ["M9", 148.08, 106.00],
@@ -79,6 +80,7 @@ VSS = [
   ["M9", 292.08, 94.00], ["M9", 292.08, 98.00], ["M9", 292.08, 102.00], ["M9", 292.08, 106.00],
   ["M9", 304.08, 94.00], ["M9", 304.08, 98.00], ["M9", 304.08, 102.00], ["M9", 304.08, 106.00],
   ["M9", 352.08, 94.00], ["M9", 352.08, 98.00], ["M9", 352.08, 102.00], ["M9", 352.08, 106.00],
+  ["M9", 400.08, 94.00], ["M9", 400.08, 98.00], ["M9", 400.08, 102.00], ["M9", 400.08, 106.00],
   ["M9", 52.08, 144.00], ["M9", 52.08, 148.00], ["M9", 52.08, 152.00], ["M9", 52.08, 156.00],
   ["M9", 100.08, 144.00], ["M9", 100.08, 148.00], ["M9", 100.08, 152.00], ["M9", 100.08, 156.00],
   ["M9", 148.08, 144.00], ["M9", 148.08, 148.00], ["M9", 148.08, 152.00], ["M9", 148.08, 156.00],
@@ -88,6 +90,17 @@ VSS = [
   ["M9", 292.08, 144.00], ["M9", 292.08, 148.00], ["M9", 292.08, 152.00], ["M9", 292.08, 156.00],
   ["M9", 304.08, 144.00], ["M9", 304.08, 148.00], ["M9", 304.08, 152.00], ["M9", 304.08, 156.00],
   ["M9", 352.08, 144.00], ["M9", 352.08, 148.00], ["M9", 352.08, 152.00], ["M9", 352.08, 156.00],
+  ["M9", 400.08, 144.00], ["M9", 400.08, 148.00], ["M9", 400.08, 152.00], ["M9", 400.08, 156.00],
+  ["M9", 52.08, 194.00], ["M9", 52.08, 198.00], ["M9", 52.08, 202.00], ["M9", 52.08, 206.00],
+  ["M9", 100.08, 194.00], ["M9", 100.08, 198.00], ["M9", 100.08, 202.00], ["M9", 100.08, 206.00],
+  ["M9", 148.08, 194.00], ["M9", 148.08, 198.00], ["M9", 148.08, 202.00], ["M9", 148.08, 206.00],
+  ["M9", 196.08, 194.00], ["M9", 196.08, 198.00], ["M9", 196.08, 202.00], ["M9", 196.08, 206.00],
+  ["M9", 244.08, 194.00], ["M9", 244.08, 198.00], ["M9", 244.08, 202.00], ["M9", 244.08, 206.00],
+  ["M9", 256.08, 194.00], ["M9", 256.08, 198.00], ["M9", 256.08, 202.00], ["M9", 256.08, 206.00],
+  ["M9", 292.08, 194.00], ["M9", 292.08, 198.00], ["M9", 292.08, 202.00], ["M9", 292.08, 206.00],
+  ["M9", 304.08, 194.00], ["M9", 304.08, 198.00], ["M9", 304.08, 202.00], ["M9", 304.08, 206.00],
+  ["M9", 352.08, 194.00], ["M9", 352.08, 198.00], ["M9", 352.08, 202.00], ["M9", 352.08, 206.00],
+  ["M9", 400.08, 194.00], ["M9", 400.08, 198.00], ["M9", 400.08, 202.00], ["M9", 400.08, 206.00],
 ]
 
 # Hardened slice, from the slice flow

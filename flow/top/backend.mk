@@ -9,5 +9,5 @@ export TOP_SLICE_VIEWS
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
 
-# Routing
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
+# Routing settings, kept apart so that the tree is not built again for them
+include $(TOP_FLOW)/route.mk

@@ -37,19 +37,6 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/gwf_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/gwf_slice_fast.lib
 
-# Floorplan: die and slice rows from the slice's own size
-export TOP_SPINE_HEIGHT = 50
-export TOP_SLICE_CHANNEL = 10
-export TOP_WEST_COLUMN = 20
-export TOP_OUTER_STRIP = 1.62
-export TOP_CORE_MARGIN = 1.08
-export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/slice/scan_swap.tcl
-export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/slices.tcl
-export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/west_column.tcl
-export MACRO_PLACE_HALO = 1 1
-export MACRO_ROWS_HALO_X = 0.54
-export MACRO_ROWS_HALO_Y = 0.54
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -58,23 +45,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Placement
-export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
-export TNS_END_PERCENT = 100
-export TOP_FLOW_DIR = $(TOP_FLOW)
-export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/west_column_adopt.tcl
-export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
-
-# Scan: 32 chains stitched by location after the first global placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
-
 # Clock tree and after
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
 
 export SKIP_REPORT_METRICS = 1
+
+# Floorplan and placement settings, kept apart so that synthesis does not
+# run again for them
+include $(TOP_FLOW)/floorplan.mk
+include $(TOP_FLOW)/place.mk

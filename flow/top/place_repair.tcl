@@ -4,7 +4,7 @@
 # placement, so they are sized and buffered here, across both corners.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin 0
-source $::env(TOP_FLOW_DIR)/west_column_adopt.tcl
+source $::env(TOP_FLOW_DIR)/region_adopt.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -327,9 +327,18 @@ set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L \
 unset_dont_use $delay_cells
 repair_timing_helper -hold -max_buffer_percent 20
 set_dont_use $delay_cells
+source $::env(TOP_FLOW_DIR)/hold_mend.tcl
+hold_mend 4
 
-source $::env(TOP_FLOW_DIR)/west_column_adopt.tcl
-detailed_placement
+source $::env(TOP_FLOW_DIR)/region_adopt.tcl
+
+# Hold buffers on the link ports land in the outer strips, which the port
+# buffers fill, so the legalizer may need to take some further than its
+# default reach.
+if {[catch {detailed_placement}]} {
+  utl::warn FLW 974 "legalizing again with a reach of 2000 sites and 600 rows"
+  detailed_placement -max_displacement {2000 600}
+}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -1,6 +1,20 @@
 # Timing on global-route parasitics, judged before detailed routing
 estimate_parasitics -global_routing
 
+# Hold left after the flow's repair
+# The delay cells are legalized and routed incrementally, and the guides
+# that detailed routing reads are written again.
+source $::env(TOP_FLOW_DIR)/hold_mend.tcl
+global_route -start_incremental
+if {[hold_mend 4]} {
+  source $::env(TOP_FLOW_DIR)/region_adopt.tcl
+  detailed_placement
+  check_placement -verbose
+}
+global_route -end_incremental
+write_guides $::env(RESULTS_DIR)/route.guide
+estimate_parasitics -global_routing
+
 set report $::env(REPORTS_DIR)/global_route_timing.rpt
 report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report

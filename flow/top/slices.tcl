@@ -72,3 +72,35 @@ foreach entry $slices {
     }
   }
 }
+
+# East strip
+# The rows between the eastern slices and the die edge are 1.46 um long and
+# hold no port and no logic of their own, but the global placer once left a
+# register there that the legalizer could not bring back within its reach.
+# Each row beside the slices is blocked between its two end caps.
+set core [$block getCoreArea]
+set cap [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]
+set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set east 0
+set north_low [$core yMax]
+set north_high [$core yMin]
+set south_low [$core yMax]
+set south_high [$core yMin]
+foreach entry $slices {
+  set inst [lindex $entry 1]
+  set box [$inst getBBox]
+  set east [expr {max($east, [$box xMax])}]
+  if {[$inst getOrient] eq "R0"} {
+    set north_low [expr {min($north_low, [$box yMin])}]
+    set north_high [expr {max($north_high, [$box yMax])}]
+  } else {
+    set south_low [expr {min($south_low, [$box yMin])}]
+    set south_high [expr {max($south_high, [$box yMax])}]
+  }
+}
+set west_edge [expr {$east + $halo + $cap}]
+set east_edge [expr {[$core xMax] - $cap}]
+if {$east_edge > $west_edge} {
+  odb::dbBlockage_create $block $west_edge $north_low $east_edge $north_high
+  odb::dbBlockage_create $block $west_edge $south_low $east_edge $south_high
+}

@@ -26,13 +26,39 @@ $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region west_column]
 
 set members 0
+set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} continue
   set name [$inst getName]
   if {[regexp {^(u_host_port|u_control)\.} $name]
       || [regexp {^(host|ahb)_[a-z0-9_]+(\\?\[[0-9]+\\?\])?_reg$} $name]} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+      continue
+    }
     $group addInst $inst
     incr members
+  }
+}
+
+# A clock gate goes with its registers. The host port's source gate clocks
+# the crossbar source registers, which sit in the spine; kept in the column,
+# it drove its tree over 110 um and came out 160 ps late after the tree.
+foreach inst $gates {
+  set inside 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} continue
+    incr loads
+    if {[[$iterm getInst] getGroup] eq $group} {
+      incr inside
+    }
+  }
+  if {2 * $inside > $loads} {
+    $group addInst $inst
+    incr members
+  } else {
+    puts "West column: [$inst getName] stays with its registers, $inside of $loads in the column"
   }
 }
 puts [format "West column: %.2f um wide, %d instances" \

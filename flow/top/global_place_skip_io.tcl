@@ -1,0 +1,4 @@
+# After the first global placement: scan stitching and crossbar bands
+source $::env(TOP_FLOW_DIR)/scan_stitch.tcl
+source $::env(TOP_FLOW_DIR)/crossbar_bands.tcl
+crossbar_preplace
