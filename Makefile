@@ -12,7 +12,7 @@ include mk/signoff.mk
 
 help:
 	@echo "make bench     lock, design and testbench checks of both levels"
-	@echo "make mutants   testbench mutants of both levels"
+	@echo "make mutants   coverage and testbench mutants of both levels"
 	@echo "make model     Murphi models of the link protocol and the allocation pipeline"
 	@echo "make ci        what CI runs: bench, mutants, slice flow to placement, early sign-off, floorplan check"
 	@echo "make signoff   both levels to GDS and a full sign-off run of each"
@@ -23,6 +23,7 @@ bench:
 	signoff run signoff/gwf_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_bench_top
 
 mutants:
+	signoff run signoff/gwf_slice.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_mutants_slice
 	signoff run signoff/gwf_top.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_mutants_top
 
 xcheck:

@@ -6,5 +6,3 @@
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.05
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
