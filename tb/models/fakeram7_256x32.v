@@ -20,6 +20,62 @@ module fakeram7_256x32 (
   integer level;
   /* verilator lint_on UNUSEDSIGNAL */
 
+
+  // A gate-level netlist flattens the slice, so its SRAMs carry one escaped
+  // name such as \u_u_buffer.g_macro[1].u_ram. The target matches when its
+  // first name (the slice) is a name in the path and its last two names end
+  // the path, with brackets and escapes left out on both sides.
+  function automatic string plain(input string path);
+    string result;
+    result = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "[" || path[i] == "]") begin
+        result = {result, "_"};
+      end else if (path[i] != "\\" && path[i] != " ") begin
+        result = {result, path.substr(i, i)};
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic bit names_the_instance(input string path, input string target);
+    string full;
+    string wanted;
+    string head;
+    string tail;
+    int dots;
+    int first_dot;
+    int cut;
+    full = plain(path);
+    wanted = plain(target);
+    first_dot = -1;
+    dots = 0;
+    cut = -1;
+    for (int i = wanted.len() - 1; i >= 0; i--) begin
+      if (wanted[i] == ".") begin
+        dots++;
+        if (dots == 2) begin
+          cut = i;
+        end
+        first_dot = i;
+      end
+    end
+    if (dots < 2) begin
+      return full.len() >= wanted.len() && full.substr(full.len() - wanted.len(), full.len() - 1) == wanted;
+    end
+    head = {".", wanted.substr(0, first_dot)};
+    tail = wanted.substr(cut, wanted.len() - 1);
+    if (full.len() < tail.len() || full.substr(full.len() - tail.len(), full.len() - 1) != tail) begin
+      return 1'b0;
+    end
+    for (int i = 0; i + head.len() <= full.len(); i++) begin
+      if (full.substr(i, i + head.len() - 1) == head) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   initial begin
     stuck_mask = 32'd0;
     stuck_level = 32'd0;
@@ -29,8 +85,7 @@ module fakeram7_256x32 (
       level = 0;
       void'($value$plusargs("stuck_bit=%d", bit_index));
       void'($value$plusargs("stuck_value=%d", level));
-      if (target.len() <= here.len() && here.substr(here.len() - target.len(), here.len() - 1) == target
-          && (target.len() == here.len() || here[here.len() - target.len() - 1] == ".")) begin
+      if (names_the_instance(here, target)) begin
         stuck_mask[bit_index] = 1'b1;
         stuck_level[bit_index] = level[0];
       end
