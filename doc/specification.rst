@@ -572,8 +572,9 @@ latch. Shifting 1,100 flops at 100 MHz takes 11 us per pattern.
 Floorplan and clocking
 ----------------------
 
-The die is a 2:1 rectangle of about 390 x 195 um. Its final size is set
-from the first scan-inserted netlist at 56% slice utilization. A west column
+The die is a 2:1 rectangle of 427.68 x 213.84 um. The slices' size comes
+from the scan-inserted netlist at 56% slice utilization, and the spine's
+height from the global route of the crossbar. A west column
 holds the top's pin logic, the spine runs east from it between two rows of
 three slices, and every slice's flit flows from its outer edge to its spine
 edge.
@@ -585,25 +586,30 @@ edge.
      - size (um)
      - contents
    * - west column
-     - about 20 x 195
+     - 65.77 x 211.68 (core height)
      - host port, AHB interface, BIST controller, reset synchronizers, clock entry
    * - spine
-     - about 50 high, east of the west column
+     - 70.2 high, east of the west column
      - crossbar multiplexers under the arbiters, credit counters, update broadcast, filters, configuration and BIST buses
    * - north row
-     - 3 slices of about 113 x 71
+     - 3 slices of 109.242 x 69.12
      - slices 0, 1, 2, orientation R0
    * - south row
-     - 3 slices of about 113 x 71
+     - 3 slices of 109.242 x 69.12
      - slices 3, 4, 5, mirrored about the x axis (MX)
    * - channels
      - 10 (at most 12)
      - between neighbouring slices of a row
 
-The width is 20 + 3 x 113 + 2 x 10 = 379 um, and the height 2 x 71 + 50 =
-192 um. The remaining 11 and 3 um hold the channel between the west column
-and the slices and the clearance to the die edge, which gives 390 x 195 um
-(2:1).
+The height is 2 x (1.08 + 1.62 + 69.12) + 70 = 213.64 um, snapped up to
+213.84 um on the 1.08 um grid (1.08 um core margin and a 1.62 um outer strip
+for the link port buffers on each side). The width is twice that, and the
+west column takes what the three slices, their channels and margins leave.
+The plan had a 50 um spine in a 390 x 195 um die. With the crossbar's
+multiplexers gathered in the middle of that spine, global routing
+overflowed by 6,427, and with each multiplexer in a band beside its slice
+by over 39,000 in the first rounds, so the spine was raised to 70 um. The
+west column grew with the die, from 26.9 to 65.8 um.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -647,7 +653,7 @@ front of each SRAM pin edge for the hold buffers.
      - pins on M5
    * - top
      - M1 to M7
-     - M8 and M9, with M7 straps and short M6 stubs down to the slices' M5 pins
+     - M8 and M9, with M7 straps over each slice and fourteen M6 straps per rail that cross its M5 pins
 
 Supply enters at flip-chip bumps, each rail's bumps on a 50 um pitch with
 16 um pads. Sign-off feeds the grid at several points on the M9 straps under
@@ -680,22 +686,26 @@ M2 (0.036 um) is left to the cells in the spine.
 
    * - layer
      - pitch (um)
-     - tracks in 50 um
+     - tracks in 70.2 um
    * - M4
      - 0.048
-     - 1,041
+     - 1,462
    * - M6
      - 0.064
-     - 781
+     - 1,096
    * - M4 and M6
      -
-     - 1,822
+     - 2,558
 
-The crossbar alone takes about all of the spine's M4 and M6 tracks. M6 over
-the slice rows is therefore kept for crossbar signals, which adds 2 x 71 /
-0.064 = 2,218 tracks and brings the demand of about 2,100 wires to about
-half of the 4,040 tracks. The spine's final height comes from the global route of
-the crossbar.
+Each slice's output multiplexer is placed in a band of the spine beside
+that slice, 10.8 um deep and as wide as the slice, so each input bus runs
+the spine's length once and each output drops straight into its slice.
+Left to the placer, the seven multiplexers gather in the middle of the
+spine, where every input bus runs in and every output bus back out. M6
+over the slice rows is kept for crossbar signals, which adds 2 x 69.12 /
+0.064 = 2,160 tracks less the supply straps, and brings the demand of about
+2,100 wires to under half of the 4,700 tracks. The global router keeps a
+quarter of M2 and a fifth of M3 for cell pins, and 5% of M4 to M7.
 
 Main sizes and margins
 ----------------------

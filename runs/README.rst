@@ -152,6 +152,50 @@ the cause and the fix.
      - -
      - -
      - top-placement.rst
+   * - top-place-3
+     - top
+     - global placement
+     - b5c7f34's scripts with the bands as placer regions
+     - -
+     - -
+     - -
+     - placer stalled at 82%
+     - -
+     - -
+     - top-placement.rst
+   * - top-place-4
+     - top
+     - clock tree, global route
+     - bands placed FIRM, 50 um spine
+     - -0.8
+     - -
+     - -20.9
+     - 18,763 after 10 rounds (stopped)
+     - -
+     - -
+     - top-placement.rst
+   * - top-place-5
+     - top
+     - clock tree, global route
+     - b5c7f34, 70 um spine
+     - -36.6
+     - -1,687
+     - +4.3
+     - see top-placement.rst
+     - -
+     - -
+     - top-placement.rst
+   * - slice-ir-14
+     - slice
+     - sign-off ir
+     - 7ef45a7, fourteen M6 feed rows per rail
+     - -
+     - -
+     - -
+     - -
+     - -
+     - drop 0.73% VDD, 0.63% VSS
+     - runs/signoff.csv
    * - bench-968
      - top
      - sign-off bench
@@ -176,4 +220,7 @@ the cause and the fix.
      - bench-dependent-rule.rst
 
 The cell count that fixed the planned size is in cell-count.rst. The
-routed slice is in gwf_slice_layout.png.
+routed slice is in gwf_slice_layout.png. The placed top of top-place-5, with
+its crossbar bands in red, is in gwf_top_placement.png (drawn by
+flow/top/placement_image.py from the clock-tree database's DEF), and the
+placed top of top-place-2 in gwf_top_layout.png.

@@ -95,3 +95,94 @@ was dropped. Routing was not started.
      - -168.8
      - -147.0 (TNS -5,230)
      - -
+
+Runs top-place-3 to top-place-5: crossbar bands and the spine's height
+----------------------------------------------------------------------
+
+The global route of top-place-2 showed why the spine overflowed: left to
+the placer, the seven output multiplexers of the crossbar gather in the
+middle of the spine, because each input bit's net is shortest when the
+seven gates that read it sit together. Every input bus then runs into the
+middle and every output bus back out. The same run's clock-tree hold
+misses came from the host port's source clock gate, which was a member of
+the west column while its 256 registers sat in the spine. It drove its
+first tree buffer 116 um away (slew 285 ps):
+
+::
+
+   150.7  507.8 ^ u_host_port.u_source_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+   126.5  634.4 ^ clkbuf_0_u_host_port.source_clock/Y (BUFx12_ASAP7_75t_L)
+
+A clock gate now joins the west column only when most of its registers do,
+and the source gate's registers came out 18 to 22 ps early instead of
+160 ps late.
+
+Run top-place-3 held each slice's multiplexer (about 1,500 cells) in a
+region beside the slice. The global placer's region mode did not settle:
+the first attempt diverged at 19.6% overflow and left a register in the
+1.46 um strip east of the slices, which the legalizer could not bring back
+(DPL-0036), and the second stalled near 82% after 3,900 iterations while
+the routability mode inflated cells round after round. The strip is now
+blocked between its end caps.
+
+Run top-place-4 places the multiplexers itself after the first global
+placement (each bit's cells under its xbar_in_data pin, the output gate
+nearest the slice) and holds them FIRM, so the timing-driven placement
+arranges the rest around them. Before detailed placement each band becomes
+a region for the legalizer. The routability mode is off, because it reads
+each crossbar net as spread over a bounding box the length of the spine.
+It placed at +0.04 ps (func, SS). After the tree, hold failed by 20.9 ps
+on scan-in pins in the west column where repair_timing stopped adding
+useful buffers (RSZ-0064); a delay cell at each failing pin
+(flow/top/hold_mend.tcl) cleared all 27 in one round on that database.
+Global route of the 50 um spine overflowed more than before, 39,429 after
+five rounds and 18,763 after ten, most where all 1,792 input bits came
+down into the 50 um under each slice's pins.
+
+Run top-place-5 spreads each band over its slice's whole width and raises
+the spine to 70 um. The die stays 2:1 at 427.68 x 213.84 um, so the west
+column grew to 65.8 um. It placed at -0.05 ps. After the tree setup was
+-36.6 ps (TNS -1,687) and hold +4.3 ps. The worst setup paths run from an
+output port's select register through the synthesized BUFx2 chain that
+fans the select out to 256 gates, and from host_in_valid to the enables of
+the host port's entry clock gates, whose CLK pins sit 206 ps ahead of
+their registers. With the platform's layer adjustment of 0.25 the global
+route still overflowed by 22,288 after five rounds. The platform sets that
+adjustment at the floorplan, so the route stage now sets its own before
+global routing: 0.25 on M2, 0.20 on M3 and 0.05 on M4 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - spine (um)
+     - setup after placement (ps)
+     - after the tree, setup / hold (ps)
+     - global route overflow
+   * - top-place-2
+     - 50
+     - -0.2
+     - -51.3 / -147.0
+     - 6,427 (final)
+   * - top-place-4
+     - 50
+     - +0.04
+     - -0.8 / -20.9
+     - 39,429 after 5 rounds, 18,763 after 10 (stopped)
+   * - top-place-5
+     - 70
+     - -0.05
+     - -36.6 / +4.3
+     - 22,288 after 5 rounds at 0.25 (stopped); 9,083 after 5 and 1,247 after 10 at 0.05 on M4 to M7
+
+Global route of top-place-5 with the route stage's adjustments (0.25 on
+M2, 0.20 on M3, 0.05 on M4 to M7) cut the overflow to 9,082 after five
+rounds, 1,247 after ten and 295 after fifteen. A second global route of the
+same database with 0.15, 0.15 and 0.02 read 2,656, 480 and 279. What is
+left is horizontal, in the spine between x 150 and 275 um, most of it west
+of the channel between the first and second slice columns. Each round took
+two to twelve minutes by then, and neither route had reached zero when
+this record was written, so detailed routing was not started. The next
+step is to find what crowds that channel's mouth (the clock trunk's branch
+to the middle column and the bands' input taps of the first column are the candidates) from
+the congestion map, rather than to lower the adjustments further.

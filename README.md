@@ -12,6 +12,8 @@ all 42 SRAMs.
 
 ![Routed port slice](runs/gwf_slice_layout.png)
 
+![Placed top level, crossbar bands in red](runs/gwf_top_placement.png)
+
 The design is not signed off. The table below gives each target against
 the latest measured figure, with the run and the commit that produced it;
 signoff/pending lists every open item with its figure.
@@ -20,19 +22,20 @@ signoff/pending lists every open item with its figure.
 |---|---|---|---|
 | core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +9.6 ps, hold +7.9 ps in func, bist and shift | slice sign-off backend-2, c398d45 |
 | core clock, slice placed | within 48 ps before the tree | setup +23.8 ps at SS | slice-ci, 9f8546a |
-| core clock, top | as above | placed: setup -0.2 ps in func at SS (within the 48 ps allowed before the tree); after the tree hold fails by 147 ps and global route overflows by 6,427, so the top is not routed | top-place-2, 1cb297b RTL with this commit's constraints |
+| core clock, top | as above | placed: setup -0.05 ps in func at SS; after the tree setup -36.6 ps (TNS -1,687), hold +4.3 ps; global route still overflowing (295 after 15 rounds), so the top is not routed | top-place-5, b5c7f34 with the route settings of ecfce16 |
 | sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille | bench `+test=workload`, CI run at 9f8546a |
 | latency at an idle input | at most 15 cycles | 12 cycles | bench `+test=latency`, 9f8546a |
 | congestion estimate used 6 cycles after arrival | every decision | all checks pass | bench `+test=congestion`, 9f8546a |
 | BIST of 42 SRAMs | under 4,000 cycles, one flag per SRAM | 2,568 cycles; a stuck bit flags its SRAM alone (route table, history, buffer) | bench `+test=bist` runs, 9f8546a |
 | slice utilization from the scan-inserted netlist | 56% | 56.4% | scripts/check_floorplan.tcl in CI, 9f8546a |
-| outline and channels | 2:1, channels at most 12 um | 388.8 x 194.4 um, widest channel 9.99 um | scripts/check_channels.tcl on the placed top, 91af514 |
+| outline and channels | 2:1, channels at most 12 um | 427.68 x 213.84 um with a 70 um spine, widest channel 9.99 um | scripts/check_channels.tcl on the placed top, top-place-5 |
 | SLVT share | at most 25% | slice 0%, top 2.2%, assembled 0.47% (clock-tree netlist of the top) | scripts/check_vt_share.py, 91af514 |
-| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 4.91% on VDD, 4.78% on VSS: not met | slice sign-off backend-2, c398d45 |
-| scan | 32 chains of at most 1,100 flops within 5% | 717 to 721 flops, 0.56% apart; shift simulation passes | scripts/scan_shift.sh on a scratch stitch of the placed top, 456432d |
+| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS, fed at fourteen M6 rows per rail; top and sum not run | slice sign-off ir, 7ef45a7 |
+| scan | 32 chains of at most 1,100 flops within 5% | 721 to 722 flops, 0.14% apart; shift simulation of 32 chains passes (786 cycles) | scripts/scan_report.py and scripts/scan_shift.sh on the clock-tree netlist of top-place-5 |
 | SRAM setup margin with BIST multiplexers | at least 48 ps | worst 51.3 ps (route table to history address 486 ps) | scripts/check_sram_margin.tcl on backend-2, c398d45 |
 | slice routing layers | M1 to M5 | met (routing check) | slice sign-off backend-2, c398d45 |
 | slice DRC and LVS | no error class beyond a stock block's | pass | slice sign-off backend-2, c398d45 |
+| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control; top coverage pass, 29 of 30, 18 of 20 | `make mutants`, 3507b80 testbench |
 | control outputs known after reset | none unknown | pass | scripts/xcheck.sh in CI, 9f8546a |
 | flat timing across both levels | every mode closes | not run: the top has no routed layout yet | - |
 
@@ -80,16 +83,25 @@ content of their inputs changes. build/ is not part of the repository.
 Every failing sign-off item stands in signoff/pending with its figure.
 Beyond those:
 
-- The top has been through the clock tree but not routed: hold fails
-  behind the host port's clock gate and global route overflows in the
-  middle of the spine (runs/top-placement.rst). So there is no top GDS,
-  no top sign-off run, no flat timing across both levels and no IR sum yet;
-  the scripts for them (scripts/flat_timing.tcl, scripts/check_ir_sum.py)
-  exist and fail for want of the top's layout.
-- The slice's static drop is 4.9% against its 0.75% share, because the top
-  feeds each slice at only two M6 rows per supply. The sign-off run also
-  counts the SRAM models' own Liberty power (31.8 mW a slice) on top of
-  the specification's 7.1 mW.
+- The top has been through the clock tree but not routed. With the
+  crossbar's multiplexers in bands beside their slices and the spine raised
+  to 70 um, global route overflow fell from 6,427 (50 um, multiplexers in
+  the middle) to 295 after 15 rounds, but each round now takes several
+  minutes and it had not reached zero, so detailed routing was not started
+  (runs/top-placement.rst). There is no top GDS, no top sign-off run, no
+  flat timing across both levels and no IR sum; the scripts for them
+  (scripts/flat_timing.tcl, scripts/check_ir_sum.py) fail for want of the
+  top's layout.
+- After the top's clock tree, setup misses by 36.6 ps: an output port's
+  select fans out to 256 gates through the BUFx2 chain that synthesis built,
+  and host_in_valid reaches the host port's entry clock-gate enables, whose
+  CLK pins sit 206 ps ahead of their registers.
+- The die grew to 427.68 x 213.84 um to keep 2:1 with the taller spine, so
+  the west column is 65.8 um wide, mostly empty.
+- Two slice mutants survive. The history SRAM's write enable stuck at 1 in
+  BIST only causes extra reads that are never compared, and the packet
+  queue's full guard cannot fire while the partner keeps to its credits (16
+  credits allow at most 9 records a VC), so no test reaches it.
 - The locked limits plan 44,000 cells for a slice and 36,000 for the top,
   twice the requirements' 22,000 and 18,000 (runs/cell-count.rst). The
   measured design is about 139,000 placed cells against the planned
@@ -108,3 +120,7 @@ Beyond those:
   ``test_mode``; the specification states this.
 - `make signoff` has been written and checked with stubbed tools but not
   run end to end.
+- RTL freeze is not declared. The top has not been routed, and its two
+  setup misses after the tree (the select fan-out and the host port's
+  clock-gate enables) may call for RTL changes: a registered copy of each
+  select per band, or an earlier enable for the entry gates.
