@@ -183,6 +183,10 @@ left is horizontal, in the spine between x 150 and 275 um, most of it west
 of the channel between the first and second slice columns. Each round took
 two to twelve minutes by then, and neither route had reached zero when
 this record was written, so detailed routing was not started. The next
-step is to find what crowds that channel's mouth (the clock trunk's branch
-to the middle column and the bands' input taps of the first column are the candidates) from
-the congestion map, rather than to lower the adjustments further.
+step is to find what crowds that channel's mouth from the congestion map,
+rather than to lower the adjustments further. In the overflowed tiles
+between x 140 and 200 um after fifteen rounds (178 of them), the nets
+named most are buffered source-bus nets, then the host's own crossbar
+source (source_data, 144) and the host output multiplexer's data
+(u_crossbar.data, 144). The host's multiplexer has no band and the host
+port's source registers sit in the spine, so both are the first candidates.
