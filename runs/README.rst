@@ -196,6 +196,17 @@ the cause and the fix.
      - -
      - drop 0.73% VDD, 0.63% VSS
      - runs/signoff.csv
+   * - slice-signoff-2
+     - slice
+     - sign-off, every check
+     - dab5b4a, backend-2 layout
+     - +9.6
+     - 0
+     - +7.9
+     - -
+     - 0
+     - 2,972 um2 cells, 62.3% with SRAMs
+     - runs/signoff.csv
    * - bench-968
      - top
      - sign-off bench

@@ -1,4 +1,6 @@
 name,figure,value
+gwf_slice,bench_bist_cycles,2568
+gwf_slice,bench_idle_latency_cycles,12
 gwf_slice,bench_port_throughput_permille,1000
 gwf_slice,bench_workload_end_ns,17797
 gwf_slice,bench_workload_start_ns,14629

@@ -14,13 +14,15 @@ all 42 SRAMs.
 
 ![Placed top level, crossbar bands in red](runs/gwf_top_placement.png)
 
-The design is not signed off. The table below gives each target against
+The port slice passes its whole sign-off run (SIGNOFF PASS, run
+slice-signoff-2). The top is not routed, so the design is not signed off.
+The table below gives each target against
 the latest measured figure, with the run and the commit that produced it;
 signoff/pending lists every open item with its figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +9.6 ps, hold +7.9 ps in func, bist and shift | slice sign-off backend-2, c398d45 |
+| core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +9.6 ps, hold +7.9 ps in func, bist and shift; the slice's whole sign-off run reads SIGNOFF PASS | slice-signoff-2 on the backend-2 layout, dab5b4a |
 | core clock, slice placed | within 48 ps before the tree | setup +23.8 ps at SS | slice-ci, 9f8546a |
 | core clock, top | as above | placed: setup -0.05 ps in func at SS; after the tree setup -36.6 ps (TNS -1,687), hold +4.3 ps; global route still overflowing (295 after 15 rounds), so the top is not routed | top-place-5, b5c7f34 with the route settings of ecfce16 |
 | sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille | bench `+test=workload`, CI run at 9f8546a |
@@ -30,12 +32,12 @@ signoff/pending lists every open item with its figure.
 | slice utilization from the scan-inserted netlist | 56% | 56.4% | scripts/check_floorplan.tcl in CI, 9f8546a |
 | outline and channels | 2:1, channels at most 12 um | 427.68 x 213.84 um with a 70 um spine, widest channel 9.99 um | scripts/check_channels.tcl on the placed top, top-place-5 |
 | SLVT share | at most 25% | slice 0%, top 2.2%, assembled 0.47% (clock-tree netlist of the top) | scripts/check_vt_share.py, 91af514 |
-| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS, fed at fourteen M6 rows per rail; top and sum not run | slice sign-off ir, 7ef45a7 |
+| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS, fed at fourteen M6 rows per rail; top and sum not run | slice-signoff-2, dab5b4a |
 | scan | 32 chains of at most 1,100 flops within 5% | 721 to 722 flops, 0.14% apart; shift simulation of 32 chains passes (786 cycles) | scripts/scan_report.py and scripts/scan_shift.sh on the clock-tree netlist of top-place-5 |
 | SRAM setup margin with BIST multiplexers | at least 48 ps | worst 51.3 ps (route table to history address 486 ps) | scripts/check_sram_margin.tcl on backend-2, c398d45 |
 | slice routing layers | M1 to M5 | met (routing check) | slice sign-off backend-2, c398d45 |
 | slice DRC and LVS | no error class beyond a stock block's | pass | slice sign-off backend-2, c398d45 |
-| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control; top coverage pass, 29 of 30, 18 of 20 | `make mutants`, 3507b80 testbench |
+| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control; top coverage pass, 29 of 30, 18 of 20 | slice-signoff-2 and `make mutants`, dab5b4a |
 | control outputs known after reset | none unknown | pass | scripts/xcheck.sh in CI, 9f8546a |
 | flat timing across both levels | every mode closes | not run: the top has no routed layout yet | - |
 
