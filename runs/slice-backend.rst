@@ -87,3 +87,51 @@ A second full run on the same layout with the improved testbench and
 runs/signoff.csv. Coverage (branches 86.1%), IR drop and the slice-level
 mutants (17 of 30, 12 of 20, with the slice's bench running the workload
 alone) stay open in signoff/pending.
+
+Run slice-signoff-2: feed rows, slice bench and a passing run
+-------------------------------------------------------------
+
+The drop falls with the number of M6 rows over the slice at which the top
+feeds it. ``signoff run --only ir`` on the same layout, with the feed table
+written for each count by scripts/slice_feed_points.py:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 rows per rail
+     - VDD drop
+     - VSS drop
+   * - 2
+     - 4.91%
+     - 4.78%
+   * - 6
+     - 1.47%
+     - 1.43%
+   * - 12
+     - 0.78%
+     - within 0.75%
+   * - 14
+     - 0.73%
+     - 0.63%
+
+The top's grid (flow/top/pdn.tcl) now has fourteen 0.16 um M6 straps per
+rail over every slice. The slice's bench list gained the nine functional
+runs and three BIST runs with stuck bits in slice 0's SRAMs, which lifted
+branch coverage to 100% and caught 28 of 30 mutants. Its first full run
+then failed gatesim on those three BIST runs (18 of 24): the flattened
+netlist names each SRAM with one escaped identifier, and the models did
+not find their stuck bit. With the models fixed, the whole run on the
+backend-2 layout (commit dab5b4a) read:
+
+::
+
+   PASS  slack        54 of 54 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS gwf_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The drop still counts the SRAM models' own Liberty power on top of the
+specification's figures, and it assumes the top's feed rows, which no top
+drop run has confirmed yet.
