@@ -109,7 +109,7 @@ written for each count by scripts/slice_feed_points.py:
      - 1.43%
    * - 12
      - 0.78%
-     - within 0.75%
+     - 0.69%
    * - 14
      - 0.73%
      - 0.63%
