@@ -177,8 +177,9 @@ global routing: 0.25 on M2, 0.20 on M3 and 0.05 on M4 to M7.
 
 Global route of top-place-5 with the route stage's adjustments (0.25 on
 M2, 0.20 on M3, 0.05 on M4 to M7) cut the overflow to 9,082 after five
-rounds, 1,247 after ten and 295 after fifteen. A second global route of the
-same database with 0.15, 0.15 and 0.02 read 2,656, 480 and 279. What is
+rounds, 1,247 after ten, 295 after fifteen, 492 after twenty and 291 after
+twenty-five. A second global route of the same database with 0.15, 0.15 and
+0.02 read 2,656, 480, 279, 47 and 42 at the same points. What is
 left is horizontal, in the spine between x 150 and 275 um, most of it west
 of the channel between the first and second slice columns. Each round took
 two to twelve minutes by then, and neither route had reached zero when

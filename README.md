@@ -24,7 +24,7 @@ signoff/pending lists every open item with its figure.
 |---|---|---|---|
 | core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +9.6 ps, hold +7.9 ps in func, bist and shift; the slice's whole sign-off run reads SIGNOFF PASS | slice-signoff-2 on the backend-2 layout, dab5b4a |
 | core clock, slice placed | within 48 ps before the tree | setup +23.8 ps at SS | slice-ci, 9f8546a |
-| core clock, top | as above | placed: setup -0.05 ps in func at SS; after the tree setup -36.6 ps (TNS -1,687), hold +4.3 ps; global route still overflowing (295 after 15 rounds), so the top is not routed | top-place-5, b5c7f34 with the route settings of ecfce16 |
+| core clock, top | as above | placed: setup -0.05 ps in func at SS; after the tree setup -36.6 ps (TNS -1,687), hold +4.3 ps; global route still overflowing (291 after 25 rounds; 42 at lower adjustments), so the top is not routed | top-place-5, b5c7f34 with the route settings of ecfce16 |
 | sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille | bench `+test=workload`, CI run at 9f8546a |
 | latency at an idle input | at most 15 cycles | 12 cycles | bench `+test=latency`, 9f8546a |
 | congestion estimate used 6 cycles after arrival | every decision | all checks pass | bench `+test=congestion`, 9f8546a |
@@ -88,8 +88,9 @@ Beyond those:
 - The top has been through the clock tree but not routed. With the
   crossbar's multiplexers in bands beside their slices and the spine raised
   to 70 um, global route overflow fell from 6,427 (50 um, multiplexers in
-  the middle) to 295 after 15 rounds, but each round now takes several
-  minutes and it had not reached zero, so detailed routing was not started
+  the middle) to 291 after 25 rounds, and to 42 with lower layer
+  adjustments (0.15, 0.15, 0.02), but each round takes minutes and
+  neither had reached zero, so detailed routing was not started
   (runs/top-placement.rst). There is no top GDS, no top sign-off run, no
   flat timing across both levels and no IR sum; the scripts for them
   (scripts/flat_timing.tcl, scripts/check_ir_sum.py) fail for want of the
