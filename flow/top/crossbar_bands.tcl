@@ -10,13 +10,24 @@
 # pin order: with each bit under its pin, every input bit came down into
 # 50 um and global routing overflowed most there.
 #
+# The host's multiplexer feeds the egress stage registers in the west
+# column. Unbanded, it gathered 1,500 cells and the ends of all six slice
+# buses at x 160 to 180 um, the worst spot of the global route. It gets a
+# band of its own in the middle of the spine under the first slice column,
+# with each bit at the x of the same bit in the first column's bands, so
+# the slice buses end where they already end.
+#
 # crossbar_preplace runs after the first global placement. It finds the
-# combinational cells that feed one slice's xbar_in_data pins and no other
-# slice's, places them in the band and holds them FIRM, so the timing-driven
-# placement arranges the rest around them. A region placer with the bands
-# as regions stalled at 82% overflow. crossbar_regions runs before detailed
-# placement and makes each band a region, so the legalizer and every later
-# step keep the cells in it.
+# combinational cells that feed one band's outputs and no other band's,
+# places them in the band and holds them FIRM, so the timing-driven
+# placement arranges the rest around them. Buffers stay free: synthesis
+# buffers each select bit into a chain of BUFx2 that fans out to 256
+# gates, and held in the band that chain was the worst setup path after
+# the tree. Once free, the placer's repair builds the select trees again
+# from the placed gates. A region placer with the bands as regions stalled
+# at 82% overflow. crossbar_regions runs before detailed placement and
+# makes each band a region, so the legalizer and every later step keep the
+# cells in it.
 
 proc crossbar_combinational {inst} {
   set master [$inst getMaster]
@@ -54,32 +65,94 @@ proc crossbar_slices {} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
 }
 
-proc crossbar_preplace {} {
+# Host band: the middle of the spine under the first slice column
+proc crossbar_host_band {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-
-  # Slices reached by each cell, and the bit and depth it was first met at
-  set reach {}
-  set place {}
-  set spans {}
-  set index 0
+  set height [expr {round($::env(TOP_CROSSBAR_BAND) * $dbu / $row_height) * $row_height}]
+  set spine_low [$core yMin]
+  set spine_high [$core yMax]
+  set x_low [$core xMax]
+  set x_high [$core xMin]
   foreach slice [crossbar_slices] {
-    set pin_low 1e12
-    set pin_high -1e12
-    set seen {}
-    set frontier {}
+    set box [$slice getBBox]
+    if {[$slice getOrient] eq "R0"} {
+      set spine_high [expr {min($spine_high, [$box yMin])}]
+    } else {
+      set spine_low [expr {max($spine_low, [$box yMax])}]
+    }
+    if {[$box xMin] < $x_low} {
+      set x_low [$box xMin]
+      set x_high [$box xMax]
+    }
+  }
+  set bottom [expr {($spine_low + $spine_high - $height) / 2}]
+  set bottom [expr {[$core yMin] + ($bottom - [$core yMin]) / $row_height * $row_height}]
+  return [list $x_low $bottom $x_high [expr {$bottom + $height}]]
+}
+
+# Bands in order: one a slice, then the host. Each entry holds the band's
+# name, its box, the side its output gates face, and per bit the pin that
+# the band drives and the x that the bit is spread by.
+proc crossbar_bands {} {
+  set block [ord::get_db_block]
+  set bands {}
+  set first_column {}
+  foreach slice [crossbar_slices] {
+    set pins {}
+    set xs {}
     for {set bit 0} {$bit < 256} {incr bit} {
       set iterm [$slice findITerm "xbar_in_data\[$bit\]"]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         utl::error FLW 980 "[$slice getName]/xbar_in_data\[$bit\] is not connected"
       }
       lassign [$iterm getAvgXY] found x y
-      set pin_low [expr {min($pin_low, $x)}]
-      set pin_high [expr {max($pin_high, $x)}]
-      lappend frontier [list [$iterm getNet] $bit 0 $x]
+      lappend pins $iterm
+      lappend xs $x
     }
-    lappend spans [list $pin_low $pin_high]
+    if {[$slice getOrient] eq "R0"} {
+      set side high
+    } else {
+      set side low
+    }
+    lappend bands [list [$slice getName] [crossbar_band $slice] $side $pins $xs]
+    if {$first_column eq "" || [[$slice getBBox] xMin] < [lindex $first_column 0]} {
+      set first_column [list [[$slice getBBox] xMin] $xs]
+    }
+  }
+  set pins {}
+  for {set bit 0} {$bit < 256} {incr bit} {
+    set register [$block findInst [format {u_host_port.egress_stage_data\[%d\]_reg} $bit]]
+    if {$register eq "NULL" || [$register findITerm D] eq "NULL"
+        || [[$register findITerm D] getNet] eq "NULL"} {
+      utl::error FLW 983 "host egress stage register of bit $bit not found"
+    }
+    lappend pins [$register findITerm D]
+  }
+  lappend bands [list host [crossbar_host_band] low $pins [lindex $first_column 1]]
+  return $bands
+}
+
+proc crossbar_preplace {} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set bands [crossbar_bands]
+
+  # Bands reached by each cell, and the bit and depth it was first met at
+  set reach {}
+  set place {}
+  set spans {}
+  set index 0
+  foreach band $bands {
+    lassign $band name box side pins xs
+    lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+    set seen {}
+    set frontier {}
+    for {set bit 0} {$bit < 256} {incr bit} {
+      lappend frontier [list [[lindex $pins $bit] getNet] $bit 0 [lindex $xs $bit]]
+    }
     while {[llength $frontier]} {
       set next {}
       foreach entry $frontier {
@@ -87,12 +160,12 @@ proc crossbar_preplace {} {
         foreach iterm [$net getITerms] {
           if {[$iterm getIoType] ne "OUTPUT"} continue
           set inst [$iterm getInst]
-          set name [$inst getName]
-          if {![crossbar_combinational $inst] || [dict exists $seen $name]} continue
-          dict set seen $name 1
-          dict lappend reach $name $index
-          if {![dict exists $place $name]} {
-            dict set place $name [list $bit $depth $x]
+          set cell [$inst getName]
+          if {![crossbar_combinational $inst] || [dict exists $seen $cell]} continue
+          dict set seen $cell 1
+          dict lappend reach $cell $index
+          if {![dict exists $place $cell]} {
+            dict set place $cell [list $bit $depth $x]
           }
           foreach input [$inst getITerms] {
             if {[$input getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL"
@@ -107,29 +180,29 @@ proc crossbar_preplace {} {
     incr index
   }
 
-  # Each bit's cells stand together, the output gate nearest the slice and
-  # each level further into the spine, with neighbouring bits staggered
+  # Each bit's cells stand together, the output gate nearest the band's
+  # output side and each level further in, with neighbouring bits staggered
   # over four rows.
-  set slices [crossbar_slices]
-  set counts [lrepeat [llength $slices] 0]
-  dict for {name targets} $reach {
+  set counts [lrepeat [llength $bands] 0]
+  dict for {cell targets} $reach {
     if {[llength $targets] != 1} continue
+    set inst [$block findInst $cell]
+    if {[string match BUF* [[$inst getMaster] getName]]} continue
     set index [lindex $targets 0]
-    set slice [lindex $slices $index]
-    lassign [crossbar_band $slice] x_low y_low x_high y_high
-    lassign [dict get $place $name] bit depth pin_x
+    lassign [lindex $bands $index] name box side
+    lassign $box x_low y_low x_high y_high
+    lassign [dict get $place $cell] bit depth pin_x
     lassign [lindex $spans $index] pin_low pin_high
     set margin [expr {2 * $row_height}]
     set x [expr {$x_low + $margin + double($pin_x - $pin_low) / max(1.0, double($pin_high - $pin_low))
       * ($x_high - $x_low - 2 * $margin)}]
     set rows_in [expr {2 * (4 * min($depth, 3) + $bit % 4) + 1}]
-    if {[$slice getOrient] eq "R0"} {
+    if {$side eq "high"} {
       set y [expr {$y_high - $rows_in * $row_height}]
     } else {
       set y [expr {$y_low + ($rows_in - 1) * $row_height}]
     }
     set y [expr {max($y_low, min($y_high - $row_height, $y))}]
-    set inst [$block findInst $name]
     set width [[$inst getMaster] getWidth]
     set x [expr {round(max($x_low, min($x_high - $width, $x - $width / 2)))}]
     $inst setLocation $x $y
@@ -137,23 +210,23 @@ proc crossbar_preplace {} {
     odb::dbIntProperty_create $inst crossbar_band $index
     lset counts $index [expr {[lindex $counts $index] + 1}]
   }
-  foreach slice $slices count $counts {
+  foreach band $bands count $counts {
     if {$count == 0} {
-      utl::error FLW 981 "no crossbar cells found for [$slice getName]"
+      utl::error FLW 981 "no crossbar cells found for [lindex $band 0]"
     }
-    puts "Crossbar band of [$slice getName]: $count cells"
+    puts "Crossbar band of [lindex $band 0]: $count cells"
   }
 }
 
 proc crossbar_regions {} {
   set block [ord::get_db_block]
-  set slices [crossbar_slices]
   set groups {}
-  foreach slice $slices {
-    set region [odb::dbRegion_create $block crossbar_[$slice getName]]
-    odb::dbBox_create $region {*}[crossbar_band $slice]
+  foreach band [crossbar_bands] {
+    lassign $band name box
+    set region [odb::dbRegion_create $block crossbar_$name]
+    odb::dbBox_create $region {*}$box
     $region setRegionType INCLUSIVE
-    lappend groups [odb::dbGroup_create $region crossbar_[$slice getName]]
+    lappend groups [odb::dbGroup_create $region crossbar_$name]
   }
   set members 0
   foreach inst [$block getInsts] {
