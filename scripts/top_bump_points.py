@@ -7,7 +7,7 @@ bump feeds the M9 straps of its rail that lie under its pad, at four points
 on each, 4 um apart. The M9 straps (flow/top/pdn.tcl) are 1.6 um wide on a
 12 um pitch, VSS centred at 4.08 um and VDD at 6.08 um from the die's edge.
 """
-DIE = (427.68, 213.84)
+DIE = (449.28, 224.64)
 BUMP_PITCH = 50.0
 PAD = 16.0
 STRAP_PITCH = 12.0

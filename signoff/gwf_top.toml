@@ -26,6 +26,7 @@ VDD = [
   ["M9", 318.08, 19.00], ["M9", 318.08, 23.00], ["M9", 318.08, 27.00], ["M9", 318.08, 31.00],
   ["M9", 330.08, 19.00], ["M9", 330.08, 23.00], ["M9", 330.08, 27.00], ["M9", 330.08, 31.00],
   ["M9", 378.08, 19.00], ["M9", 378.08, 23.00], ["M9", 378.08, 27.00], ["M9", 378.08, 31.00],
+  ["M9", 426.08, 19.00], ["M9", 426.08, 23.00], ["M9", 426.08, 27.00], ["M9", 426.08, 31.00],
   ["M9", 18.08, 69.00], ["M9", 18.08, 73.00], ["M9", 18.08, 77.00], ["M9", 18.08, 81.00],
   ["M9", 30.08, 69.00], ["M9", 30.08, 73.00], ["M9", 30.08, 77.00], ["M9", 30.08, 81.00],
   ["M9", 78.08, 69.00], ["M9", 78.08, 73.00], ["M9", 78.08, 77.00], ["M9", 78.08, 81.00],
@@ -37,6 +38,7 @@ VDD = [
   ["M9", 318.08, 69.00], ["M9", 318.08, 73.00], ["M9", 318.08, 77.00], ["M9", 318.08, 81.00],
   ["M9", 330.08, 69.00], ["M9", 330.08, 73.00], ["M9", 330.08, 77.00], ["M9", 330.08, 81.00],
   ["M9", 378.08, 69.00], ["M9", 378.08, 73.00], ["M9", 378.08, 77.00], ["M9", 378.08, 81.00],
+  ["M9", 426.08, 69.00], ["M9", 426.08, 73.00], ["M9", 426.08, 77.00], ["M9", 426.08, 81.00],
   ["M9", 18.08, 119.00], ["M9", 18.08, 123.00], ["M9", 18.08, 127.00], ["M9", 18.08, 131.00],
   ["M9", 30.08, 119.00], ["M9", 30.08, 123.00], ["M9", 30.08, 127.00], ["M9", 30.08, 131.00],
   ["M9", 78.08, 119.00], ["M9", 78.08, 123.00], ["M9", 78.08, 127.00], ["M9", 78.08, 131.00],
@@ -48,6 +50,7 @@ VDD = [
   ["M9", 318.08, 119.00], ["M9", 318.08, 123.00], ["M9", 318.08, 127.00], ["M9", 318.08, 131.00],
   ["M9", 330.08, 119.00], ["M9", 330.08, 123.00], ["M9", 330.08, 127.00], ["M9", 330.08, 131.00],
   ["M9", 378.08, 119.00], ["M9", 378.08, 123.00], ["M9", 378.08, 127.00], ["M9", 378.08, 131.00],
+  ["M9", 426.08, 119.00], ["M9", 426.08, 123.00], ["M9", 426.08, 127.00], ["M9", 426.08, 131.00],
   ["M9", 18.08, 169.00], ["M9", 18.08, 173.00], ["M9", 18.08, 177.00], ["M9", 18.08, 181.00],
   ["M9", 30.08, 169.00], ["M9", 30.08, 173.00], ["M9", 30.08, 177.00], ["M9", 30.08, 181.00],
   ["M9", 78.08, 169.00], ["M9", 78.08, 173.00], ["M9", 78.08, 177.00], ["M9", 78.08, 181.00],
@@ -59,6 +62,7 @@ VDD = [
   ["M9", 318.08, 169.00], ["M9", 318.08, 173.00], ["M9", 318.08, 177.00], ["M9", 318.08, 181.00],
   ["M9", 330.08, 169.00], ["M9", 330.08, 173.00], ["M9", 330.08, 177.00], ["M9", 330.08, 181.00],
   ["M9", 378.08, 169.00], ["M9", 378.08, 173.00], ["M9", 378.08, 177.00], ["M9", 378.08, 181.00],
+  ["M9", 426.08, 169.00], ["M9", 426.08, 173.00], ["M9", 426.08, 177.00], ["M9", 426.08, 181.00],
 ]
 VSS = [
   ["M9", 52.08, 44.00], ["M9", 52.08, 48.00], ["M9", 52.08, 52.00], ["M9", 52.08, 56.00],
