@@ -82,7 +82,6 @@ module gwf_host_port
   logic                         egress_stage_tail;
   logic [VC_W-1:0]              egress_stage_vc;
   logic [FLIT_W-1:0]            egress_stage_data;
-  logic [DEPTH-1:0]             entry_clock;
   logic                         source_clock;
   logic                         egress_stage_clock;
   logic                         out_clock;
@@ -103,21 +102,19 @@ module gwf_host_port
     end
   end
 
-  // one clock gate per entry
+  // Entries load through an enable rather than a clock gate. The enable
+  // follows host_in_valid, which arrives 528 ps into the cycle, and a gate's
+  // CLK pin runs about 200 ps ahead of its registers, so the gate's enable
+  // check failed by 80 ps after the clock tree.
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
-    gwf_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (push & (write_index == INDEX_W'(e))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clock[e])
-    );
-
     logic [FLIT_W-1:0] stored_data;
     entry_t            stored;
 
-    always_ff @(posedge entry_clock[e]) begin
-      stored_data <= in_data;
-      stored <= pushed;
+    always_ff @(posedge clk) begin
+      if (push & (write_index == INDEX_W'(e))) begin
+        stored_data <= in_data;
+        stored <= pushed;
+      end
     end
 
     assign entry_data[e] = stored_data;
