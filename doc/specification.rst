@@ -572,7 +572,7 @@ latch. Shifting 1,100 flops at 100 MHz takes 11 us per pattern.
 Floorplan and clocking
 ----------------------
 
-The die is a 2:1 rectangle of 427.68 x 213.84 um. The slices' size comes
+The die is a 2:1 rectangle of 449.28 x 224.64 um. The slices' size comes
 from the scan-inserted netlist at 56% slice utilization, and the spine's
 height from the global route of the crossbar. A west column
 holds the top's pin logic, the spine runs east from it between two rows of
@@ -586,11 +586,11 @@ edge.
      - size (um)
      - contents
    * - west column
-     - 65.77 x 211.68 (core height)
+     - 87.37 x 222.48 (core height)
      - host port, AHB interface, BIST controller, reset synchronizers, clock entry
    * - spine
-     - 70.2 high, east of the west column
-     - crossbar multiplexers under the arbiters, credit counters, update broadcast, filters, configuration and BIST buses
+     - 81 high, east of the west column
+     - crossbar multiplexers in bands, arbiters, credit counters, update broadcast, filters, configuration and BIST buses
    * - north row
      - 3 slices of 109.242 x 69.12
      - slices 0, 1, 2, orientation R0
@@ -601,15 +601,19 @@ edge.
      - 10 (at most 12)
      - between neighbouring slices of a row
 
-The height is 2 x (1.08 + 1.62 + 69.12) + 70 = 213.64 um, snapped up to
-213.84 um on the 1.08 um grid (1.08 um core margin and a 1.62 um outer strip
-for the link port buffers on each side). The width is twice that, and the
+The height is 2 x (1.08 + 1.62 + 69.12) + 80 = 223.64 um, snapped up to
+224.64 um on the 1.08 um grid (1.08 um core margin and a 1.62 um outer strip
+for the link port buffers on each side), which makes the spine 81 um. The width is twice that, and the
 west column takes what the three slices, their channels and margins leave.
 The plan had a 50 um spine in a 390 x 195 um die. With the crossbar's
 multiplexers gathered in the middle of that spine, global routing
 overflowed by 6,427, and with each multiplexer in a band beside its slice
-by over 39,000 in the first rounds, so the spine was raised to 70 um. The
-west column grew with the die, from 26.9 to 65.8 um.
+by over 39,000 in the first rounds, so the spine was raised to 70 um.
+There the global route still overflowed in the gcell columns of the M5
+supply straps, whose M2 to M5 via stacks at every rail take horizontal
+tracks, and around the host's multiplexer, so the host's multiplexer got a
+band of its own and the spine was raised to 80 um. The west column grew
+with the die, from 26.9 to 87.4 um.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -686,26 +690,29 @@ M2 (0.036 um) is left to the cells in the spine.
 
    * - layer
      - pitch (um)
-     - tracks in 70.2 um
+     - tracks in 81 um
    * - M4
      - 0.048
-     - 1,462
+     - 1,687
    * - M6
      - 0.064
-     - 1,096
+     - 1,265
    * - M4 and M6
      -
-     - 2,558
+     - 2,952
 
 Each slice's output multiplexer is placed in a band of the spine beside
 that slice, 10.8 um deep and as wide as the slice, so each input bus runs
 the spine's length once and each output drops straight into its slice.
 Left to the placer, the seven multiplexers gather in the middle of the
-spine, where every input bus runs in and every output bus back out. M6
+spine, where every input bus runs in and every output bus back out. The
+host's multiplexer feeds the host port's egress registers in the west
+column, and its band lies in the middle of the spine under the first slice
+column, with each bit at the x of the same bit in that column's bands. M6
 over the slice rows is kept for crossbar signals, which adds 2 x 69.12 /
 0.064 = 2,160 tracks less the supply straps, and brings the demand of about
-2,100 wires to under half of the 4,700 tracks. The global router keeps a
-quarter of M2 and a fifth of M3 for cell pins, and 5% of M4 to M7.
+2,100 wires to under half of the 5,100 tracks. The global router keeps
+15% of M2 and M3 for cell pins, and 2% of M4 to M7.
 
 Main sizes and margins
 ----------------------

@@ -191,3 +191,66 @@ named most are buffered source-bus nets, then the host's own crossbar
 source (source_data, 144) and the host output multiplexer's data
 (u_crossbar.data, 144). The host's multiplexer has no band and the host
 port's source registers sit in the spine, so both are the first candidates.
+
+Run top-place-6: supply strap columns, the host band and an 80 um spine
+------------------------------------------------------------------------
+
+A global route of top-place-5's clock-tree database with 0.15, 0.15 and
+0.02 and the clock nets' non-default rule taken off, stopped after five
+rounds, read 1,629 of overflow, all of it horizontal. The overflowed
+gcells stand in single columns at x 153.9, 164.7, 175.6, 218.9, 229.7,
+240.5, 251.4, 262.2 and 273.0 um, which are the columns of the top's M5
+supply straps (every 10.8 um). There the M2 to M5 via stacks at every rail
+leave about 25 horizontal tracks a gcell. Between x 161 and 175 um, where
+the unbanded host multiplexer sat, the capacity was 16 to 22. Over the
+slices, gcells with an M6 supply strap keep 1 to 3 tracks, and those
+overflowed at the same x:
+
+::
+
+   violation type: Horizontal congestion
+     comment: capacity:28 usage:29 overflow:1
+     bbox = (164.7300, 98.0400) - (165.3000, 98.6100) on Layer -
+
+With the rule left on, the router ended its 30 rounds with overflow and
+then took the rule off one clock net and started its rounds again:
+
+::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_0_0_clk_regs
+   [INFO GRT-0102] Start extra iteration 1/30
+
+Run top-place-6 (commit 2f0de1b) gave the host's multiplexer a band of its
+own in the middle of the spine under the first slice column, each bit at
+the x of the same bit in that column's bands, so the six slice buses end
+where they already ended. Buffers are no longer held in the bands, so the
+select fan-out chains that synthesis built are removed and rebuilt by the
+placer's repair. The spine is 81 um (80 asked, snapped on the 1.08 um
+grid), the die 449.28 x 224.64 um and the west column 87.37 um. The route
+stage takes the clock rule off before global routing.
+
+Each band held 1,285 or 1,286 cells. Placement ended at -0.04 ps (func,
+SS). A trial global route of the placed database with the route stage's
+settings had no overflow after its first pass (1 min 5 s):
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1757568        597149           33.98%             0 /  0 /  0
+   M4             1828799        634143           34.68%             0 /  0 /  0
+   M6             1692833        368514           21.77%             0 /  0 /  0
+   Total         11527168       2696705           23.39%             0 /  0 /  0
+
+During the clock tree's setup repair the worst endpoint stayed at the
+enable of a host port entry clock gate:
+
+::
+
+   550* | ... |  -80.838 |    -3866.4 |   -26352.1 |    707 | u_host_port.gen_entry\[3\].u_entry_gate.u_icg/ENA
+
+host_in_valid arrives 528 ps into the cycle, and each entry gate's CLK pin
+runs about 200 ps ahead of its 270 registers, which leaves the gate's
+enable about 120 ps for the input buffer and three gates. The run was
+stopped there, and the entries now load through an enable instead of a
+clock gate (commit 8b37628), which puts the same input on multiplexers
+clocked with the other registers.

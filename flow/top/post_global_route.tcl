@@ -1,16 +1,23 @@
 # Timing on global-route parasitics, judged before detailed routing
 estimate_parasitics -global_routing
 
-# Hold left after the flow's repair
-# The delay cells are legalized and routed incrementally, and the guides
-# that detailed routing reads are written again.
+# Long wires and hold
+# Without repair on the routed wires the spine's long nets read up to
+# 250 ps a stage (setup -265.6 ps), so they are buffered here, and hold
+# left after the tree gets delay cells. The new cells are legalized with
+# the regions and routed incrementally, and the guides that detailed
+# routing reads are written again.
 source $::env(TOP_FLOW_DIR)/hold_mend.tcl
 global_route -start_incremental
-if {[hold_mend 4]} {
-  source $::env(TOP_FLOW_DIR)/region_adopt.tcl
-  detailed_placement
-  check_placement -verbose
+repair_design
+estimate_parasitics -global_routing
+hold_mend 4
+source $::env(TOP_FLOW_DIR)/region_adopt.tcl
+if {[catch {detailed_placement}]} {
+  utl::warn FLW 975 "legalizing again with a reach of 2000 sites and 600 rows"
+  detailed_placement -max_displacement {2000 600}
 }
+check_placement -verbose
 global_route -end_incremental
 write_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing
