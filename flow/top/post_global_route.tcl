@@ -3,14 +3,17 @@ estimate_parasitics -global_routing
 
 # Long wires and hold
 # Without repair on the routed wires the spine's long nets read up to
-# 250 ps a stage (setup -265.6 ps), so they are buffered here, and hold
-# left after the tree gets delay cells. The new cells are legalized with
+# 250 ps a stage (setup -265.6 ps), so they are buffered and sized here,
+# and hold left after the tree gets delay cells. Setup repair is capped at
+# 150 rounds: in the stock step it reached -76.6 ps in 47 rounds and then
+# gained nothing on the crossbar valid paths for 1,500 more. The new cells are legalized with
 # the regions and routed incrementally, and the guides that detailed
 # routing reads are written again.
 source $::env(TOP_FLOW_DIR)/hold_mend.tcl
 global_route -start_incremental
 repair_design
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 150
 hold_mend 4
 source $::env(TOP_FLOW_DIR)/region_adopt.tcl
 if {[catch {detailed_placement}]} {
