@@ -6,15 +6,12 @@ estimate_parasitics -global_routing
 # 250 ps a stage (setup -265.6 ps), so they are buffered and sized here,
 # and hold left after the tree gets delay cells. Setup repair is capped at
 # 150 rounds: in the stock step it reached -76.6 ps in 47 rounds and then
-# gained nothing on the crossbar valid paths for 1,500 more. At the
-# Liberty's 320 ps slew limit, repair left the crossbar source nets with
-# stages of up to 300 ps (an INVx3 on 23 fF of spine wire at 224 ps slew),
-# so it buffers here to 112 ps and at most 80 um of wire a stage. The new cells are legalized with
+# gained nothing on the crossbar valid paths for 1,500 more. The new cells are legalized with
 # the regions and routed incrementally, and the guides that detailed
 # routing reads are written again.
 source $::env(TOP_FLOW_DIR)/hold_mend.tcl
 global_route -start_incremental
-repair_design -max_wire_length 80 -slew_margin 65
+repair_design
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 150
 hold_mend 4
