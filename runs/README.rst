@@ -185,6 +185,28 @@ the cause and the fix.
      - -
      - -
      - top-placement.rst
+   * - top-place-6
+     - top
+     - placement, trial global route
+     - 2f0de1b, 81 um spine, host band
+     - -0.04
+     - -
+     - -
+     - 0 (trial on the placed database)
+     - -
+     - -
+     - top-placement.rst
+   * - top-place-7
+     - top
+     - global route
+     - 8b37628 RTL, route stage aefe401
+     - -102.8
+     - -48,683
+     - -0.1
+     - 0
+     - -
+     - -
+     - top-placement.rst
    * - slice-ir-14
      - slice
      - sign-off ir

@@ -254,3 +254,52 @@ enable about 120 ps for the input buffer and three gates. The run was
 stopped there, and the entries now load through an enable instead of a
 clock gate (commit 8b37628), which puts the same input on multiplexers
 clocked with the other registers.
+
+Run top-place-7: first routed top
+---------------------------------
+
+Run top-place-7 is top-place-6 with the entry registers loaded through an
+enable (commit 8b37628). The bands held 1,285 or 1,286 cells each.
+Placement ended at -28.3 ps (TNS -2,698), the worst paths being the east
+slices' requests into the output ports, which the placer put between x 155
+and 175 um, about 250 um from slices 2 and 5:
+
+::
+
+   -28.3   248.2  u_slice2/req_dependent (370 153) -> gen_output[1].u_output_port.owner[8]_reg/D (158 116)
+   -17.5   103.9  host_in_valid (0 99) -> u_host_port.gen_entry[0].stored_data[30]_reg/D (81 76)
+
+The trunk put the slices' registers at 574.8 ps and the top's at 576.2 ps
+(slow; 371.7 and 370.4 ps fast). After the tree, setup was -23.7 ps (TNS
+-2,736) and hold +8.4 ps. Global routing had no overflow after its first
+pass (1 min 30 s, M2 35%, M4 33%, M6 23%).
+
+Global-route parasitics made the spine's long nets much slower than the
+placement estimate. The stock repair inside the global route step took
+setup from -202.7 ps to -76.6 ps in 47 rounds, then held there for 1,500
+rounds on the crossbar valid inputs of slices 2 and 5, and its hold buffers
+could not be legalized:
+
+::
+
+   [ERROR DPL-0036] Detailed placement failed.
+
+Without that repair the global route read -265.6 ps. The route stage now
+runs repair_design, 150 rounds of setup repair and the hold delay cells in
+its own hook, which legalizes with the regions. It read -102.8 ps (TNS
+-48,683) and hold -0.1 ps. The worst path is a slice 2 output bit into the
+band of slice 5 through the bit's buffer tree, whose stages under the
+Liberty's 320 ps slew limit reach 296 ps:
+
+::
+
+   2   23.1  223.7  296.2 1151.4 ^ _28580_/Y (INVx3_ASAP7_75t_SL)
+                            -102.8   slack (VIOLATED)
+
+Most of the 1,231 hold delay cells went to the host port's entry registers,
+whose data comes straight from host_in_data with no budget at the fast
+corner. Repair with repeaters every 80 um and a 112 ps slew target had not
+finished its first thousand nets after 30 minutes and was stopped.
+Detailed routing was started from the -102.8 ps database, below the
+route stage's usual -30 ps floor, so that the first routed pass of the top
+lists every miss.
