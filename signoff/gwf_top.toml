@@ -214,29 +214,30 @@ output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# AHB clock crossing, asynchronous outside shift
+# AHB clock crossing. In shift the synchronizers and the held words are
+# the same flops, so the same schemes stand.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.request_toggle_reg", "u_control.acknowledge_toggle_reg"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "shift"]
 reason = "request and acknowledge toggles of the AHB handshake"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.request_target*", "u_control.request_addr*", "u_control.request_write_reg", "u_control.request_wdata*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "shift"]
 reason = "request words, held while the request toggle crosses"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.response_error_reg", "u_control.response_rdata*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "shift"]
 reason = "response words, held while the acknowledge toggle crosses"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_control.core_reset_synced_reg"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "shift"]
 reason = "core reset state, copied to the AHB side"
 
 # Reset pins
@@ -255,9 +256,15 @@ reason = "test_mode holds the synchronized resets inactive, and the synchronizer
 # Scan, added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and chains are stitched after placement"
+
+# Unread AHB inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are 32-bit words, so the byte offset is never used, and only htrans[1] tells an active transfer from IDLE and BUSY"
 
 # Scan lockup latches
 [[allow]]
