@@ -255,10 +255,10 @@ reason = "test_mode holds the synchronized resets inactive, and the synchronizer
 
 # Scan, added after synthesis
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops at the floorplan and chains are stitched after placement"
+reason = "flops become scan flops at the floorplan and chains are stitched after placement, which rewires the slices' scan inputs; with scan_en at 0 the slices never read them"
 
 # Unread AHB inputs
 [[allow]]
