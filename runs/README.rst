@@ -207,6 +207,17 @@ the cause and the fix.
      - -
      - -
      - top-placement.rst
+   * - top-route-1
+     - top
+     - detailed route, GDS, sign-off
+     - 8b37628 RTL, flow aefe401
+     - -235.7 (func SS)
+     - -59,110
+     - -43.4 (FF); shift -409.2
+     - 0
+     - 0 routing violations; deck run in its own run
+     - 5,054 um2 top cells, die 449.28 x 224.64 um
+     - top-route.rst, top-flat-timing.rst
    * - slice-ir-14
      - slice
      - sign-off ir
@@ -253,7 +264,8 @@ the cause and the fix.
      - bench-dependent-rule.rst
 
 The cell count that fixed the planned size is in cell-count.rst. The
-routed slice is in gwf_slice_layout.png. The placed top of top-place-5, with
+routed slice is in gwf_slice_layout.png. The placed top of top-place-7, with
 its crossbar bands in red, is in gwf_top_placement.png (drawn by
 flow/top/placement_image.py from the clock-tree database's DEF), and the
-placed top of top-place-2 in gwf_top_layout.png.
+routed top of top-route-1 in gwf_top_layout.png (flow/top/layout_image.py
+on its GDS).

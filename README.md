@@ -12,10 +12,12 @@ all 42 SRAMs.
 
 ![Routed port slice](runs/gwf_slice_layout.png)
 
-![Placed top level, crossbar bands in red](runs/gwf_top_placement.png)
+![Routed top level: M4 green, M6 blue, M7 orange](runs/gwf_top_layout.png)
 
 The port slice passes its whole sign-off run (SIGNOFF PASS, run
-slice-signoff-2). The top is not routed, so the design is not signed off.
+slice-signoff-2). The top is routed to GDS and has been through a full
+sign-off run (top-route-1), which fails on timing, slew and the items in
+signoff/pending, so the design is not signed off.
 The table below gives each target against
 the latest measured figure, with the run and the commit that produced it;
 signoff/pending lists every open item with its figure.
@@ -24,22 +26,22 @@ signoff/pending lists every open item with its figure.
 |---|---|---|---|
 | core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +9.6 ps, hold +7.9 ps in func, bist and shift; the slice's whole sign-off run reads SIGNOFF PASS | slice-signoff-2 on the backend-2 layout, dab5b4a |
 | core clock, slice placed | within 48 ps before the tree | setup +23.8 ps at SS | slice-ci, 9f8546a |
-| core clock, top | as above | placed: setup -0.05 ps in func at SS; after the tree setup -36.6 ps (TNS -1,687), hold +4.3 ps; global route still overflowing (291 after 25 rounds; 42 at lower adjustments), so the top is not routed | top-place-5, b5c7f34 with the route settings of ecfce16 |
+| core clock, top | as above | routed, sign-off parasitics: setup -235.7 ps in func at SS (1,829 of 10,751 endpoints), hold -43.4 ps at FF (194 endpoints), shift hold -409.2 ps; see signoff/pending | top-route-1: RTL 8b37628, flow aefe401 |
 | sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille | bench `+test=workload`, CI run at 9f8546a |
 | latency at an idle input | at most 15 cycles | 12 cycles | bench `+test=latency`, 9f8546a |
 | congestion estimate used 6 cycles after arrival | every decision | all checks pass | bench `+test=congestion`, 9f8546a |
 | BIST of 42 SRAMs | under 4,000 cycles, one flag per SRAM | 2,568 cycles; a stuck bit flags its SRAM alone (route table, history, buffer) | bench `+test=bist` runs, 9f8546a |
 | slice utilization from the scan-inserted netlist | 56% | 56.4% | scripts/check_floorplan.tcl in CI, 9f8546a |
-| outline and channels | 2:1, channels at most 12 um | 427.68 x 213.84 um with a 70 um spine, widest channel 9.99 um | scripts/check_channels.tcl on the placed top, top-place-5 |
-| SLVT share | at most 25% | slice 0%, top 2.2%, assembled 0.47% (clock-tree netlist of the top) | scripts/check_vt_share.py, 91af514 |
+| outline and channels | 2:1, channels at most 12 um | 449.28 x 224.64 um with an 81 um spine, widest channel 9.99 um | scripts/check_channels.tcl on the routed top, top-route-1 |
+| SLVT share | at most 25% | slice 0%, top 6.11%, assembled 1.53% | scripts/check_vt_share.py on the final netlists, top-route-1 |
 | static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS, fed at fourteen M6 rows per rail; top and sum not run | slice-signoff-2, dab5b4a |
-| scan | 32 chains of at most 1,100 flops within 5% | 721 to 722 flops, 0.14% apart; shift simulation of 32 chains passes (786 cycles) | scripts/scan_report.py and scripts/scan_shift.sh on the clock-tree netlist of top-place-5 |
+| scan | 32 chains of at most 1,100 flops within 5% | 721 to 722 flops, 0.14% apart; shift simulation of 32 chains passes (786 cycles) | scripts/scan_report.py and scripts/scan_shift.sh on the routed netlist of top-route-1 |
 | SRAM setup margin with BIST multiplexers | at least 48 ps | worst 51.3 ps (route table to history address 486 ps) | scripts/check_sram_margin.tcl on backend-2, c398d45 |
 | slice routing layers | M1 to M5 | met (routing check) | slice sign-off backend-2, c398d45 |
 | slice DRC and LVS | no error class beyond a stock block's | pass | slice sign-off backend-2, c398d45 |
 | coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control; top coverage pass, 29 of 30, 18 of 20 | slice-signoff-2 and `make mutants`, dab5b4a |
 | control outputs known after reset | none unknown | pass | scripts/xcheck.sh in CI, 9f8546a |
-| flat timing across both levels | every mode closes | not run: the top has no routed layout yet | - |
+| flat timing across both levels | every mode closes | fails: func and bist setup -190.4 ps (slow), hold -53.9 ps (fast); shift hold -303.3 ps | scripts/flat_timing.tcl, runs/top-flat-timing.rst, top-route-1 |
 
 ## Documents
 
@@ -75,6 +77,7 @@ check, and `signoff run --early` on both levels. Other targets:
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | both Murphi models (outside CI) |
 | `make slice-place`, `make top-place` | each level through detailed placement |
+| `make top-eco` | setup repair by sizing on the routed top, with the touched nets routed again (not part of the chain to GDS) |
 | `make signoff` | both levels to GDS, hand-off views, a full sign-off run of each and the project's own checks |
 
 Stages keep their databases under build/ and run again only when the
@@ -85,22 +88,28 @@ content of their inputs changes. build/ is not part of the repository.
 Every failing sign-off item stands in signoff/pending with its figure.
 Beyond those:
 
-- The top has been through the clock tree but not routed. With the
-  crossbar's multiplexers in bands beside their slices and the spine raised
-  to 70 um, global route overflow fell from 6,427 (50 um, multiplexers in
-  the middle) to 291 after 25 rounds, and to 42 with lower layer
-  adjustments (0.15, 0.15, 0.02), but each round takes minutes and
-  neither had reached zero, so detailed routing was not started
-  (runs/top-placement.rst). There is no top GDS, no top sign-off run, no
-  flat timing across both levels and no IR sum; the scripts for them
-  (scripts/flat_timing.tcl, scripts/check_ir_sum.py) fail for want of the
-  top's layout.
-- After the top's clock tree, setup misses by 36.6 ps: an output port's
-  select fans out to 256 gates through the BUFx2 chain that synthesis built,
-  and host_in_valid reaches the host port's entry clock-gate enables, whose
-  CLK pins sit 206 ps ahead of their registers.
-- The die grew to 427.68 x 213.84 um to keep 2:1 with the taller spine, so
-  the west column is 65.8 um wide, mostly empty.
+- The top is routed to GDS (top-route-1) but misses timing. The crossbar's
+  source bits and selects run up to 250 um along the spine, and with the
+  Liberty's 320 ps slew limit their buffer trees keep slow stages; sign-off
+  reads setup -235.7 ps in func at SS and flat timing -190.4 ps. The top's
+  clock tree is balanced against the slices on average, so its registers
+  beside slices 2 and 5 are about 150 ps later than those slices' own,
+  which gives hold misses of up to -53.9 ps across the boundary at FF. The
+  AHB request words into the configuration registers miss hold by up to
+  409 ps in shift, where the constraints do not treat them as a crossing.
+  Detailed routing was started from a global route at -102.8 ps, below the
+  route stage's usual floor, so that this pass lists every miss
+  (runs/top-route.rst, runs/top-flat-timing.rst).
+- The setup ECO (flow/top/eco.tcl, `make top-eco`) reached -77.1 ps by
+  sizing alone on the extracted routed database, but its detailed route was
+  killed for memory while the sign-off run ran, so it is not in the chain
+  to GDS and no figure here rests on it.
+- The route stage puts its hold delay cells at the failing D pins. On the
+  host port's entry registers the timer gave those pins no usable setup
+  slack, so their hold misses were left, and a delay cell there would also
+  slow the enable from host_in_valid.
+- The die grew to 449.28 x 224.64 um to keep 2:1 with the 81 um spine, so
+  the west column is 87.4 um wide, mostly empty.
 - Two slice mutants survive. The history SRAM's write enable stuck at 1 in
   BIST only causes extra reads that are never compared, and the packet
   queue's full guard cannot fire while the partner keeps to its credits (16
@@ -123,7 +132,6 @@ Beyond those:
   ``test_mode``; the specification states this.
 - `make signoff` has been written and checked with stubbed tools but not
   run end to end.
-- RTL freeze is not declared. The top has not been routed, and its two
-  setup misses after the tree (the select fan-out and the host port's
-  clock-gate enables) may call for RTL changes: a registered copy of each
-  select per band, or an earlier enable for the entry gates.
+- RTL freeze is not declared. The top's setup misses on the crossbar may
+  still call for RTL changes, such as a registered copy of each output's
+  select in its band.
