@@ -25,9 +25,10 @@ module fakeregfile_64x64 (
 
 
   // A gate-level netlist flattens the slice, so its SRAMs carry one escaped
-  // name such as \u_u_buffer.g_macro[1].u_ram. The target matches when its
-  // first name (the slice) is a name in the path and its last two names end
-  // the path, with brackets and escapes left out on both sides.
+  // name such as \u_u_buffer.g_macro[1].u_ram, and a flattened top names a
+  // slice \u_u_slice1. The target matches when its first name (the slice),
+  // alone or after u_, is a name in the path and its last two names end the
+  // path, with brackets and escapes left out on both sides.
   function automatic string plain(input string path);
     string result;
     result = "";
@@ -71,6 +72,12 @@ module fakeregfile_64x64 (
     if (full.len() < tail.len() || full.substr(full.len() - tail.len(), full.len() - 1) != tail) begin
       return 1'b0;
     end
+    for (int i = 0; i + head.len() <= full.len(); i++) begin
+      if (full.substr(i, i + head.len() - 1) == head) begin
+        return 1'b1;
+      end
+    end
+    head = {".u_", wanted.substr(0, first_dot)};
     for (int i = 0; i + head.len() <= full.len(); i++) begin
       if (full.substr(i, i + head.len() - 1) == head) begin
         return 1'b1;
