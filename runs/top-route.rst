@@ -81,9 +81,9 @@ slices' scan inputs, which stitching rewires).
    * - ir
      - VDD 4.41% at slice 2, VSS 7.06% at slice 5 (limit 1.75%)
    * - rtl
-     - 168 registers of the AHB, configuration and BIST control differ; slices 0 and 3's scan inputs and five slices' rst_n
+     - 168 registers of the AHB, configuration and BIST control differ, behind state machines that synthesis re-encodes one-hot; slices 0 and 3's scan inputs, and five slices' rst_n, whose six equal reset registers synthesis merges; with those registers listed as retimed and the scan inputs held, rtl passes (signoff_top_rtl)
    * - gatesim
-     - 18 of 24: the three BIST stuck-bit runs flag nothing on either netlist, because the flattened top names a slice ``\u_u_slice1`` and the SRAM models looked for ``u_slice1``
+     - 18 of 24: the three BIST stuck-bit runs flag nothing on either netlist, because the flattened top names a slice ``\u_u_slice1`` and the SRAM models looked for ``u_slice1``; with the models fixed, 24 of 24 (signoff_top_gatesim)
    * - levels
      - the slice's passing run predates the host port's RTL change, which its design file lists
    * - record
