@@ -15,9 +15,10 @@ all 42 SRAMs.
 ![Routed top level: M4 green, M6 blue, M7 orange](runs/gwf_top_layout.png)
 
 The port slice passes its whole sign-off run (SIGNOFF PASS, run
-slice-signoff-2). The top is routed to GDS and has been through a full
-sign-off run (top-route-1), which fails on timing, slew and the items in
-signoff/pending, so the design is not signed off.
+slice-signoff-2). The top is routed to GDS and has been through every
+sign-off check (top-route-1, the deck in a run of its own), which fails on
+timing, slew, IR drop and the items in signoff/pending, so the design is
+not signed off.
 The table below gives each target against
 the latest measured figure, with the run and the commit that produced it;
 signoff/pending lists every open item with its figure.
@@ -34,7 +35,7 @@ signoff/pending lists every open item with its figure.
 | slice utilization from the scan-inserted netlist | 56% | 56.4% | scripts/check_floorplan.tcl in CI, 9f8546a |
 | outline and channels | 2:1, channels at most 12 um | 449.28 x 224.64 um with an 81 um spine, widest channel 9.99 um | scripts/check_channels.tcl on the routed top, top-route-1 |
 | SLVT share | at most 25% | slice 0%, top 6.11%, assembled 1.53% | scripts/check_vt_share.py on the final netlists, top-route-1 |
-| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS, fed at fourteen M6 rows per rail; top and sum not run | slice-signoff-2, dab5b4a |
+| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS (slice-signoff-2, dab5b4a); top 4.41% on VDD, 7.06% on VSS, so the sum fails too | top-route-1 |
 | scan | 32 chains of at most 1,100 flops within 5% | 721 to 722 flops, 0.14% apart; shift simulation of 32 chains passes (786 cycles) | scripts/scan_report.py and scripts/scan_shift.sh on the routed netlist of top-route-1 |
 | SRAM setup margin with BIST multiplexers | at least 48 ps | worst 51.3 ps (route table to history address 486 ps) | scripts/check_sram_margin.tcl on backend-2, c398d45 |
 | slice routing layers | M1 to M5 | met (routing check) | slice sign-off backend-2, c398d45 |
@@ -100,10 +101,24 @@ Beyond those:
   Detailed routing was started from a global route at -102.8 ps, below the
   route stage's usual floor, so that this pass lists every miss
   (runs/top-route.rst, runs/top-flat-timing.rst).
-- The setup ECO (flow/top/eco.tcl, `make top-eco`) reached -77.1 ps by
-  sizing alone on the extracted routed database, but its detailed route was
-  killed for memory while the sign-off run ran, so it is not in the chain
-  to GDS and no figure here rests on it.
+- The setup ECO (flow/top/eco.tcl, `make top-eco`) read -77.1 ps after
+  sizing on the extracted routed database, before its 3,977 touched nets
+  were routed again. That detailed route was killed for memory while the
+  sign-off run ran, so the ECO is not in the chain to GDS and no figure
+  here rests on it.
+- The top's static drop is 4.41% on VDD and 7.06% on VSS at the east
+  slices, against its 1.75% share. The slices draw their current through
+  the top's M7 straps and fourteen narrow M6 rows a rail, which were sized
+  for the drop inside the slice. The sum with the slice's own drop is over
+  the 2.5% limit on both rails.
+- Synthesis merges the six equal slice reset registers into one flop that
+  drives all six slices, and re-encodes the AHB slave's and the BIST
+  controller's state machines; sign-off lists those registers as retimed.
+- The first top run failed structure, crossings and equiv on listings the
+  configuration lacked (three AHB inputs the design never reads, the AHB
+  handshake in shift, the slices' rewired scan inputs), and rtl on the
+  registers above; each passed in a run of its own once listed, but no
+  whole run of the top has been repeated since.
 - The route stage puts its hold delay cells at the failing D pins. On the
   host port's entry registers the timer gave those pins no usable setup
   slack, so their hold misses were left, and a delay cell there would also
