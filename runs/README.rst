@@ -215,7 +215,7 @@ the cause and the fix.
      - -59,110
      - -43.4 (FF); shift -409.2
      - 0
-     - 0 routing violations; deck run in its own run
+     - 0 routing violations; deck passes on 207 of 1,035 windows
      - 5,054 um2 top cells, die 449.28 x 224.64 um
      - top-route.rst, top-flat-timing.rst
    * - slice-ir-14

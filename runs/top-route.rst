@@ -65,13 +65,15 @@ configuration lacked, which were added and passed in runs of their own
 design never reads), crossings (the AHB handshake in shift) and equiv (the
 slices' scan inputs, which stitching rewires).
 
-.. list-table:: Sign-off run of top-route-1 (all checks but drc)
+.. list-table:: Sign-off runs of top-route-1
    :header-rows: 1
 
    * - check
      - result
    * - lock, design, bench (16 of 16), coverage, mutants, size, placement, macros, grid, routing, lvs, power, parasitics, corners, clocks, sdc, constrained, exceptions, goals
      - pass
+   * - drc (its own run, signoff_top_drc, 72 min)
+     - pass on 207 of the die's 1,035 windows; 93,854 markers in 20 rules that stock blocks break too, not judged
    * - structure, crossings, equiv
      - fail on missing listings; pass once listed (signoff_top_fix, signoff_top_fix2)
    * - slack
