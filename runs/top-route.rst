@@ -51,8 +51,19 @@ beside the sign-off run and was killed by the kernel at 30.7 GB:
 
    Out of memory: Killed process 5977 (openroad.bin) total-vm:31245140kB, anon-rss:30685480kB
 
-So the ECO is not part of the chain to GDS, and the sign-off figures below
-are of the routed database without it.
+Run again alone on six threads, the same detailed route read 3,361,570
+violations at 60% of its first round after 16 minutes, and was stopped:
+
+::
+
+   Completing 60% with 3361570 violations.
+   elapsed time = 00:16:07, memory = 34254.96 (MB).
+
+The script makes the global route again for every net before the repair,
+and the detailed router then seems to treat far more than the 3,977
+touched nets as open; this was not diagnosed further. So the ECO is not
+part of the chain to GDS, and the sign-off figures below are of the routed
+database without it.
 
 Sign-off run
 ------------

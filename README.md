@@ -105,8 +105,9 @@ Beyond those:
 - The setup ECO (flow/top/eco.tcl, `make top-eco`) read -77.1 ps after
   sizing on the extracted routed database, before its 3,977 touched nets
   were routed again. That detailed route was killed for memory while the
-  sign-off run ran, so the ECO is not in the chain to GDS and no figure
-  here rests on it.
+  sign-off run ran, and run alone it read 3.36 million violations at 60% of
+  its first round and was stopped, so the ECO is not in the chain to GDS
+  and no figure here rests on it.
 - The top's static drop is 4.41% on VDD and 7.06% on VSS at the east
   slices, against its 1.75% share. The slices draw their current through
   the top's M7 straps and fourteen narrow M6 rows a rail, which were sized
