@@ -218,6 +218,17 @@ the cause and the fix.
      - 0 routing violations; deck passes on 207 of 1,035 windows
      - 5,054 um2 top cells, die 449.28 x 224.64 um
      - top-route.rst, top-flat-timing.rst
+   * - slice-signoff-3
+     - slice
+     - sign-off, every check
+     - 7b1365e, backend-2 layout
+     - +9.6
+     - 0
+     - +7.9
+     - -
+     - 0
+     - 2,972 um2 cells
+     - runs/signoff.csv
    * - slice-ir-14
      - slice
      - sign-off ir

@@ -98,7 +98,7 @@ slices' scan inputs, which stitching rewires).
    * - gatesim
      - 18 of 24: the three BIST stuck-bit runs flag nothing on either netlist, because the flattened top names a slice ``\u_u_slice1`` and the SRAM models looked for ``u_slice1``; with the models fixed, 24 of 24 (signoff_top_gatesim)
    * - levels
-     - the slice's passing run predates the host port's RTL change, which its design file lists
+     - the slice's passing run predates the host port's RTL change, which its design file lists; the slice's whole run was repeated on the current RTL and testbench and passes (slice-signoff-3, 28 checks)
    * - record
      - no recorded row for the top in runs/signoff.csv
 

@@ -14,8 +14,9 @@ all 42 SRAMs.
 
 ![Routed top level: M4 green, M6 blue, M7 orange](runs/gwf_top_layout.png)
 
-The port slice passes its whole sign-off run (SIGNOFF PASS, run
-slice-signoff-2). The top is routed to GDS and has been through every
+The port slice passes its whole sign-off run (SIGNOFF PASS, runs
+slice-signoff-2 and slice-signoff-3, the latter on the current RTL and
+testbench). The top is routed to GDS and has been through every
 sign-off check (top-route-1, the deck in a run of its own), which fails on
 timing, slew, IR drop and the items in signoff/pending, so the design is
 not signed off.
@@ -35,7 +36,7 @@ signoff/pending lists every open item with its figure.
 | slice utilization from the scan-inserted netlist | 56% | 56.4% | scripts/check_floorplan.tcl in CI, 9f8546a |
 | outline and channels | 2:1, channels at most 12 um | 449.28 x 224.64 um with an 81 um spine, widest channel 9.99 um | scripts/check_channels.tcl on the routed top, top-route-1 |
 | SLVT share | at most 25% | slice 0%, top 6.11%, assembled 1.53% | scripts/check_vt_share.py on the final netlists, top-route-1 |
-| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS (slice-signoff-2, dab5b4a); top 4.41% on VDD, 7.06% on VSS, so the sum fails too | top-route-1 |
+| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS; top 4.41% on VDD, 7.06% on VSS; sum 5.14% and 7.69% (scripts/check_ir_sum.py) | top-route-1, slice-signoff-3 |
 | scan | 32 chains of at most 1,100 flops within 5% | 721 to 722 flops, 0.14% apart; shift simulation of 32 chains passes (786 cycles) | scripts/scan_report.py and scripts/scan_shift.sh on the routed netlist of top-route-1 |
 | SRAM setup margin with BIST multiplexers | at least 48 ps | worst 51.3 ps (route table to history address 486 ps) | scripts/check_sram_margin.tcl on backend-2, c398d45 |
 | slice routing layers | M1 to M5 | met (routing check) | slice sign-off backend-2, c398d45 |
