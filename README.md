@@ -42,7 +42,7 @@ signoff/pending lists every open item with its figure.
 | slice routing layers | M1 to M5 | met (routing check) | slice sign-off backend-2, c398d45 |
 | slice DRC and LVS | no error class beyond a stock block's | pass | slice sign-off backend-2, c398d45 |
 | top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | routing, lvs and drc pass (the deck on 207 of 1,035 windows) | top-route-1 |
-| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control; top coverage pass, 29 of 30, 18 of 20 | slice-signoff-2 and `make mutants`, dab5b4a |
+| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control (slice-signoff-3); top 100% lines and branches, 29 of 30, 18 of 20 on RTL 8b37628 | slice-signoff-3; top-route-1 sign-off run |
 | control outputs known after reset | none unknown | pass | scripts/xcheck.sh in CI, 9f8546a |
 | flat timing across both levels | every mode closes | fails: func and bist setup -190.4 ps (slow), hold -53.9 ps (fast); shift hold -303.3 ps | scripts/flat_timing.tcl, runs/top-flat-timing.rst, top-route-1 |
 
