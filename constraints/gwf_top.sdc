@@ -94,21 +94,21 @@ set_output_delay {*}$core_outside -max 528 $host_outputs
 set_output_delay {*}$core_outside -min 0 $host_outputs
 
 # Test ports
-# The tester drives and samples them on clk, so half of its period is left
-# outside for the inputs in every mode (5 ns in shift). In func and bist they
-# reach only scan muxes that case analysis holds, and the slices' scan pins.
-# scan_out is sampled only in shift, so in func and bist it keeps 10% outside,
-# enough for the pin, because each chain end returns from the east edge of
-# slices 2 and 5 across the whole die. The flow gives the test ports no
-# outside delay, because their paths are real only at the shift period and
-# each slice's scan_en takes most of a core period inside.
+# The tester drives and samples them on clk. In shift, half of its period is
+# left outside (5 ns). In func and bist the test pins are static, so inputs
+# and scan_out keep 10% outside, enough for the pin. Their paths there end
+# only at scan inputs and at scan muxes that case analysis holds, and a scan
+# input into an hclk register falls under the crossing bound below, which
+# counts the reference register's clock latency into the input delay. The
+# flow gives the test ports no outside delay, because their paths are real
+# only at the shift period and each slice's scan_en takes most of a core
+# period inside.
 set test_inputs [get_ports {scan_in* scan_en test_mode bist_mode}]
 set test_outputs [get_ports scan_out*]
-set test_delay [expr {$top_mode eq "flow" ? 0.0 : 0.5 * $clk_period}]
-set test_out_delay [expr {$top_mode eq "flow" ? 0.0 : ($top_mode eq "shift" ? 0.5 : 0.1) * $clk_period}]
+set test_delay [expr {$top_mode eq "flow" ? 0.0 : ($top_mode eq "shift" ? 0.5 : 0.1) * $clk_period}]
 set_input_delay {*}$core_outside -max $test_delay $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
-set_output_delay {*}$core_outside -max $test_out_delay $test_outputs
+set_output_delay {*}$core_outside -max $test_delay $test_outputs
 set_output_delay {*}$core_outside -min 0 $test_outputs
 
 # hclk ports: AHB-Lite

@@ -2,17 +2,20 @@
 """Print the top's [power.sources] table for signoff/gwf_top.toml.
 
 Supply enters at flip-chip bumps, each rail's bumps on a 50 um pitch with
-16 um pads, VSS bumps halfway between the VDD bumps in both directions. Each
-bump feeds the M9 straps of its rail that lie under its pad, at four points
-on each, 4 um apart. The M9 straps (flow/top/pdn.tcl) are 1.6 um wide on a
-12 um pitch, VSS centred at 4.08 um and VDD at 6.08 um from the die's edge.
+16 um pads. Both rails share five bump rows, centred on the die, and the
+VSS bumps sit halfway between the VDD bumps along each row, so every die
+edge has bumps of both rails within 13 um. Each bump feeds the M9 straps of
+its rail that lie under its pad, at four points on each, 4 um apart. The M9
+straps (flow/top/pdn.tcl) are 2 um wide on a 6 um pitch, VSS centred at
+2.08 um and VDD at 5.08 um from the die's edge.
 """
 DIE = (449.28, 224.64)
 BUMP_PITCH = 50.0
 PAD = 16.0
-STRAP_PITCH = 12.0
-STRAP_FIRST = {"VDD": 6.08, "VSS": 4.08}
-BUMP_FIRST = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+STRAP_PITCH = 6.0
+STRAP_FIRST = {"VDD": 5.08, "VSS": 2.08}
+ROW_FIRST = (DIE[1] - 4 * BUMP_PITCH) / 2
+BUMP_FIRST = {"VDD": (12.32, ROW_FIRST), "VSS": (37.32, ROW_FIRST)}
 POINT_OFFSETS = (-6.0, -2.0, 2.0, 6.0)
 
 

@@ -15,96 +15,248 @@ gds = "build/gwf_top/final.gds"
 # pad. The table is written by scripts/top_bump_points.py.
 [power.sources]
 VDD = [
-  ["M9", 18.08, 19.00], ["M9", 18.08, 23.00], ["M9", 18.08, 27.00], ["M9", 18.08, 31.00],
-  ["M9", 30.08, 19.00], ["M9", 30.08, 23.00], ["M9", 30.08, 27.00], ["M9", 30.08, 31.00],
-  ["M9", 78.08, 19.00], ["M9", 78.08, 23.00], ["M9", 78.08, 27.00], ["M9", 78.08, 31.00],
-  ["M9", 126.08, 19.00], ["M9", 126.08, 23.00], ["M9", 126.08, 27.00], ["M9", 126.08, 31.00],
-  ["M9", 174.08, 19.00], ["M9", 174.08, 23.00], ["M9", 174.08, 27.00], ["M9", 174.08, 31.00],
-  ["M9", 222.08, 19.00], ["M9", 222.08, 23.00], ["M9", 222.08, 27.00], ["M9", 222.08, 31.00],
-  ["M9", 270.08, 19.00], ["M9", 270.08, 23.00], ["M9", 270.08, 27.00], ["M9", 270.08, 31.00],
-  ["M9", 282.08, 19.00], ["M9", 282.08, 23.00], ["M9", 282.08, 27.00], ["M9", 282.08, 31.00],
-  ["M9", 318.08, 19.00], ["M9", 318.08, 23.00], ["M9", 318.08, 27.00], ["M9", 318.08, 31.00],
-  ["M9", 330.08, 19.00], ["M9", 330.08, 23.00], ["M9", 330.08, 27.00], ["M9", 330.08, 31.00],
-  ["M9", 378.08, 19.00], ["M9", 378.08, 23.00], ["M9", 378.08, 27.00], ["M9", 378.08, 31.00],
-  ["M9", 426.08, 19.00], ["M9", 426.08, 23.00], ["M9", 426.08, 27.00], ["M9", 426.08, 31.00],
-  ["M9", 18.08, 69.00], ["M9", 18.08, 73.00], ["M9", 18.08, 77.00], ["M9", 18.08, 81.00],
-  ["M9", 30.08, 69.00], ["M9", 30.08, 73.00], ["M9", 30.08, 77.00], ["M9", 30.08, 81.00],
-  ["M9", 78.08, 69.00], ["M9", 78.08, 73.00], ["M9", 78.08, 77.00], ["M9", 78.08, 81.00],
-  ["M9", 126.08, 69.00], ["M9", 126.08, 73.00], ["M9", 126.08, 77.00], ["M9", 126.08, 81.00],
-  ["M9", 174.08, 69.00], ["M9", 174.08, 73.00], ["M9", 174.08, 77.00], ["M9", 174.08, 81.00],
-  ["M9", 222.08, 69.00], ["M9", 222.08, 73.00], ["M9", 222.08, 77.00], ["M9", 222.08, 81.00],
-  ["M9", 270.08, 69.00], ["M9", 270.08, 73.00], ["M9", 270.08, 77.00], ["M9", 270.08, 81.00],
-  ["M9", 282.08, 69.00], ["M9", 282.08, 73.00], ["M9", 282.08, 77.00], ["M9", 282.08, 81.00],
-  ["M9", 318.08, 69.00], ["M9", 318.08, 73.00], ["M9", 318.08, 77.00], ["M9", 318.08, 81.00],
-  ["M9", 330.08, 69.00], ["M9", 330.08, 73.00], ["M9", 330.08, 77.00], ["M9", 330.08, 81.00],
-  ["M9", 378.08, 69.00], ["M9", 378.08, 73.00], ["M9", 378.08, 77.00], ["M9", 378.08, 81.00],
-  ["M9", 426.08, 69.00], ["M9", 426.08, 73.00], ["M9", 426.08, 77.00], ["M9", 426.08, 81.00],
-  ["M9", 18.08, 119.00], ["M9", 18.08, 123.00], ["M9", 18.08, 127.00], ["M9", 18.08, 131.00],
-  ["M9", 30.08, 119.00], ["M9", 30.08, 123.00], ["M9", 30.08, 127.00], ["M9", 30.08, 131.00],
-  ["M9", 78.08, 119.00], ["M9", 78.08, 123.00], ["M9", 78.08, 127.00], ["M9", 78.08, 131.00],
-  ["M9", 126.08, 119.00], ["M9", 126.08, 123.00], ["M9", 126.08, 127.00], ["M9", 126.08, 131.00],
-  ["M9", 174.08, 119.00], ["M9", 174.08, 123.00], ["M9", 174.08, 127.00], ["M9", 174.08, 131.00],
-  ["M9", 222.08, 119.00], ["M9", 222.08, 123.00], ["M9", 222.08, 127.00], ["M9", 222.08, 131.00],
-  ["M9", 270.08, 119.00], ["M9", 270.08, 123.00], ["M9", 270.08, 127.00], ["M9", 270.08, 131.00],
-  ["M9", 282.08, 119.00], ["M9", 282.08, 123.00], ["M9", 282.08, 127.00], ["M9", 282.08, 131.00],
-  ["M9", 318.08, 119.00], ["M9", 318.08, 123.00], ["M9", 318.08, 127.00], ["M9", 318.08, 131.00],
-  ["M9", 330.08, 119.00], ["M9", 330.08, 123.00], ["M9", 330.08, 127.00], ["M9", 330.08, 131.00],
-  ["M9", 378.08, 119.00], ["M9", 378.08, 123.00], ["M9", 378.08, 127.00], ["M9", 378.08, 131.00],
-  ["M9", 426.08, 119.00], ["M9", 426.08, 123.00], ["M9", 426.08, 127.00], ["M9", 426.08, 131.00],
-  ["M9", 18.08, 169.00], ["M9", 18.08, 173.00], ["M9", 18.08, 177.00], ["M9", 18.08, 181.00],
-  ["M9", 30.08, 169.00], ["M9", 30.08, 173.00], ["M9", 30.08, 177.00], ["M9", 30.08, 181.00],
-  ["M9", 78.08, 169.00], ["M9", 78.08, 173.00], ["M9", 78.08, 177.00], ["M9", 78.08, 181.00],
-  ["M9", 126.08, 169.00], ["M9", 126.08, 173.00], ["M9", 126.08, 177.00], ["M9", 126.08, 181.00],
-  ["M9", 174.08, 169.00], ["M9", 174.08, 173.00], ["M9", 174.08, 177.00], ["M9", 174.08, 181.00],
-  ["M9", 222.08, 169.00], ["M9", 222.08, 173.00], ["M9", 222.08, 177.00], ["M9", 222.08, 181.00],
-  ["M9", 270.08, 169.00], ["M9", 270.08, 173.00], ["M9", 270.08, 177.00], ["M9", 270.08, 181.00],
-  ["M9", 282.08, 169.00], ["M9", 282.08, 173.00], ["M9", 282.08, 177.00], ["M9", 282.08, 181.00],
-  ["M9", 318.08, 169.00], ["M9", 318.08, 173.00], ["M9", 318.08, 177.00], ["M9", 318.08, 181.00],
-  ["M9", 330.08, 169.00], ["M9", 330.08, 173.00], ["M9", 330.08, 177.00], ["M9", 330.08, 181.00],
-  ["M9", 378.08, 169.00], ["M9", 378.08, 173.00], ["M9", 378.08, 177.00], ["M9", 378.08, 181.00],
-  ["M9", 426.08, 169.00], ["M9", 426.08, 173.00], ["M9", 426.08, 177.00], ["M9", 426.08, 181.00],
+  ["M9", 5.08, 6.32], ["M9", 5.08, 10.32], ["M9", 5.08, 14.32], ["M9", 5.08, 18.32],
+  ["M9", 11.08, 6.32], ["M9", 11.08, 10.32], ["M9", 11.08, 14.32], ["M9", 11.08, 18.32],
+  ["M9", 17.08, 6.32], ["M9", 17.08, 10.32], ["M9", 17.08, 14.32], ["M9", 17.08, 18.32],
+  ["M9", 59.08, 6.32], ["M9", 59.08, 10.32], ["M9", 59.08, 14.32], ["M9", 59.08, 18.32],
+  ["M9", 65.08, 6.32], ["M9", 65.08, 10.32], ["M9", 65.08, 14.32], ["M9", 65.08, 18.32],
+  ["M9", 107.08, 6.32], ["M9", 107.08, 10.32], ["M9", 107.08, 14.32], ["M9", 107.08, 18.32],
+  ["M9", 113.08, 6.32], ["M9", 113.08, 10.32], ["M9", 113.08, 14.32], ["M9", 113.08, 18.32],
+  ["M9", 119.08, 6.32], ["M9", 119.08, 10.32], ["M9", 119.08, 14.32], ["M9", 119.08, 18.32],
+  ["M9", 155.08, 6.32], ["M9", 155.08, 10.32], ["M9", 155.08, 14.32], ["M9", 155.08, 18.32],
+  ["M9", 161.08, 6.32], ["M9", 161.08, 10.32], ["M9", 161.08, 14.32], ["M9", 161.08, 18.32],
+  ["M9", 167.08, 6.32], ["M9", 167.08, 10.32], ["M9", 167.08, 14.32], ["M9", 167.08, 18.32],
+  ["M9", 209.08, 6.32], ["M9", 209.08, 10.32], ["M9", 209.08, 14.32], ["M9", 209.08, 18.32],
+  ["M9", 215.08, 6.32], ["M9", 215.08, 10.32], ["M9", 215.08, 14.32], ["M9", 215.08, 18.32],
+  ["M9", 257.08, 6.32], ["M9", 257.08, 10.32], ["M9", 257.08, 14.32], ["M9", 257.08, 18.32],
+  ["M9", 263.08, 6.32], ["M9", 263.08, 10.32], ["M9", 263.08, 14.32], ["M9", 263.08, 18.32],
+  ["M9", 269.08, 6.32], ["M9", 269.08, 10.32], ["M9", 269.08, 14.32], ["M9", 269.08, 18.32],
+  ["M9", 305.08, 6.32], ["M9", 305.08, 10.32], ["M9", 305.08, 14.32], ["M9", 305.08, 18.32],
+  ["M9", 311.08, 6.32], ["M9", 311.08, 10.32], ["M9", 311.08, 14.32], ["M9", 311.08, 18.32],
+  ["M9", 317.08, 6.32], ["M9", 317.08, 10.32], ["M9", 317.08, 14.32], ["M9", 317.08, 18.32],
+  ["M9", 359.08, 6.32], ["M9", 359.08, 10.32], ["M9", 359.08, 14.32], ["M9", 359.08, 18.32],
+  ["M9", 365.08, 6.32], ["M9", 365.08, 10.32], ["M9", 365.08, 14.32], ["M9", 365.08, 18.32],
+  ["M9", 407.08, 6.32], ["M9", 407.08, 10.32], ["M9", 407.08, 14.32], ["M9", 407.08, 18.32],
+  ["M9", 413.08, 6.32], ["M9", 413.08, 10.32], ["M9", 413.08, 14.32], ["M9", 413.08, 18.32],
+  ["M9", 419.08, 6.32], ["M9", 419.08, 10.32], ["M9", 419.08, 14.32], ["M9", 419.08, 18.32],
+  ["M9", 5.08, 56.32], ["M9", 5.08, 60.32], ["M9", 5.08, 64.32], ["M9", 5.08, 68.32],
+  ["M9", 11.08, 56.32], ["M9", 11.08, 60.32], ["M9", 11.08, 64.32], ["M9", 11.08, 68.32],
+  ["M9", 17.08, 56.32], ["M9", 17.08, 60.32], ["M9", 17.08, 64.32], ["M9", 17.08, 68.32],
+  ["M9", 59.08, 56.32], ["M9", 59.08, 60.32], ["M9", 59.08, 64.32], ["M9", 59.08, 68.32],
+  ["M9", 65.08, 56.32], ["M9", 65.08, 60.32], ["M9", 65.08, 64.32], ["M9", 65.08, 68.32],
+  ["M9", 107.08, 56.32], ["M9", 107.08, 60.32], ["M9", 107.08, 64.32], ["M9", 107.08, 68.32],
+  ["M9", 113.08, 56.32], ["M9", 113.08, 60.32], ["M9", 113.08, 64.32], ["M9", 113.08, 68.32],
+  ["M9", 119.08, 56.32], ["M9", 119.08, 60.32], ["M9", 119.08, 64.32], ["M9", 119.08, 68.32],
+  ["M9", 155.08, 56.32], ["M9", 155.08, 60.32], ["M9", 155.08, 64.32], ["M9", 155.08, 68.32],
+  ["M9", 161.08, 56.32], ["M9", 161.08, 60.32], ["M9", 161.08, 64.32], ["M9", 161.08, 68.32],
+  ["M9", 167.08, 56.32], ["M9", 167.08, 60.32], ["M9", 167.08, 64.32], ["M9", 167.08, 68.32],
+  ["M9", 209.08, 56.32], ["M9", 209.08, 60.32], ["M9", 209.08, 64.32], ["M9", 209.08, 68.32],
+  ["M9", 215.08, 56.32], ["M9", 215.08, 60.32], ["M9", 215.08, 64.32], ["M9", 215.08, 68.32],
+  ["M9", 257.08, 56.32], ["M9", 257.08, 60.32], ["M9", 257.08, 64.32], ["M9", 257.08, 68.32],
+  ["M9", 263.08, 56.32], ["M9", 263.08, 60.32], ["M9", 263.08, 64.32], ["M9", 263.08, 68.32],
+  ["M9", 269.08, 56.32], ["M9", 269.08, 60.32], ["M9", 269.08, 64.32], ["M9", 269.08, 68.32],
+  ["M9", 305.08, 56.32], ["M9", 305.08, 60.32], ["M9", 305.08, 64.32], ["M9", 305.08, 68.32],
+  ["M9", 311.08, 56.32], ["M9", 311.08, 60.32], ["M9", 311.08, 64.32], ["M9", 311.08, 68.32],
+  ["M9", 317.08, 56.32], ["M9", 317.08, 60.32], ["M9", 317.08, 64.32], ["M9", 317.08, 68.32],
+  ["M9", 359.08, 56.32], ["M9", 359.08, 60.32], ["M9", 359.08, 64.32], ["M9", 359.08, 68.32],
+  ["M9", 365.08, 56.32], ["M9", 365.08, 60.32], ["M9", 365.08, 64.32], ["M9", 365.08, 68.32],
+  ["M9", 407.08, 56.32], ["M9", 407.08, 60.32], ["M9", 407.08, 64.32], ["M9", 407.08, 68.32],
+  ["M9", 413.08, 56.32], ["M9", 413.08, 60.32], ["M9", 413.08, 64.32], ["M9", 413.08, 68.32],
+  ["M9", 419.08, 56.32], ["M9", 419.08, 60.32], ["M9", 419.08, 64.32], ["M9", 419.08, 68.32],
+  ["M9", 5.08, 106.32], ["M9", 5.08, 110.32], ["M9", 5.08, 114.32], ["M9", 5.08, 118.32],
+  ["M9", 11.08, 106.32], ["M9", 11.08, 110.32], ["M9", 11.08, 114.32], ["M9", 11.08, 118.32],
+  ["M9", 17.08, 106.32], ["M9", 17.08, 110.32], ["M9", 17.08, 114.32], ["M9", 17.08, 118.32],
+  ["M9", 59.08, 106.32], ["M9", 59.08, 110.32], ["M9", 59.08, 114.32], ["M9", 59.08, 118.32],
+  ["M9", 65.08, 106.32], ["M9", 65.08, 110.32], ["M9", 65.08, 114.32], ["M9", 65.08, 118.32],
+  ["M9", 107.08, 106.32], ["M9", 107.08, 110.32], ["M9", 107.08, 114.32], ["M9", 107.08, 118.32],
+  ["M9", 113.08, 106.32], ["M9", 113.08, 110.32], ["M9", 113.08, 114.32], ["M9", 113.08, 118.32],
+  ["M9", 119.08, 106.32], ["M9", 119.08, 110.32], ["M9", 119.08, 114.32], ["M9", 119.08, 118.32],
+  ["M9", 155.08, 106.32], ["M9", 155.08, 110.32], ["M9", 155.08, 114.32], ["M9", 155.08, 118.32],
+  ["M9", 161.08, 106.32], ["M9", 161.08, 110.32], ["M9", 161.08, 114.32], ["M9", 161.08, 118.32],
+  ["M9", 167.08, 106.32], ["M9", 167.08, 110.32], ["M9", 167.08, 114.32], ["M9", 167.08, 118.32],
+  ["M9", 209.08, 106.32], ["M9", 209.08, 110.32], ["M9", 209.08, 114.32], ["M9", 209.08, 118.32],
+  ["M9", 215.08, 106.32], ["M9", 215.08, 110.32], ["M9", 215.08, 114.32], ["M9", 215.08, 118.32],
+  ["M9", 257.08, 106.32], ["M9", 257.08, 110.32], ["M9", 257.08, 114.32], ["M9", 257.08, 118.32],
+  ["M9", 263.08, 106.32], ["M9", 263.08, 110.32], ["M9", 263.08, 114.32], ["M9", 263.08, 118.32],
+  ["M9", 269.08, 106.32], ["M9", 269.08, 110.32], ["M9", 269.08, 114.32], ["M9", 269.08, 118.32],
+  ["M9", 305.08, 106.32], ["M9", 305.08, 110.32], ["M9", 305.08, 114.32], ["M9", 305.08, 118.32],
+  ["M9", 311.08, 106.32], ["M9", 311.08, 110.32], ["M9", 311.08, 114.32], ["M9", 311.08, 118.32],
+  ["M9", 317.08, 106.32], ["M9", 317.08, 110.32], ["M9", 317.08, 114.32], ["M9", 317.08, 118.32],
+  ["M9", 359.08, 106.32], ["M9", 359.08, 110.32], ["M9", 359.08, 114.32], ["M9", 359.08, 118.32],
+  ["M9", 365.08, 106.32], ["M9", 365.08, 110.32], ["M9", 365.08, 114.32], ["M9", 365.08, 118.32],
+  ["M9", 407.08, 106.32], ["M9", 407.08, 110.32], ["M9", 407.08, 114.32], ["M9", 407.08, 118.32],
+  ["M9", 413.08, 106.32], ["M9", 413.08, 110.32], ["M9", 413.08, 114.32], ["M9", 413.08, 118.32],
+  ["M9", 419.08, 106.32], ["M9", 419.08, 110.32], ["M9", 419.08, 114.32], ["M9", 419.08, 118.32],
+  ["M9", 5.08, 156.32], ["M9", 5.08, 160.32], ["M9", 5.08, 164.32], ["M9", 5.08, 168.32],
+  ["M9", 11.08, 156.32], ["M9", 11.08, 160.32], ["M9", 11.08, 164.32], ["M9", 11.08, 168.32],
+  ["M9", 17.08, 156.32], ["M9", 17.08, 160.32], ["M9", 17.08, 164.32], ["M9", 17.08, 168.32],
+  ["M9", 59.08, 156.32], ["M9", 59.08, 160.32], ["M9", 59.08, 164.32], ["M9", 59.08, 168.32],
+  ["M9", 65.08, 156.32], ["M9", 65.08, 160.32], ["M9", 65.08, 164.32], ["M9", 65.08, 168.32],
+  ["M9", 107.08, 156.32], ["M9", 107.08, 160.32], ["M9", 107.08, 164.32], ["M9", 107.08, 168.32],
+  ["M9", 113.08, 156.32], ["M9", 113.08, 160.32], ["M9", 113.08, 164.32], ["M9", 113.08, 168.32],
+  ["M9", 119.08, 156.32], ["M9", 119.08, 160.32], ["M9", 119.08, 164.32], ["M9", 119.08, 168.32],
+  ["M9", 155.08, 156.32], ["M9", 155.08, 160.32], ["M9", 155.08, 164.32], ["M9", 155.08, 168.32],
+  ["M9", 161.08, 156.32], ["M9", 161.08, 160.32], ["M9", 161.08, 164.32], ["M9", 161.08, 168.32],
+  ["M9", 167.08, 156.32], ["M9", 167.08, 160.32], ["M9", 167.08, 164.32], ["M9", 167.08, 168.32],
+  ["M9", 209.08, 156.32], ["M9", 209.08, 160.32], ["M9", 209.08, 164.32], ["M9", 209.08, 168.32],
+  ["M9", 215.08, 156.32], ["M9", 215.08, 160.32], ["M9", 215.08, 164.32], ["M9", 215.08, 168.32],
+  ["M9", 257.08, 156.32], ["M9", 257.08, 160.32], ["M9", 257.08, 164.32], ["M9", 257.08, 168.32],
+  ["M9", 263.08, 156.32], ["M9", 263.08, 160.32], ["M9", 263.08, 164.32], ["M9", 263.08, 168.32],
+  ["M9", 269.08, 156.32], ["M9", 269.08, 160.32], ["M9", 269.08, 164.32], ["M9", 269.08, 168.32],
+  ["M9", 305.08, 156.32], ["M9", 305.08, 160.32], ["M9", 305.08, 164.32], ["M9", 305.08, 168.32],
+  ["M9", 311.08, 156.32], ["M9", 311.08, 160.32], ["M9", 311.08, 164.32], ["M9", 311.08, 168.32],
+  ["M9", 317.08, 156.32], ["M9", 317.08, 160.32], ["M9", 317.08, 164.32], ["M9", 317.08, 168.32],
+  ["M9", 359.08, 156.32], ["M9", 359.08, 160.32], ["M9", 359.08, 164.32], ["M9", 359.08, 168.32],
+  ["M9", 365.08, 156.32], ["M9", 365.08, 160.32], ["M9", 365.08, 164.32], ["M9", 365.08, 168.32],
+  ["M9", 407.08, 156.32], ["M9", 407.08, 160.32], ["M9", 407.08, 164.32], ["M9", 407.08, 168.32],
+  ["M9", 413.08, 156.32], ["M9", 413.08, 160.32], ["M9", 413.08, 164.32], ["M9", 413.08, 168.32],
+  ["M9", 419.08, 156.32], ["M9", 419.08, 160.32], ["M9", 419.08, 164.32], ["M9", 419.08, 168.32],
+  ["M9", 5.08, 206.32], ["M9", 5.08, 210.32], ["M9", 5.08, 214.32], ["M9", 5.08, 218.32],
+  ["M9", 11.08, 206.32], ["M9", 11.08, 210.32], ["M9", 11.08, 214.32], ["M9", 11.08, 218.32],
+  ["M9", 17.08, 206.32], ["M9", 17.08, 210.32], ["M9", 17.08, 214.32], ["M9", 17.08, 218.32],
+  ["M9", 59.08, 206.32], ["M9", 59.08, 210.32], ["M9", 59.08, 214.32], ["M9", 59.08, 218.32],
+  ["M9", 65.08, 206.32], ["M9", 65.08, 210.32], ["M9", 65.08, 214.32], ["M9", 65.08, 218.32],
+  ["M9", 107.08, 206.32], ["M9", 107.08, 210.32], ["M9", 107.08, 214.32], ["M9", 107.08, 218.32],
+  ["M9", 113.08, 206.32], ["M9", 113.08, 210.32], ["M9", 113.08, 214.32], ["M9", 113.08, 218.32],
+  ["M9", 119.08, 206.32], ["M9", 119.08, 210.32], ["M9", 119.08, 214.32], ["M9", 119.08, 218.32],
+  ["M9", 155.08, 206.32], ["M9", 155.08, 210.32], ["M9", 155.08, 214.32], ["M9", 155.08, 218.32],
+  ["M9", 161.08, 206.32], ["M9", 161.08, 210.32], ["M9", 161.08, 214.32], ["M9", 161.08, 218.32],
+  ["M9", 167.08, 206.32], ["M9", 167.08, 210.32], ["M9", 167.08, 214.32], ["M9", 167.08, 218.32],
+  ["M9", 209.08, 206.32], ["M9", 209.08, 210.32], ["M9", 209.08, 214.32], ["M9", 209.08, 218.32],
+  ["M9", 215.08, 206.32], ["M9", 215.08, 210.32], ["M9", 215.08, 214.32], ["M9", 215.08, 218.32],
+  ["M9", 257.08, 206.32], ["M9", 257.08, 210.32], ["M9", 257.08, 214.32], ["M9", 257.08, 218.32],
+  ["M9", 263.08, 206.32], ["M9", 263.08, 210.32], ["M9", 263.08, 214.32], ["M9", 263.08, 218.32],
+  ["M9", 269.08, 206.32], ["M9", 269.08, 210.32], ["M9", 269.08, 214.32], ["M9", 269.08, 218.32],
+  ["M9", 305.08, 206.32], ["M9", 305.08, 210.32], ["M9", 305.08, 214.32], ["M9", 305.08, 218.32],
+  ["M9", 311.08, 206.32], ["M9", 311.08, 210.32], ["M9", 311.08, 214.32], ["M9", 311.08, 218.32],
+  ["M9", 317.08, 206.32], ["M9", 317.08, 210.32], ["M9", 317.08, 214.32], ["M9", 317.08, 218.32],
+  ["M9", 359.08, 206.32], ["M9", 359.08, 210.32], ["M9", 359.08, 214.32], ["M9", 359.08, 218.32],
+  ["M9", 365.08, 206.32], ["M9", 365.08, 210.32], ["M9", 365.08, 214.32], ["M9", 365.08, 218.32],
+  ["M9", 407.08, 206.32], ["M9", 407.08, 210.32], ["M9", 407.08, 214.32], ["M9", 407.08, 218.32],
+  ["M9", 413.08, 206.32], ["M9", 413.08, 210.32], ["M9", 413.08, 214.32], ["M9", 413.08, 218.32],
+  ["M9", 419.08, 206.32], ["M9", 419.08, 210.32], ["M9", 419.08, 214.32], ["M9", 419.08, 218.32],
 ]
 VSS = [
-  ["M9", 52.08, 44.00], ["M9", 52.08, 48.00], ["M9", 52.08, 52.00], ["M9", 52.08, 56.00],
-  ["M9", 100.08, 44.00], ["M9", 100.08, 48.00], ["M9", 100.08, 52.00], ["M9", 100.08, 56.00],
-  ["M9", 148.08, 44.00], ["M9", 148.08, 48.00], ["M9", 148.08, 52.00], ["M9", 148.08, 56.00],
-  ["M9", 196.08, 44.00], ["M9", 196.08, 48.00], ["M9", 196.08, 52.00], ["M9", 196.08, 56.00],
-  ["M9", 244.08, 44.00], ["M9", 244.08, 48.00], ["M9", 244.08, 52.00], ["M9", 244.08, 56.00],
-  ["M9", 256.08, 44.00], ["M9", 256.08, 48.00], ["M9", 256.08, 52.00], ["M9", 256.08, 56.00],
-  ["M9", 292.08, 44.00], ["M9", 292.08, 48.00], ["M9", 292.08, 52.00], ["M9", 292.08, 56.00],
-  ["M9", 304.08, 44.00], ["M9", 304.08, 48.00], ["M9", 304.08, 52.00], ["M9", 304.08, 56.00],
-  ["M9", 352.08, 44.00], ["M9", 352.08, 48.00], ["M9", 352.08, 52.00], ["M9", 352.08, 56.00],
-  ["M9", 400.08, 44.00], ["M9", 400.08, 48.00], ["M9", 400.08, 52.00], ["M9", 400.08, 56.00],
-  ["M9", 52.08, 94.00], ["M9", 52.08, 98.00], ["M9", 52.08, 102.00], ["M9", 52.08, 106.00],
-  ["M9", 100.08, 94.00], ["M9", 100.08, 98.00], ["M9", 100.08, 102.00], ["M9", 100.08, 106.00],
-  ["M9", 148.08, 94.00], ["M9", 148.08, 98.00], ["M9", 148.08, 102.00], ["M9", 148.08, 106.00],
-  ["M9", 196.08, 94.00], ["M9", 196.08, 98.00], ["M9", 196.08, 102.00], ["M9", 196.08, 106.00],
-  ["M9", 244.08, 94.00], ["M9", 244.08, 98.00], ["M9", 244.08, 102.00], ["M9", 244.08, 106.00],
-  ["M9", 256.08, 94.00], ["M9", 256.08, 98.00], ["M9", 256.08, 102.00], ["M9", 256.08, 106.00],
-  ["M9", 292.08, 94.00], ["M9", 292.08, 98.00], ["M9", 292.08, 102.00], ["M9", 292.08, 106.00],
-  ["M9", 304.08, 94.00], ["M9", 304.08, 98.00], ["M9", 304.08, 102.00], ["M9", 304.08, 106.00],
-  ["M9", 352.08, 94.00], ["M9", 352.08, 98.00], ["M9", 352.08, 102.00], ["M9", 352.08, 106.00],
-  ["M9", 400.08, 94.00], ["M9", 400.08, 98.00], ["M9", 400.08, 102.00], ["M9", 400.08, 106.00],
-  ["M9", 52.08, 144.00], ["M9", 52.08, 148.00], ["M9", 52.08, 152.00], ["M9", 52.08, 156.00],
-  ["M9", 100.08, 144.00], ["M9", 100.08, 148.00], ["M9", 100.08, 152.00], ["M9", 100.08, 156.00],
-  ["M9", 148.08, 144.00], ["M9", 148.08, 148.00], ["M9", 148.08, 152.00], ["M9", 148.08, 156.00],
-  ["M9", 196.08, 144.00], ["M9", 196.08, 148.00], ["M9", 196.08, 152.00], ["M9", 196.08, 156.00],
-  ["M9", 244.08, 144.00], ["M9", 244.08, 148.00], ["M9", 244.08, 152.00], ["M9", 244.08, 156.00],
-  ["M9", 256.08, 144.00], ["M9", 256.08, 148.00], ["M9", 256.08, 152.00], ["M9", 256.08, 156.00],
-  ["M9", 292.08, 144.00], ["M9", 292.08, 148.00], ["M9", 292.08, 152.00], ["M9", 292.08, 156.00],
-  ["M9", 304.08, 144.00], ["M9", 304.08, 148.00], ["M9", 304.08, 152.00], ["M9", 304.08, 156.00],
-  ["M9", 352.08, 144.00], ["M9", 352.08, 148.00], ["M9", 352.08, 152.00], ["M9", 352.08, 156.00],
-  ["M9", 400.08, 144.00], ["M9", 400.08, 148.00], ["M9", 400.08, 152.00], ["M9", 400.08, 156.00],
-  ["M9", 52.08, 194.00], ["M9", 52.08, 198.00], ["M9", 52.08, 202.00], ["M9", 52.08, 206.00],
-  ["M9", 100.08, 194.00], ["M9", 100.08, 198.00], ["M9", 100.08, 202.00], ["M9", 100.08, 206.00],
-  ["M9", 148.08, 194.00], ["M9", 148.08, 198.00], ["M9", 148.08, 202.00], ["M9", 148.08, 206.00],
-  ["M9", 196.08, 194.00], ["M9", 196.08, 198.00], ["M9", 196.08, 202.00], ["M9", 196.08, 206.00],
-  ["M9", 244.08, 194.00], ["M9", 244.08, 198.00], ["M9", 244.08, 202.00], ["M9", 244.08, 206.00],
-  ["M9", 256.08, 194.00], ["M9", 256.08, 198.00], ["M9", 256.08, 202.00], ["M9", 256.08, 206.00],
-  ["M9", 292.08, 194.00], ["M9", 292.08, 198.00], ["M9", 292.08, 202.00], ["M9", 292.08, 206.00],
-  ["M9", 304.08, 194.00], ["M9", 304.08, 198.00], ["M9", 304.08, 202.00], ["M9", 304.08, 206.00],
-  ["M9", 352.08, 194.00], ["M9", 352.08, 198.00], ["M9", 352.08, 202.00], ["M9", 352.08, 206.00],
-  ["M9", 400.08, 194.00], ["M9", 400.08, 198.00], ["M9", 400.08, 202.00], ["M9", 400.08, 206.00],
+  ["M9", 32.08, 6.32], ["M9", 32.08, 10.32], ["M9", 32.08, 14.32], ["M9", 32.08, 18.32],
+  ["M9", 38.08, 6.32], ["M9", 38.08, 10.32], ["M9", 38.08, 14.32], ["M9", 38.08, 18.32],
+  ["M9", 44.08, 6.32], ["M9", 44.08, 10.32], ["M9", 44.08, 14.32], ["M9", 44.08, 18.32],
+  ["M9", 80.08, 6.32], ["M9", 80.08, 10.32], ["M9", 80.08, 14.32], ["M9", 80.08, 18.32],
+  ["M9", 86.08, 6.32], ["M9", 86.08, 10.32], ["M9", 86.08, 14.32], ["M9", 86.08, 18.32],
+  ["M9", 92.08, 6.32], ["M9", 92.08, 10.32], ["M9", 92.08, 14.32], ["M9", 92.08, 18.32],
+  ["M9", 134.08, 6.32], ["M9", 134.08, 10.32], ["M9", 134.08, 14.32], ["M9", 134.08, 18.32],
+  ["M9", 140.08, 6.32], ["M9", 140.08, 10.32], ["M9", 140.08, 14.32], ["M9", 140.08, 18.32],
+  ["M9", 182.08, 6.32], ["M9", 182.08, 10.32], ["M9", 182.08, 14.32], ["M9", 182.08, 18.32],
+  ["M9", 188.08, 6.32], ["M9", 188.08, 10.32], ["M9", 188.08, 14.32], ["M9", 188.08, 18.32],
+  ["M9", 194.08, 6.32], ["M9", 194.08, 10.32], ["M9", 194.08, 14.32], ["M9", 194.08, 18.32],
+  ["M9", 230.08, 6.32], ["M9", 230.08, 10.32], ["M9", 230.08, 14.32], ["M9", 230.08, 18.32],
+  ["M9", 236.08, 6.32], ["M9", 236.08, 10.32], ["M9", 236.08, 14.32], ["M9", 236.08, 18.32],
+  ["M9", 242.08, 6.32], ["M9", 242.08, 10.32], ["M9", 242.08, 14.32], ["M9", 242.08, 18.32],
+  ["M9", 284.08, 6.32], ["M9", 284.08, 10.32], ["M9", 284.08, 14.32], ["M9", 284.08, 18.32],
+  ["M9", 290.08, 6.32], ["M9", 290.08, 10.32], ["M9", 290.08, 14.32], ["M9", 290.08, 18.32],
+  ["M9", 332.08, 6.32], ["M9", 332.08, 10.32], ["M9", 332.08, 14.32], ["M9", 332.08, 18.32],
+  ["M9", 338.08, 6.32], ["M9", 338.08, 10.32], ["M9", 338.08, 14.32], ["M9", 338.08, 18.32],
+  ["M9", 344.08, 6.32], ["M9", 344.08, 10.32], ["M9", 344.08, 14.32], ["M9", 344.08, 18.32],
+  ["M9", 380.08, 6.32], ["M9", 380.08, 10.32], ["M9", 380.08, 14.32], ["M9", 380.08, 18.32],
+  ["M9", 386.08, 6.32], ["M9", 386.08, 10.32], ["M9", 386.08, 14.32], ["M9", 386.08, 18.32],
+  ["M9", 392.08, 6.32], ["M9", 392.08, 10.32], ["M9", 392.08, 14.32], ["M9", 392.08, 18.32],
+  ["M9", 434.08, 6.32], ["M9", 434.08, 10.32], ["M9", 434.08, 14.32], ["M9", 434.08, 18.32],
+  ["M9", 440.08, 6.32], ["M9", 440.08, 10.32], ["M9", 440.08, 14.32], ["M9", 440.08, 18.32],
+  ["M9", 32.08, 56.32], ["M9", 32.08, 60.32], ["M9", 32.08, 64.32], ["M9", 32.08, 68.32],
+  ["M9", 38.08, 56.32], ["M9", 38.08, 60.32], ["M9", 38.08, 64.32], ["M9", 38.08, 68.32],
+  ["M9", 44.08, 56.32], ["M9", 44.08, 60.32], ["M9", 44.08, 64.32], ["M9", 44.08, 68.32],
+  ["M9", 80.08, 56.32], ["M9", 80.08, 60.32], ["M9", 80.08, 64.32], ["M9", 80.08, 68.32],
+  ["M9", 86.08, 56.32], ["M9", 86.08, 60.32], ["M9", 86.08, 64.32], ["M9", 86.08, 68.32],
+  ["M9", 92.08, 56.32], ["M9", 92.08, 60.32], ["M9", 92.08, 64.32], ["M9", 92.08, 68.32],
+  ["M9", 134.08, 56.32], ["M9", 134.08, 60.32], ["M9", 134.08, 64.32], ["M9", 134.08, 68.32],
+  ["M9", 140.08, 56.32], ["M9", 140.08, 60.32], ["M9", 140.08, 64.32], ["M9", 140.08, 68.32],
+  ["M9", 182.08, 56.32], ["M9", 182.08, 60.32], ["M9", 182.08, 64.32], ["M9", 182.08, 68.32],
+  ["M9", 188.08, 56.32], ["M9", 188.08, 60.32], ["M9", 188.08, 64.32], ["M9", 188.08, 68.32],
+  ["M9", 194.08, 56.32], ["M9", 194.08, 60.32], ["M9", 194.08, 64.32], ["M9", 194.08, 68.32],
+  ["M9", 230.08, 56.32], ["M9", 230.08, 60.32], ["M9", 230.08, 64.32], ["M9", 230.08, 68.32],
+  ["M9", 236.08, 56.32], ["M9", 236.08, 60.32], ["M9", 236.08, 64.32], ["M9", 236.08, 68.32],
+  ["M9", 242.08, 56.32], ["M9", 242.08, 60.32], ["M9", 242.08, 64.32], ["M9", 242.08, 68.32],
+  ["M9", 284.08, 56.32], ["M9", 284.08, 60.32], ["M9", 284.08, 64.32], ["M9", 284.08, 68.32],
+  ["M9", 290.08, 56.32], ["M9", 290.08, 60.32], ["M9", 290.08, 64.32], ["M9", 290.08, 68.32],
+  ["M9", 332.08, 56.32], ["M9", 332.08, 60.32], ["M9", 332.08, 64.32], ["M9", 332.08, 68.32],
+  ["M9", 338.08, 56.32], ["M9", 338.08, 60.32], ["M9", 338.08, 64.32], ["M9", 338.08, 68.32],
+  ["M9", 344.08, 56.32], ["M9", 344.08, 60.32], ["M9", 344.08, 64.32], ["M9", 344.08, 68.32],
+  ["M9", 380.08, 56.32], ["M9", 380.08, 60.32], ["M9", 380.08, 64.32], ["M9", 380.08, 68.32],
+  ["M9", 386.08, 56.32], ["M9", 386.08, 60.32], ["M9", 386.08, 64.32], ["M9", 386.08, 68.32],
+  ["M9", 392.08, 56.32], ["M9", 392.08, 60.32], ["M9", 392.08, 64.32], ["M9", 392.08, 68.32],
+  ["M9", 434.08, 56.32], ["M9", 434.08, 60.32], ["M9", 434.08, 64.32], ["M9", 434.08, 68.32],
+  ["M9", 440.08, 56.32], ["M9", 440.08, 60.32], ["M9", 440.08, 64.32], ["M9", 440.08, 68.32],
+  ["M9", 32.08, 106.32], ["M9", 32.08, 110.32], ["M9", 32.08, 114.32], ["M9", 32.08, 118.32],
+  ["M9", 38.08, 106.32], ["M9", 38.08, 110.32], ["M9", 38.08, 114.32], ["M9", 38.08, 118.32],
+  ["M9", 44.08, 106.32], ["M9", 44.08, 110.32], ["M9", 44.08, 114.32], ["M9", 44.08, 118.32],
+  ["M9", 80.08, 106.32], ["M9", 80.08, 110.32], ["M9", 80.08, 114.32], ["M9", 80.08, 118.32],
+  ["M9", 86.08, 106.32], ["M9", 86.08, 110.32], ["M9", 86.08, 114.32], ["M9", 86.08, 118.32],
+  ["M9", 92.08, 106.32], ["M9", 92.08, 110.32], ["M9", 92.08, 114.32], ["M9", 92.08, 118.32],
+  ["M9", 134.08, 106.32], ["M9", 134.08, 110.32], ["M9", 134.08, 114.32], ["M9", 134.08, 118.32],
+  ["M9", 140.08, 106.32], ["M9", 140.08, 110.32], ["M9", 140.08, 114.32], ["M9", 140.08, 118.32],
+  ["M9", 182.08, 106.32], ["M9", 182.08, 110.32], ["M9", 182.08, 114.32], ["M9", 182.08, 118.32],
+  ["M9", 188.08, 106.32], ["M9", 188.08, 110.32], ["M9", 188.08, 114.32], ["M9", 188.08, 118.32],
+  ["M9", 194.08, 106.32], ["M9", 194.08, 110.32], ["M9", 194.08, 114.32], ["M9", 194.08, 118.32],
+  ["M9", 230.08, 106.32], ["M9", 230.08, 110.32], ["M9", 230.08, 114.32], ["M9", 230.08, 118.32],
+  ["M9", 236.08, 106.32], ["M9", 236.08, 110.32], ["M9", 236.08, 114.32], ["M9", 236.08, 118.32],
+  ["M9", 242.08, 106.32], ["M9", 242.08, 110.32], ["M9", 242.08, 114.32], ["M9", 242.08, 118.32],
+  ["M9", 284.08, 106.32], ["M9", 284.08, 110.32], ["M9", 284.08, 114.32], ["M9", 284.08, 118.32],
+  ["M9", 290.08, 106.32], ["M9", 290.08, 110.32], ["M9", 290.08, 114.32], ["M9", 290.08, 118.32],
+  ["M9", 332.08, 106.32], ["M9", 332.08, 110.32], ["M9", 332.08, 114.32], ["M9", 332.08, 118.32],
+  ["M9", 338.08, 106.32], ["M9", 338.08, 110.32], ["M9", 338.08, 114.32], ["M9", 338.08, 118.32],
+  ["M9", 344.08, 106.32], ["M9", 344.08, 110.32], ["M9", 344.08, 114.32], ["M9", 344.08, 118.32],
+  ["M9", 380.08, 106.32], ["M9", 380.08, 110.32], ["M9", 380.08, 114.32], ["M9", 380.08, 118.32],
+  ["M9", 386.08, 106.32], ["M9", 386.08, 110.32], ["M9", 386.08, 114.32], ["M9", 386.08, 118.32],
+  ["M9", 392.08, 106.32], ["M9", 392.08, 110.32], ["M9", 392.08, 114.32], ["M9", 392.08, 118.32],
+  ["M9", 434.08, 106.32], ["M9", 434.08, 110.32], ["M9", 434.08, 114.32], ["M9", 434.08, 118.32],
+  ["M9", 440.08, 106.32], ["M9", 440.08, 110.32], ["M9", 440.08, 114.32], ["M9", 440.08, 118.32],
+  ["M9", 32.08, 156.32], ["M9", 32.08, 160.32], ["M9", 32.08, 164.32], ["M9", 32.08, 168.32],
+  ["M9", 38.08, 156.32], ["M9", 38.08, 160.32], ["M9", 38.08, 164.32], ["M9", 38.08, 168.32],
+  ["M9", 44.08, 156.32], ["M9", 44.08, 160.32], ["M9", 44.08, 164.32], ["M9", 44.08, 168.32],
+  ["M9", 80.08, 156.32], ["M9", 80.08, 160.32], ["M9", 80.08, 164.32], ["M9", 80.08, 168.32],
+  ["M9", 86.08, 156.32], ["M9", 86.08, 160.32], ["M9", 86.08, 164.32], ["M9", 86.08, 168.32],
+  ["M9", 92.08, 156.32], ["M9", 92.08, 160.32], ["M9", 92.08, 164.32], ["M9", 92.08, 168.32],
+  ["M9", 134.08, 156.32], ["M9", 134.08, 160.32], ["M9", 134.08, 164.32], ["M9", 134.08, 168.32],
+  ["M9", 140.08, 156.32], ["M9", 140.08, 160.32], ["M9", 140.08, 164.32], ["M9", 140.08, 168.32],
+  ["M9", 182.08, 156.32], ["M9", 182.08, 160.32], ["M9", 182.08, 164.32], ["M9", 182.08, 168.32],
+  ["M9", 188.08, 156.32], ["M9", 188.08, 160.32], ["M9", 188.08, 164.32], ["M9", 188.08, 168.32],
+  ["M9", 194.08, 156.32], ["M9", 194.08, 160.32], ["M9", 194.08, 164.32], ["M9", 194.08, 168.32],
+  ["M9", 230.08, 156.32], ["M9", 230.08, 160.32], ["M9", 230.08, 164.32], ["M9", 230.08, 168.32],
+  ["M9", 236.08, 156.32], ["M9", 236.08, 160.32], ["M9", 236.08, 164.32], ["M9", 236.08, 168.32],
+  ["M9", 242.08, 156.32], ["M9", 242.08, 160.32], ["M9", 242.08, 164.32], ["M9", 242.08, 168.32],
+  ["M9", 284.08, 156.32], ["M9", 284.08, 160.32], ["M9", 284.08, 164.32], ["M9", 284.08, 168.32],
+  ["M9", 290.08, 156.32], ["M9", 290.08, 160.32], ["M9", 290.08, 164.32], ["M9", 290.08, 168.32],
+  ["M9", 332.08, 156.32], ["M9", 332.08, 160.32], ["M9", 332.08, 164.32], ["M9", 332.08, 168.32],
+  ["M9", 338.08, 156.32], ["M9", 338.08, 160.32], ["M9", 338.08, 164.32], ["M9", 338.08, 168.32],
+  ["M9", 344.08, 156.32], ["M9", 344.08, 160.32], ["M9", 344.08, 164.32], ["M9", 344.08, 168.32],
+  ["M9", 380.08, 156.32], ["M9", 380.08, 160.32], ["M9", 380.08, 164.32], ["M9", 380.08, 168.32],
+  ["M9", 386.08, 156.32], ["M9", 386.08, 160.32], ["M9", 386.08, 164.32], ["M9", 386.08, 168.32],
+  ["M9", 392.08, 156.32], ["M9", 392.08, 160.32], ["M9", 392.08, 164.32], ["M9", 392.08, 168.32],
+  ["M9", 434.08, 156.32], ["M9", 434.08, 160.32], ["M9", 434.08, 164.32], ["M9", 434.08, 168.32],
+  ["M9", 440.08, 156.32], ["M9", 440.08, 160.32], ["M9", 440.08, 164.32], ["M9", 440.08, 168.32],
+  ["M9", 32.08, 206.32], ["M9", 32.08, 210.32], ["M9", 32.08, 214.32], ["M9", 32.08, 218.32],
+  ["M9", 38.08, 206.32], ["M9", 38.08, 210.32], ["M9", 38.08, 214.32], ["M9", 38.08, 218.32],
+  ["M9", 44.08, 206.32], ["M9", 44.08, 210.32], ["M9", 44.08, 214.32], ["M9", 44.08, 218.32],
+  ["M9", 80.08, 206.32], ["M9", 80.08, 210.32], ["M9", 80.08, 214.32], ["M9", 80.08, 218.32],
+  ["M9", 86.08, 206.32], ["M9", 86.08, 210.32], ["M9", 86.08, 214.32], ["M9", 86.08, 218.32],
+  ["M9", 92.08, 206.32], ["M9", 92.08, 210.32], ["M9", 92.08, 214.32], ["M9", 92.08, 218.32],
+  ["M9", 134.08, 206.32], ["M9", 134.08, 210.32], ["M9", 134.08, 214.32], ["M9", 134.08, 218.32],
+  ["M9", 140.08, 206.32], ["M9", 140.08, 210.32], ["M9", 140.08, 214.32], ["M9", 140.08, 218.32],
+  ["M9", 182.08, 206.32], ["M9", 182.08, 210.32], ["M9", 182.08, 214.32], ["M9", 182.08, 218.32],
+  ["M9", 188.08, 206.32], ["M9", 188.08, 210.32], ["M9", 188.08, 214.32], ["M9", 188.08, 218.32],
+  ["M9", 194.08, 206.32], ["M9", 194.08, 210.32], ["M9", 194.08, 214.32], ["M9", 194.08, 218.32],
+  ["M9", 230.08, 206.32], ["M9", 230.08, 210.32], ["M9", 230.08, 214.32], ["M9", 230.08, 218.32],
+  ["M9", 236.08, 206.32], ["M9", 236.08, 210.32], ["M9", 236.08, 214.32], ["M9", 236.08, 218.32],
+  ["M9", 242.08, 206.32], ["M9", 242.08, 210.32], ["M9", 242.08, 214.32], ["M9", 242.08, 218.32],
+  ["M9", 284.08, 206.32], ["M9", 284.08, 210.32], ["M9", 284.08, 214.32], ["M9", 284.08, 218.32],
+  ["M9", 290.08, 206.32], ["M9", 290.08, 210.32], ["M9", 290.08, 214.32], ["M9", 290.08, 218.32],
+  ["M9", 332.08, 206.32], ["M9", 332.08, 210.32], ["M9", 332.08, 214.32], ["M9", 332.08, 218.32],
+  ["M9", 338.08, 206.32], ["M9", 338.08, 210.32], ["M9", 338.08, 214.32], ["M9", 338.08, 218.32],
+  ["M9", 344.08, 206.32], ["M9", 344.08, 210.32], ["M9", 344.08, 214.32], ["M9", 344.08, 218.32],
+  ["M9", 380.08, 206.32], ["M9", 380.08, 210.32], ["M9", 380.08, 214.32], ["M9", 380.08, 218.32],
+  ["M9", 386.08, 206.32], ["M9", 386.08, 210.32], ["M9", 386.08, 214.32], ["M9", 386.08, 218.32],
+  ["M9", 392.08, 206.32], ["M9", 392.08, 210.32], ["M9", 392.08, 214.32], ["M9", 392.08, 218.32],
+  ["M9", 434.08, 206.32], ["M9", 434.08, 210.32], ["M9", 434.08, 214.32], ["M9", 434.08, 218.32],
+  ["M9", 440.08, 206.32], ["M9", 440.08, 210.32], ["M9", 440.08, 214.32], ["M9", 440.08, 218.32],
 ]
 
 # Hardened slice, from the slice flow

@@ -1,9 +1,13 @@
 # Top power grid: rails in the standard-cell area, M8 and M9 over the whole
-# die, and M7 straps over every slice that reach its M5 supply pins through
-# fourteen narrow M6 straps per rail, 4.94 um apart. The slice's own drop
-# falls with the number of feed rows (two per rail gave 4.9% against its
-# 0.75% share, six 1.47% and twelve 0.78%). The straps take about 8% of the
-# M6 tracks over the slice rows and leave the rest to the crossbar.
+# die, and dense M7 straps over every slice that reach its M5 supply pins
+# through fourteen M6 rows per rail, 4.94 um apart, and one more pair at the
+# slice's middle. The slice's own drop falls with the number of feed rows
+# (two per rail gave 4.9% against its 0.75% share, six 1.47% and twelve
+# 0.78%), and its sign-off is fed at the fourteen. The top's drop is nearly
+# all the slices' current: 0.288 um rows with wide vias, the middle pair,
+# M7 every 2.7 um and 2 um M8 and M9 straps took it from 4.4% to 1.2%. The
+# rows take about 12% of the M6 tracks over the slice rows and leave the
+# rest to the crossbar.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -54,12 +58,21 @@ foreach {strip offset} [list $south_strip 0.0 $north_strip [expr {$slice_high + 
   add_pdn_stripe -grid top -layer M8 -width $width -spacing 0.2 -pitch 10.0 -number_of_straps 1 \
     -offset [expr {$offset + ($strip - 2 * $width - 0.2) / 2}]
 }
-set wide_first [expr {$south_strip + 2.0}]
-set wide_last [expr {$core_high - $core_low - $north_strip - 2.0 - 3.6}]
-set wide_pairs [expr {int(($wide_last - $wide_first) / 12.0) + 1}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -number_of_straps $wide_pairs \
-  -pitch [expr {($wide_last - $wide_first) / ($wide_pairs - 1)}] -offset $wide_first
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 12.0 -offset 3.0
+# M8 pairs: wide and dense over the two slice rows, which draw nearly all
+# of the current, and sparser over the spine, where each M5 to M8 stack
+# takes M6 and M7 tracks from the crossbar.
+set row_pairs [expr {int(($slice_height - 5.0) / 6.0) + 1}]
+set row_margin [expr {($slice_height - 6.0 * ($row_pairs - 1) - 5.0) / 2}]
+foreach row_low [list $slice_low [expr {$slice_high - $slice_height}]] {
+  add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -number_of_straps $row_pairs \
+    -pitch 6.0 -offset [expr {$row_low - $core_low + $row_margin}]
+}
+set spine_first [expr {$slice_low + $slice_height - $core_low + 2.0}]
+set spine_last [expr {$slice_high - $slice_height - $core_low - 2.0 - 3.6}]
+set spine_pairs [expr {int(($spine_last - $spine_first) / 12.0) + 1}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -number_of_straps $spine_pairs \
+  -pitch [expr {($spine_last - $spine_first) / ($spine_pairs - 1)}] -offset $spine_first
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -cut_pitch {0.34 0.08}
@@ -68,9 +81,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Slices
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells gwf_slice \
   -halo [lrepeat 4 $slice_halo]
-add_pdn_stripe -grid slices -layer M6 -width 0.160 -spacing 0.5 \
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.3 \
   -pitch [expr {$slice_height / 14}] -offset [expr {$slice_height / 28}]
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.3 -number_of_straps 1 -pitch $slice_height \
+  -offset [expr {$slice_height / 2 - 0.438 + $slice_halo}]
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.5 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid slices -layers {M5 M6}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}

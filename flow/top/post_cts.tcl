@@ -32,10 +32,10 @@ proc delay_loads {name input loads} {
 }
 
 # Clock arrival (ps) at one pin, midway between early and late
-proc pin_arrival {pin corner} {
+proc pin_arrival {pin corner {clock clk}} {
   sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin] vertices] 0]
-  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk $corner] * 1e12}]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] $clock $corner] * 1e12}]
 }
 
 # Slice latency
@@ -216,6 +216,65 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Late leaves onto the trunk
+# The tree builder reaches the few top registers beside the east columns
+# over long wires, and they come out about 100 ps after the rest, against
+# slices that the trunk clocks with the rest. Each leaf buffer whose
+# registers are that late is fed instead from its column's branch of the
+# trunk, through delay buffers that put its registers with the slices'.
+set leaf_late 40.0
+set reference [sample_arrival $ungated slow]
+set target [slice_register_arrival $slice_pins $latency]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set sinks {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [[$iterm getInst] getName]
+    }
+  }
+  if {![llength $sinks] || [llength [lmap name $sinks {
+    if {[dict exists $::top_gated $name]} {set name} else continue
+  }]]} continue
+  set lateness [expr {[sample_arrival $sinks slow 100000] - $reference}]
+  if {$lateness <= $leaf_late} continue
+  lassign [$inst getLocation] x y
+  set column [lindex $column_x 0]
+  foreach candidate $column_x {
+    if {abs($candidate - $x / double($dbu)) < abs($column - $x / double($dbu))} {
+      set column $candidate
+    }
+  }
+  set leaf_input [$inst findITerm A]
+  set old [$leaf_input getNet]
+  $leaf_input disconnect
+  $leaf_input connect [[lindex [dict get $taps $column] 0] getNet]
+  set chain 0
+  for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -placement
+    set early [expr {$target - [sample_arrival $sinks slow 100000]}]
+    set buffers [expr {int(round($early / 24.0))}]
+    if {$buffers <= 0} break
+    for {set k 0} {$k < $buffers} {incr k} {
+      delay_loads clkleaf_delay_${moved}_$chain [$leaf_input getNet] [list $leaf_input]
+      incr chain
+    }
+  }
+  while {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+    set driver [[lindex [$old getITerms] 0] getInst]
+    if {![string match *BUF* [[$driver getMaster] getName]]} break
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $above
+  }
+  puts [format "Top CTS: %s was %.1f ps late with %d registers, now on column %s through %d buffers, %.1f ps against %.1f ps" \
+    [$inst getName] $lateness [llength $sinks] $column $chain [sample_arrival $sinks slow 100000] $target]
+  incr moved
+}
+estimate_parasitics -placement
+
 set root_loads {}
 foreach iterm [$port_net getITerms] {
   if {[[$iterm getInst] getName] ne "clktrunk_0"} {
@@ -253,6 +312,47 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
 }
 
+# hclk tree against the top's registers
+# In shift both clocks come from one tester source, and the AHB request
+# words reach clk registers as ordinary paths. The hclk tree is short, so
+# buffers at its root bring its registers to the mean of the top's.
+set hclk_registers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![catch {pin_arrival [$inst getName]/CLK slow hclk}]} {
+    lappend hclk_registers [$inst getName]
+  }
+}
+proc hclk_arrival {names corner} {
+  set sum 0.0
+  foreach name $names {
+    set sum [expr {$sum + [pin_arrival $name/CLK $corner hclk]}]
+  }
+  return [expr {$sum / max(1, [llength $names])}]
+}
+set hclk_net [[$block findBTerm hclk] getNet]
+set hclk_root $hclk_net
+set hclk_loads [$hclk_net getITerms]
+set hclk_count 0
+set hclk_step 24.0
+set previous {}
+for {set round 0} {$round < 6} {incr round} {
+  set difference [expr {[sample_arrival $ungated slow] - [hclk_arrival $hclk_registers slow]}]
+  puts [format "Top CTS: hclk registers %.1f ps behind the top's (slow), %d root buffers" \
+    $difference $hclk_count]
+  if {$previous ne "" && $added} {
+    set hclk_step [expr {max(5.0, ($previous - $difference) / $added)}]
+  }
+  if {$difference <= $hclk_step / 2} break
+  set added [expr {$round == 0 ? 1 : max(1, round($difference / $hclk_step))}]
+  for {set k 0} {$k < $added} {incr k} {
+    set hclk_root [delay_loads hclkroot_delay_$hclk_count $hclk_root $hclk_loads]
+    incr hclk_count
+  }
+  set previous $difference
+  estimate_parasitics -placement
+}
+
 foreach corner {slow fast} {
   set latency [slice_latency $corner]
   set slice_mean 0.0
@@ -260,8 +360,9 @@ foreach corner {slow fast} {
     set slice_mean [expr {$slice_mean + [pin_arrival $pin $corner] / [llength $slice_pins]}]
   }
   puts [format "Top CTS %s: slice clk pins %.1f ps + slice latency %.1f ps = %.1f ps,\
-    top registers %.1f ps" $corner $slice_mean $latency [expr {$slice_mean + $latency}] \
-    [sample_arrival $ungated $corner]]
+    top registers %.1f ps, hclk registers %.1f ps" $corner $slice_mean $latency [expr {$slice_mean + $latency}] \
+    [sample_arrival $ungated $corner] \
+    [hclk_arrival $hclk_registers $corner]]
 }
 global_connect
 
