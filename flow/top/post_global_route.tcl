@@ -11,7 +11,9 @@ estimate_parasitics -global_routing
 # routing reads are written again.
 source $::env(TOP_FLOW_DIR)/hold_mend.tcl
 global_route -start_incremental
-repair_design
+# The first routed run left 323 pins over the 320 ps slew limit at sign-off,
+# so the routed estimate is repaired with a fifth in hand.
+repair_design -slew_margin 20 -cap_margin 10
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 150
 hold_mend 4
