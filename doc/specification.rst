@@ -657,18 +657,37 @@ front of each SRAM pin edge for the hold buffers.
      - pins on M5
    * - top
      - M1 to M7
-     - M8 and M9, with M7 straps over each slice and fourteen M6 straps per rail that cross its M5 pins
+     - M8 and M9, with M7 straps over each slice and fifteen M6 rows per rail that cross its M5 pins
 
 Supply enters at flip-chip bumps, each rail's bumps on a 50 um pitch with
-16 um pads. Sign-off feeds the grid at several points on the M9 straps under
-each pad, because one point per bump reads about twice the drop.
+16 um pads. The two rails share five bump rows centred on the die, with the
+VSS bumps halfway between the VDD bumps along each row, so both rails have
+bumps within 13 um of the north and south edges. Sign-off feeds the grid at
+several points on the M9 straps under each pad, because one point per bump
+reads about twice the drop.
+
+Nearly all of the current is the slices', 47.5 mW each, so the top's grid
+is built for it. M9 straps are 2 um wide on a 6 um pitch per pair over the
+whole die. Over each slice row the M8 pairs are as wide and dense, and over
+the spine they are 1.6 um wide on about 12 um, because each M5 to M8 via
+stack there takes M6 and M7 tracks from the crossbar. Over each slice, M7
+straps (0.544 um) run every 2.7 um per pair, and M6 rows of 0.288 um, wide
+enough for the wide power vias, cross the slice's M5 pins: fourteen pairs
+4.94 um apart, at the points where the slice's own sign-off is fed, and one
+pair at the slice's middle, where the sign-off draws each M5 pin's current.
 
 The clock enters on the west edge and runs along the spine on a trunk that
 taps each slice's ``clk`` pin early by that slice's own insertion delay,
 taken from the built slice's timing model, so slice and top registers are
 clocked together. SRAM clock pins hang on the register tree, not on a
-separate macro tree. ``hclk`` serves only the AHB interface in the west
-column. At most 25% of cells are SLVT.
+separate macro tree. The tree builder reaches the few top registers beside
+the east columns about 100 ps late, so a leaf buffer whose registers are
+more than 40 ps late is fed from its column's branch of the trunk instead,
+through delay buffers that put its registers with the slices'. ``hclk``
+serves only the AHB interface in the west column. Its tree gets buffers at
+its root up to the mean of the top's ``clk`` registers, because in shift
+both clocks come from one tester source and the AHB request words reach
+``clk`` registers as ordinary paths. At most 25% of cells are SLVT.
 
 Crossbar tracks across the spine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -29,14 +29,15 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The resizer builds its new nets from global routes, which a database
-# read from disk does not hold, so the global route is made again first.
+# A full global route here gives every net new guides, and the detailed
+# router then routes the whole design again over the old wires (3.4
+# million violations in its first pass). Only the incremental route runs,
+# so the router sees guides for the touched nets alone. Buffering needs
+# global route trees that an incremental start does not build (RSZ-0074),
+# so the repair sizes and swaps cells only.
 remove_fillers
 source $::env(TOP_FLOW_DIR)/pre_global_route.tcl
-global_route
 global_route -start_incremental
-# Buffering stops here with RSZ-0074 (no global route tree for a net), so
-# the repair sizes and swaps cells only.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap,vt_swap" \
   -max_iterations $::env(TOP_ECO_ROUNDS)
 source $::env(TOP_FLOW_DIR)/hold_mend.tcl
