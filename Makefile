@@ -3,6 +3,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv from the runs of `make signoff`; CI can't record
+SIGNOFF_FLAGS ?=
 
 include flow/slice/Makefile.inc
 include flow/top/Makefile.inc

@@ -69,6 +69,17 @@ foreach net [dict values $touched] {
 }
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
+
+# The routed database keeps every net's guides, and the detailed router
+# routes each net that has guides, over its old wires. Only the touched
+# nets keep theirs.
+set cleared 0
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] || ![llength [$net getGuides]]} continue
+  $net clearGuides
+  incr cleared
+}
+puts "ECO: guides of $cleared untouched nets cleared"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
