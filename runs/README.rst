@@ -229,6 +229,28 @@ the cause and the fix.
      - 0
      - 2,972 um2 cells
      - runs/signoff.csv
+   * - slice-signoff-4
+     - slice
+     - sign-off, every check, recorded
+     - 8b37628 RTL, backend-2 layout
+     - +9.6
+     - 0
+     - +7.9
+     - -
+     - 0
+     - 2,972 um2 cells
+     - runs/signoff.csv
+   * - top-route-2
+     - top
+     - whole chain, GDS, sign-off recorded
+     - 8b37628 RTL, flow 67f3c2f
+     - -187.0 (func SS); -137.3 at global route
+     - -89,750
+     - -12.9 (FF); shift -49.3 (FF)
+     - 0
+     - 0 routing violations; deck passes on 207 of 1,035 windows; IR 1.23% and 1.21%
+     - 5,185 um2 top cells, die 449.28 x 224.64 um
+     - top-route-2.rst, top-flat-timing.rst
    * - slice-ir-14
      - slice
      - sign-off ir
@@ -278,5 +300,5 @@ The cell count that fixed the planned size is in cell-count.rst. The
 routed slice is in gwf_slice_layout.png. The placed top of top-place-7, with
 its crossbar bands in red, is in gwf_top_placement.png (drawn by
 flow/top/placement_image.py from the clock-tree database's DEF), and the
-routed top of top-route-1 in gwf_top_layout.png (flow/top/layout_image.py
+routed top of top-route-2 in gwf_top_layout.png (flow/top/layout_image.py
 on its GDS).

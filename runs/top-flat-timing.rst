@@ -1,10 +1,11 @@
-Flat timing of the first routed top
-===================================
+Flat timing of the routed top
+=============================
 
 scripts/flat_timing.tcl read the routed top's netlist and sign-off
-parasitics (run top-route-1, build/signoff_top) with the slice's final
-netlist and its own parasitics on each of the six instances, one mode and
-corner a session. Every run fails:
+parasitics with the slice's final netlist and its own parasitics on each of
+the six instances, one mode and corner a session. On top-route-2 (the
+sign-off run build/signoff_top) every run still fails, but by far less
+than on top-route-1:
 
 .. list-table::
    :header-rows: 1
@@ -12,45 +13,49 @@ corner a session. Every run fails:
    * - mode
      - corner
      - setup WNS (ps)
-     - setup TNS (ps)
-     - hold WNS (ps)
-     - hold TNS (ps)
-   * - func
+     - hold WNS (ps), top-route-2
+     - setup WNS (ps), top-route-1
+     - hold WNS (ps), top-route-1
+   * - func and bist
      - slow
+     - -180.0 (TNS -103,598)
+     - -12.7
      - -190.4
-     - -75,904.3
      - -52.6
-     - -6,531.2
-   * - func
+   * - func and bist
      - fast
+     - +108.6
+     - -21.4
      - +69.6
-     - 0
      - -53.9
-     - -25,390.2
-   * - bist
-     - slow
-     - -190.4
-     - -75,904.3
-     - -52.6
-     - -6,531.2
-   * - bist
-     - fast
-     - +69.6
-     - 0
-     - -53.9
-     - -25,390.2
    * - shift
      - slow
+     - +874.4
+     - -14.6
      - +913.5
-     - 0
      - -303.3
-     - -34,780.4
    * - shift
      - fast
+     - +913.8
+     - -49.3
      - +934.6
-     - 0
      - -190.5
-     - -48,997.8
+
+On top-route-2 the worst setup path across the boundary is slice 5's
+configuration acknowledge into the control block's read data (-180.0 ps),
+then link inputs of slice 5 through the route stage's delay cells
+(-172.9 ps). The worst listed hold paths across the boundary are link
+inputs into the slices' receive registers (-20.0 ps at fast). The late top
+registers beside the east columns, which gave the -53.9 ps of top-route-1,
+now hang on the trunk and no longer appear. The shift-mode misses are the
+AHB request words into the configuration registers at the fast corner,
+where the ``hclk`` tree, balanced at the slow corner, runs 21 ps ahead of
+the ``clk`` registers.
+
+The rest of this record is the first run's.
+
+First run (top-route-1)
+-----------------------
 
 The worst setup path across the slice boundary runs from an output port's
 select register through its fan-out tree and the band's multiplexer into

@@ -292,12 +292,19 @@ sdc = ["constraints/gwf_top.sdc"]
 name = "shift"
 sdc = ["constraints/gwf_top.sdc"]
 
-# Test ports: half the clk period outside, in every mode (5 ns in shift)
-# scan_out is sampled only in shift; in func and bist it keeps the pin's share
+# Test ports: half the clk period outside in shift (5 ns). In func and bist
+# the test pins are static, so they keep the pin's share.
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "bist"]
 output_pct = [0.0, 10.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_pct = [0.0, 10.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
