@@ -176,3 +176,62 @@ violation count still rose to 1,235,068 at 20% of the first round, at
 The markers printed in the log fall on a handful of nets near the slices'
 spine edges, each marked many times over. The cause is not found, so the
 ECO is still not part of the chain to GDS.
+
+Sign-off run
+------------
+
+``signoff run signoff/gwf_top.toml --record`` ran every check but drc in
+one run (build/signoff_top, 40 min on six jobs), and drc in a run of its
+own (build/signoff_top_drc, 24 min), on the layout of top-route-2. The
+verdict is SIGNOFF FAIL with 24 checks passing. The figures are in
+runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-route-2
+     - top-route-1
+   * - ir
+     - pass: VDD 1.23% (8.6 mV), VSS 1.21% (limit 1.75%)
+     - VDD 4.41%, VSS 7.06%
+   * - slack, setup
+     - -187.0 ps in func and bist at SS (1,730 endpoints, TNS -89.8 ns), worst u_slice5/cfg_ack into u_control.response_rdata; +30.6 ps at TT
+     - -235.7 ps (1,829 endpoints); -66.9 ps at TT
+   * - slack, hold
+     - -12.9 ps at FF (106 endpoints), host_in_data into the entry registers; shift -49.3 ps at FF and -2.0 ps at SS
+     - -43.4 ps at FF; shift -409.2 ps at SS
+   * - electrical
+     - 164 pins over the 320 ps slew limit at SS, worst 633.4 ps; 3 pins over their capacitance limit; all worst on route-stage delay cells of link inputs
+     - 323 pins over at SS, worst 473.8 ps
+   * - sdc
+     - failed on the scan inputs' budget in func and bist (the configuration asked for half a period); passes in a run of its own once the configuration gives them the pin's share (signoff_top_sdc)
+     - pass
+   * - drc (its own run)
+     - pass on 207 of 1,035 windows; 149,827 markers in 19 rules that stock blocks break too, not judged
+     - pass on 207 windows, 93,854 markers
+   * - record
+     - recorded
+     - no row
+   * - every other check
+     - pass, including bench (16 of 16), coverage, mutants, gatesim (24 of 24), equiv, rtl, crossings, lvs, routing, power and levels
+     - pass after the listings of top-route-1
+
+The project's IR sum now passes: VDD 1.958% (slice 0.728% and top 1.230%)
+and VSS 1.839%, against 2.5%. Flat timing is in top-flat-timing.rst.
+
+What is left
+------------
+
+- Setup: the slices' configuration acknowledge and read data into the
+  control block cross the whole spine (about 350 um) through weak buffers,
+  and the crossbar sources and selects into slices 2 and 5 keep slow
+  stages. Repair at global route ends at -82.5 ps, and legalizing its cells
+  with the hold cells brings it back to -137.3 ps.
+- Hold: the host data inputs need their delay on the input side, ahead of
+  the entry registers' load multiplexers, where the enable path does not
+  pass; hold_mend.tcl's slack scale (above) has to be fixed first.
+- Shift hold at the fast corner: the ``hclk`` root delay is set at the slow
+  corner only.
+- Link inputs of slice 5 and their delay cells in the 2.7 um south strip.
+- The ECO stage.
