@@ -212,7 +212,9 @@ Supply
 ------
 
 The block's supply is on M8 and M9, fed from flip-chip bumps on a 50 um
-pitch per rail with 16 um pads. The static IR-drop limit of 2.5% per rail
+pitch per rail with 16 um pads. Both rails share five bump rows centred on
+the die, with the VSS bumps halfway between the VDD bumps along each row
+(scripts/top_bump_points.py prints their positions). The static IR-drop limit of 2.5% per rail
 is shared between the top (1.75%) and the slices (0.75%). It starts at
 the bumps, so any drop in the package comes on top of it. The SRAMs alone
 draw 42.6 mW (7.1 mW per slice).

@@ -217,6 +217,10 @@ runs/signoff.csv.
      - pass, including bench (16 of 16), coverage, mutants, gatesim (24 of 24), equiv, rtl, crossings, lvs, routing, power and levels
      - pass after the listings of top-route-1
 
+After signoff/pending was renewed from these figures, a run of slack,
+electrical, ir and record alone (build/signoff_top_pend) read slack and
+electrical OPEN, wholly under their pending rows, and ir and record PASS.
+
 The project's IR sum now passes: VDD 1.958% (slice 0.728% and top 1.230%)
 and VSS 1.839%, against 2.5%. Flat timing is in top-flat-timing.rst.
 
