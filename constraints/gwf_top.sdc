@@ -135,9 +135,18 @@ set_false_path -hold -from $reset_ports
 # word within one core period of the others, and hold is meaningless across
 # unrelated clocks. In shift both clocks come from one tester source, and
 # these paths are ordinary synchronous paths.
+# The flow, which has no mode, keeps shift's hold check on these paths as a
+# minimum delay of zero between the clocks' edges, so that its hold repair
+# sees them: judged in func alone they missed hold in shift by up to
+# 49.3 ps at FF (run top-route-2).
 if {$top_mode ne "shift"} {
   set_max_delay 960 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
   set_max_delay 960 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-  set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+  if {$top_mode eq "flow"} {
+    set_min_delay 0 -from [get_clocks hclk] -to [get_clocks clk]
+    set_min_delay 0 -from [get_clocks clk] -to [get_clocks hclk]
+  } else {
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+  }
 }

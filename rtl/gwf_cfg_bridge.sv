@@ -3,8 +3,9 @@
 // acknowledge_toggle. The bridge then pulses cfg_valid to the target (slices
 // 0 to 5, top registers 6), waits for that target's cfg_ack and toggles
 // acknowledge_toggle with the answer held in response_error and
-// response_rdata. Requests in core reset, and route-table words in BIST mode,
-// are answered ERROR without reaching the target.
+// response_rdata, which tracks the target's read data during the wait.
+// Requests in core reset, and route-table words in BIST mode, are answered
+// ERROR without reaching the target.
 module gwf_cfg_bridge
   import gwf_pkg::*;
 (
@@ -94,6 +95,16 @@ module gwf_cfg_bridge
         end
       end
 
+      // The read data follows the selected target on every cycle of the
+      // wait and is held from the acknowledge on, so the acknowledge drives
+      // three registers here and not the 32 data registers' enables: from
+      // the far slices it missed setup by 187 ps at the slow corner (run
+      // top-route-2). The hclk side reads the data only after the
+      // acknowledge toggle has come through its synchronizer.
+      if (waiting) begin
+        response_rdata <= selected_rdata;
+      end
+
       // A core reset ends the access with ERROR, since the target's
       // acknowledge is lost in its reset.
       if (waiting) begin
@@ -104,7 +115,6 @@ module gwf_cfg_bridge
         end else if ((cfg_ack & selected) != '0) begin
           waiting <= 1'b0;
           response_error <= (cfg_error & selected) != '0;
-          response_rdata <= selected_rdata;
           acknowledge_toggle <= ~acknowledge_toggle;
         end
       end

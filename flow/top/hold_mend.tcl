@@ -1,42 +1,108 @@
 # Hold mending with delay cells
 # repair_timing -hold can stop on a few endpoints and keep adding buffers
 # that gain nothing there (RSZ-0064). Each endpoint still failing at the fast
-# corner gets a delay cell right at its pin, sized by the miss, as long as
-# its setup slack covers the delay several times over.
-proc hold_mend {rounds} {
+# corner gets a delay cell sized by the miss. The cell goes on the first pin
+# of the endpoint's worst hold path, counted back from the endpoint, whose
+# setup slack covers three times the miss and 40 ps more. The host's entry
+# registers take their data from host_in_data but their enable from
+# host_in_valid, whose setup is short, so their cells go ahead of the load
+# multiplexers' data inputs and not at the D pins. Pins of the slices are
+# passed over, since a cell there lands in the crowded strips at the die's
+# edge. The constraints set ps, so slack_max reads in ps.
+
+proc hold_mend_delay_cells {} {
+  return [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L \
+    */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+}
+
+# A pin of a cell, or a port
+proc hold_mend_object {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port]} {
+    return $port
+  }
+  return [get_pins $name]
+}
+
+# Endpoints that miss hold at the fast corner, as a flat list of pin name,
+# slack (ps) and the input pins of the worst hold path from the endpoint back.
+proc hold_mend_misses {} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -format end -slack_max 0 -corner fast
+  set text [sta::redirect_string_end]
+  set misses {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)} $line -> pin slack]} continue
+    set pins {}
+    set path_end [lindex [find_timing_paths -path_delay min -to [hold_mend_object $pin] -corner fast] 0]
+    if {$path_end ne ""} {
+      set points [get_property $path_end points]
+      for {set k [expr {[llength $points] - 1}]} {$k >= 1} {incr k -1} {
+        set point_pin [get_property [lindex $points $k] pin]
+        if {[get_property $point_pin direction] ne "input"} continue
+        set name [get_full_name $point_pin]
+        if {[lsearch -exact $pins $name] < 0} {
+          lappend pins $name
+        }
+      }
+    }
+    if {![llength $pins]} {
+      set pins [list $pin]
+    }
+    lappend misses $pin $slack $pins
+  }
+  return $misses
+}
+
+# Puts delay cells on the pins chosen for the misses; returns their count.
+proc hold_mend_insert {misses round tag} {
   set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-  unset_dont_use [get_lib_cells [lmap cell $delay_cells {string cat */ $cell}]]
+  set count 0
+  set taken [dict create]
+  foreach {pin slack pins} $misses {
+    set miss [expr {-$slack + 5}]
+    set cell [lindex $delay_cells [expr {min(3, int($miss / 12))}]]
+    set need [expr {3 * $miss + 40}]
+    set chosen ""
+    set best_setup ""
+    foreach candidate $pins {
+      if {[regexp {^u_slice[0-9]+/} $candidate]} continue
+      set setup [get_property [hold_mend_object $candidate] slack_max]
+      if {$best_setup eq "" || $setup > $best_setup} {
+        set best_setup $setup
+      }
+      if {$setup >= $need} {
+        set chosen $candidate
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts [format "Hold mend: %s misses by %.1f ps, best setup on its path %s ps, left" \
+        $pin $slack $best_setup]
+      continue
+    }
+    if {[dict exists $taken $chosen]} continue
+    dict set taken $chosen 1
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [hold_mend_object $chosen] \
+      -buffer_name hold_mend${tag}_${round}_$count -net_name hold_mend${tag}_net_${round}_$count
+    incr count
+  }
+  return $count
+}
+
+proc hold_mend {rounds} {
+  unset_dont_use [hold_mend_delay_cells]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
-    sta::redirect_string_begin
-    report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-      -format end -slack_max 0 -corner fast
-    set text [sta::redirect_string_end]
-    set misses {}
-    foreach line [split $text "\n"] {
-      if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)} $line -> pin slack]} {
-        lappend misses $pin $slack
-      }
-    }
+    set misses [hold_mend_misses]
     if {![llength $misses]} break
-    set count 0
-    foreach {pin slack} $misses {
-      set setup [expr {[get_property [get_pins $pin] slack_max] * 1e12}]
-      set miss [expr {-$slack + 5}]
-      set cell [lindex $delay_cells [expr {min(3, int($miss / 12))}]]
-      if {$setup < 4 * $miss + 60} {
-        puts [format "Hold mend: %s misses by %.1f ps with %.1f ps of setup, left" $pin $slack $setup]
-        continue
-      }
-      insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [get_pins $pin] \
-        -buffer_name hold_mend_${round}_$count -net_name hold_mend_net_${round}_$count
-      incr count
-    }
-    puts "Hold mend round $round: [expr {[llength $misses] / 2}] endpoints, $count delay cells"
+    set count [hold_mend_insert $misses $round ""]
+    puts "Hold mend round $round: [expr {[llength $misses] / 3}] endpoints, $count delay cells"
     incr added $count
     if {!$count} break
     estimate_parasitics -placement
   }
-  set_dont_use [get_lib_cells [lmap cell $delay_cells {string cat */ $cell}]]
+  set_dont_use [hold_mend_delay_cells]
   return $added
 }
