@@ -6,15 +6,14 @@ SIGNOFF_RECORD = build/signoff_make
 SIGNOFF_THREADS ?= 4
 
 # $(1): step name, $(2): command. Its output goes to the step's log.
-define signoff_step
-	@echo "== $(1)"; \
+signoff_shell = echo "== $(1)"; \
 	if ( $(2) ) > $(SIGNOFF_RECORD)/$(1).log 2>&1; then \
-	  echo "   pass"; \
+	  echo "   $(1): pass"; \
 	else \
-	  echo "   FAIL, see $(SIGNOFF_RECORD)/$(1).log:"; tail -3 $(SIGNOFF_RECORD)/$(1).log | sed 's/^/   /'; \
+	  echo "   $(1): FAIL, see $(SIGNOFF_RECORD)/$(1).log:"; tail -3 $(SIGNOFF_RECORD)/$(1).log | sed 's/^/   /'; \
 	  echo $(1) >> $(SIGNOFF_RECORD)/failed; \
 	fi
-endef
+signoff_step = @$(signoff_shell)
 
 # Only a full pass of the sign-off command counts. OPEN exits 0, so the
 # verdict line is read from the log.
@@ -30,10 +29,12 @@ signoff:
 	@mkdir -p $(SIGNOFF_RECORD)
 	@touch $(SIGNOFF_RECORD)/failed
 
-# Levels to GDS and the sign-off command on each
+# Levels to GDS and the sign-off command on each. The slice's sign-off run
+# goes side by side with the top's build, which reads only the slice's views.
 	$(call signoff_step,slice-views,$(MAKE) --no-print-directory slice-views)
-	$(call signoff_step,slice-signoff,$(call signoff_verdict,slice-signoff))
-	$(call signoff_step,top-final,$(MAKE) --no-print-directory top-final)
+	@( $(call signoff_shell,slice-signoff,$(call signoff_verdict,slice-signoff)) ) & \
+	( $(call signoff_shell,top-final,$(MAKE) --no-print-directory top-final) ) & \
+	wait
 	$(call signoff_step,top-signoff,$(call signoff_verdict,top-signoff))
 
 # Flat timing, one session a mode and corner
