@@ -344,7 +344,10 @@ shift clock. An enable that keeps one value in every mode fails sign-off,
 and a clock gate whose test enable is held at 1 passes no edge in the
 timer, which would leave the gated registers untimed. In the shift mode the
 paths from ``hclk`` to ``clk`` registers through the synchronizers are real
-hold paths between the two trees and are repaired like any other.
+hold paths between the two trees. The flow runs without a mode, with the
+clocks of func, so it keeps a minimum delay of zero between the two clocks'
+edges in both directions, which is shift's hold check, and repairs these
+paths like any other.
 ``bist_mode`` is changed only while ``rst_n`` is low.
 
 Resets
@@ -689,6 +692,14 @@ its root up to the mean of the top's ``clk`` registers, because in shift
 both clocks come from one tester source and the AHB request words reach
 ``clk`` registers as ordinary paths. At most 25% of cells are SLVT.
 
+Hold misses left after the tree's own repair get delay cells sized by the
+miss. Each goes on the first pin of the failing path, counted back from the
+endpoint, whose setup slack is at least three times the miss plus 40 ps.
+The host's entry registers load ``host_in_data`` under an enable from
+``host_in_valid``, whose setup is short, so their delay cells sit ahead of
+the load multiplexers' data inputs. Slice pins are passed over, because a
+cell there lands in the crowded strips at the die's edge.
+
 Crossbar tracks across the spine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -877,3 +888,13 @@ about 3,000 cells if the SRAM clock pins lag the flops by 30 ps. These
 cells are counted in the slice's size and area, and they are placed in the
 strip kept in front of each SRAM pin edge. The count after the clock tree
 gives the final figure.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit e2c6c2e, whose last change makes the
+configuration bridge load its read data on every cycle of the wait. At that
+commit the top testbench passes 16 of 16 runs with 100% of lines and
+branches covered, 29 of 30 mutants and 18 of 20 control mutants are caught,
+and the four-state reset check passes. A later RTL change needs a reason
+from a report, a review or a failing test, given in its commit.

@@ -149,6 +149,10 @@ Beyond those:
   one for top-route-2: the slice's whole sign-off run, the top's in two
   runs (drc apart), flat timing in every mode and corner, and every
   project script.
-- RTL freeze is not declared. The top's setup misses on the crossbar may
-  still call for RTL changes, such as a registered copy of each output's
-  select in its band.
+RTL freeze is declared at commit e2c6c2e (specification, RTL freeze). Its
+last change makes the configuration bridge load its read data on every
+cycle of the wait, so the slices' acknowledge no longer drives the 32 data
+registers' enables. On that RTL the top testbench passes 16 of 16, coverage
+is 100% of lines and branches, mutants are 29 of 30 and control mutants 18
+of 20, and xcheck passes. A later RTL change needs a reason from a report,
+a review or a failing test.
