@@ -149,6 +149,9 @@ Beyond those:
   one for top-route-2: the slice's whole sign-off run, the top's in two
   runs (drc apart), flat timing in every mode and corner, and every
   project script.
+
+## RTL freeze
+
 RTL freeze is declared at commit e2c6c2e (specification, RTL freeze). Its
 last change makes the configuration bridge load its read data on every
 cycle of the wait, so the slices' acknowledge no longer drives the 32 data
