@@ -23,18 +23,26 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 
 # Cells before the repair
+# A pin swap keeps a cell's master and place but moves its nets between
+# pins, so the nets on each pin are compared as well.
+proc cell_state {inst} {
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $state
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # Repair
-# A full global route here gives every net new guides, and the detailed
-# router then routes the whole design again over the old wires (3.4
-# million violations in its first pass). Only the incremental route runs,
-# so the router sees guides for the touched nets alone. Buffering needs
-# global route trees that an incremental start does not build (RSZ-0074),
-# so the repair sizes and swaps cells only.
+# Only the incremental global route runs, so every net that keeps its wires
+# also keeps the guides it was routed in. Buffering needs global route trees
+# that an incremental start does not build (RSZ-0074), so the repair sizes
+# and swaps cells only.
 remove_fillers
 source $::env(TOP_FLOW_DIR)/pre_global_route.tcl
 global_route -start_incremental
@@ -53,8 +61,7 @@ check_placement -verbose
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -70,16 +77,12 @@ foreach net [dict values $touched] {
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# The routed database keeps every net's guides, and the detailed router
-# routes each net that has guides, over its old wires. Only the touched
-# nets keep theirs.
-set cleared 0
-foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]] || ![llength [$net getGuides]]} continue
-  $net clearGuides
-  incr cleared
-}
-puts "ECO: guides of $cleared untouched nets cleared"
+# Detailed route
+# The router keeps every net that still has wires for its first three
+# passes and routes only the nets without. From the fourth pass on it rips
+# up nets at its markers, untouched ones too, and routes them again inside
+# their guides, so no guides are cleared. Each pass still visits the whole
+# die, so the first three cost as much time and memory as in the full route.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
