@@ -3,7 +3,8 @@
 # that gain nothing there (RSZ-0064). Each endpoint still failing at the fast
 # corner gets a delay cell sized by the miss. The cell goes on the first pin
 # of the endpoint's worst hold path, counted back from the endpoint, whose
-# setup slack covers three times the miss and 40 ps more. The host's entry
+# setup slack covers twice the miss and 30 ps more, since an HB cell is
+# about 1.8 times slower at SS than at FF. The host's entry
 # registers take their data from host_in_data but their enable from
 # host_in_valid, whose setup is short, so their cells go ahead of the load
 # multiplexers' data inputs and not at the D pins. Pins of the slices are
@@ -63,7 +64,7 @@ proc hold_mend_insert {misses round tag} {
   foreach {pin slack pins} $misses {
     set miss [expr {-$slack + 5}]
     set cell [lindex $delay_cells [expr {min(3, int($miss / 12))}]]
-    set need [expr {3 * $miss + 40}]
+    set need [expr {2 * $miss + 30}]
     set chosen ""
     set best_setup ""
     foreach candidate $pins {
@@ -91,7 +92,10 @@ proc hold_mend_insert {misses round tag} {
   return $count
 }
 
-proc hold_mend {rounds} {
+# Parasitics are estimated again after each round from the source that the
+# caller timed with. Estimated from placement at global route, rounds 1 to 3
+# saw 1,000 misses where the routed estimate had 34 (run top-route-3).
+proc hold_mend {rounds {parasitics placement}} {
   unset_dont_use [hold_mend_delay_cells]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -101,7 +105,7 @@ proc hold_mend {rounds} {
     puts "Hold mend round $round: [expr {[llength $misses] / 3}] endpoints, $count delay cells"
     incr added $count
     if {!$count} break
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
   }
   set_dont_use [hold_mend_delay_cells]
   return $added

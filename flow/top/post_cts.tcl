@@ -222,10 +222,15 @@ foreach inst [$block getInsts] {
 # slices that the trunk clocks with the rest. Each leaf buffer whose
 # registers are that late is fed instead from its column's branch of the
 # trunk, through delay buffers that put its registers with the slices'.
+# The leaves hang on one feed buffer beside the column's taps. Hung on the
+# tap net itself, their wires loaded it to 52 fF, against 15 fF at the
+# middle column, and sign-off put slice 2's clk pin 59 ps after slice 1's
+# at SS (run top-route-3).
 set leaf_late 40.0
 set reference [sample_arrival $ungated slow]
 set target [slice_register_arrival $slice_pins $latency]
 set moved 0
+set feeds {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} continue
   set sinks {}
@@ -246,10 +251,14 @@ foreach inst [$block getInsts] {
       set column $candidate
     }
   }
+  if {![dict exists $feeds $column]} {
+    dict set feeds $column [trunk_buffer clkleaf_feed_[lsearch $column_x $column] $column \
+      [expr {$spine_middle + 2}] [[lindex [dict get $taps $column] 0] getNet]]
+  }
   set leaf_input [$inst findITerm A]
   set old [$leaf_input getNet]
   $leaf_input disconnect
-  $leaf_input connect [[lindex [dict get $taps $column] 0] getNet]
+  $leaf_input connect [dict get $feeds $column]
   set chain 0
   for {set round 0} {$round < 5} {incr round} {
     estimate_parasitics -placement

@@ -16,7 +16,7 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 150
-hold_mend 4
+hold_mend 4 global_routing
 source $::env(TOP_FLOW_DIR)/region_adopt.tcl
 if {[catch {detailed_placement}]} {
   utl::warn FLW 975 "legalizing again with a reach of 2000 sites and 600 rows"
