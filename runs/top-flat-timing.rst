@@ -3,49 +3,63 @@ Flat timing of the routed top
 
 scripts/flat_timing.tcl read the routed top's netlist and sign-off
 parasitics with the slice's final netlist and its own parasitics on each of
-the six instances, one mode and corner a session. On top-route-2 (the
-sign-off run build/signoff_top) every run still fails, but by far less
-than on top-route-1:
+the six instances, one mode and corner a session. Every run fails on
+top-route-3, as on the runs before, which ``make signoff`` ran in its own
+steps:
 
 .. list-table::
    :header-rows: 1
 
    * - mode
      - corner
-     - setup WNS (ps)
+     - setup WNS (ps), top-route-3
+     - hold WNS (ps), top-route-3
+     - setup WNS (ps), top-route-2
      - hold WNS (ps), top-route-2
-     - setup WNS (ps), top-route-1
-     - hold WNS (ps), top-route-1
    * - func and bist
      - slow
+     - -196.5 (TNS -92,280)
+     - -40.0
      - -180.0 (TNS -103,598)
      - -12.7
-     - -190.4
-     - -52.6
    * - func and bist
      - fast
+     - +165.4
+     - -55.6
      - +108.6
      - -21.4
-     - +69.6
-     - -53.9
    * - shift
      - slow
+     - +864.8
+     - -40.0
      - +874.4
      - -14.6
-     - +913.5
-     - -303.3
    * - shift
      - fast
+     - +905.0
+     - -55.6
      - +913.8
      - -49.3
-     - +934.6
-     - -190.5
+
+On top-route-3 the worst setup path across the boundary is the crossbar
+from slice 2 into slice 1 (-196.5 ps), the same path that sign-off reads
+at -174.1 ps with the slice's timing view; the configuration acknowledge
+no longer appears. The worst listed hold paths across the boundary are link
+inputs into slice 3's receive registers (-27.0 ps at fast). The script's
+report lists boundary paths only, and the endpoints of the -55.6 ps and
+-40.0 ps hold figures were not read. The AHB request words no longer miss
+hold in shift.
+
+Second run (top-route-2)
+------------------------
 
 On top-route-2 the worst setup path across the boundary is slice 5's
 configuration acknowledge into the control block's read data (-180.0 ps),
 then link inputs of slice 5 through the route stage's delay cells
 (-172.9 ps). The worst listed hold paths across the boundary are link
-inputs into the slices' receive registers (-20.0 ps at fast). The late top
+inputs into the slices' receive registers (-20.0 ps at fast). On top-route-1 the
+runs read setup -190.4 ps and hold -53.9 ps in func and bist, and shift
+hold -303.3 ps. The late top
 registers beside the east columns, which gave the -53.9 ps of top-route-1,
 now hang on the trunk and no longer appear. The shift-mode misses are the
 AHB request words into the configuration registers at the fast corner,
