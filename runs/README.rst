@@ -251,6 +251,28 @@ the cause and the fix.
      - 0 routing violations; deck passes on 207 of 1,035 windows; IR 1.23% and 1.21%
      - 5,185 um2 top cells, die 449.28 x 224.64 um
      - top-route-2.rst, top-flat-timing.rst
+   * - slice-signoff-5
+     - slice
+     - sign-off, every check, in ``make signoff``
+     - e2c6c2e RTL, backend-2 layout
+     - +9.6
+     - 0
+     - +7.9
+     - -
+     - 0
+     - 2,972 um2 cells
+     - top-route-3.rst
+   * - top-route-3
+     - top
+     - whole chain, GDS, sign-off recorded, all in ``make signoff``
+     - e2c6c2e RTL, flow 04b7bf2
+     - -174.1 (func SS); -66.7 at global route
+     - -47,620
+     - -17.7 (FF, every mode)
+     - 0
+     - 0 routing violations; deck passes on 207 of 1,035 windows; IR 1.22% and 1.41%
+     - 5,194 um2 top cells, die 449.28 x 224.64 um
+     - top-route-3.rst, top-flat-timing.rst
    * - slice-ir-14
      - slice
      - sign-off ir
@@ -300,5 +322,5 @@ The cell count that fixed the planned size is in cell-count.rst. The
 routed slice is in gwf_slice_layout.png. The placed top of top-place-7, with
 its crossbar bands in red, is in gwf_top_placement.png (drawn by
 flow/top/placement_image.py from the clock-tree database's DEF), and the
-routed top of top-route-2 in gwf_top_layout.png (flow/top/layout_image.py
+routed top of top-route-3 in gwf_top_layout.png (flow/top/layout_image.py
 on its GDS).

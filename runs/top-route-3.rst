@@ -186,3 +186,17 @@ were not cleared, because the next pass went over the 10 GB cap set for
 this trial. The million markers on the top were not reproduced on the
 slice, so their cause is still open, and the fixed ECO has not been run on
 the top.
+
+What is left
+------------
+
+- Setup: the crossbar from slices 2 and 5, with the trunk clocking the
+  east column late, and the output ports' selects into slices 1, 2 and 4.
+  The slices' crossbar inputs take hold delay cells inside the slice,
+  because the slice's constraints give them no minimum delay outside; on
+  these paths that costs setup at the top.
+- Hold: host_in_data into the entry registers, left by the delay cells'
+  setup guard; slice 1's control flits into the update broadcast.
+- Slew on 119 pins at SS, and one clock pin at TT.
+- The column balance of the trunk is judged on placement parasitics only.
+- The fixed ECO has not been run on the top.

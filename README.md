@@ -14,37 +14,37 @@ all 42 SRAMs.
 
 ![Routed top level: M4 green, M6 blue, M7 orange](runs/gwf_top_layout.png)
 
-The port slice passes its whole sign-off run (SIGNOFF PASS, recorded run
-slice-signoff-4 on the current RTL and testbench). The top is routed to
-GDS and has been through every sign-off check with its figures recorded
-(top-route-2, the deck in a run of its own). It meets its IR drop share but
-fails on timing, slew and the items in signoff/pending, so the design is
-not signed off.
+The port slice passes its whole sign-off run (SIGNOFF PASS, run
+slice-signoff-5 on the frozen RTL). The top is routed to GDS and has been
+through one whole sign-off run with every check, its figures recorded
+(top-route-3, both from one `make signoff`). It meets its IR drop share but
+fails on timing, slew, one clock pin's slew and the items in
+signoff/pending, so the design is not signed off.
 The table below gives each target against
 the latest measured figure, with the run and the commit that produced it;
 signoff/pending lists every open item with its figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +9.6 ps, hold +7.9 ps in func, bist and shift; the slice's whole sign-off run reads SIGNOFF PASS | slice-signoff-2 on the backend-2 layout, dab5b4a |
+| core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +9.6 ps, hold +7.9 ps in func, bist and shift; the slice's whole sign-off run reads SIGNOFF PASS | slice-signoff-5 on the backend-2 layout, e2c6c2e |
 | core clock, slice placed | within 48 ps before the tree | setup +23.8 ps at SS | slice-ci, 9f8546a |
-| core clock, top | as above | routed, sign-off parasitics: setup -187.0 ps in func at SS (1,730 of 10,751 endpoints), +30.6 ps at TT; hold -12.9 ps at FF (106 endpoints); shift hold -49.3 ps at FF; see signoff/pending | top-route-2: RTL 8b37628, flow 67f3c2f |
+| core clock, top | as above | routed, sign-off parasitics: setup -174.1 ps in func and bist at SS (1,467 of 10,751 endpoints), +77.4 ps at TT; hold -17.7 ps at FF in every mode (272 endpoints); see signoff/pending | top-route-3: RTL e2c6c2e, flow 04b7bf2 |
 | sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille | bench `+test=workload`, CI run at 9f8546a |
 | latency at an idle input | at most 15 cycles | 12 cycles | bench `+test=latency`, 9f8546a |
 | congestion estimate used 6 cycles after arrival | every decision | all checks pass | bench `+test=congestion`, 9f8546a |
 | BIST of 42 SRAMs | under 4,000 cycles, one flag per SRAM | 2,568 cycles; a stuck bit flags its SRAM alone (route table, history, buffer) | bench `+test=bist` runs, 9f8546a |
 | slice utilization from the scan-inserted netlist | 56% | 56.4% | scripts/check_floorplan.tcl in CI, 9f8546a |
-| outline and channels | 2:1, channels at most 12 um | 449.28 x 224.64 um with an 81 um spine, widest channel 9.99 um | scripts/check_channels.tcl on the routed top, top-route-2 |
-| SLVT share | at most 25% | slice 0%, top 6.15%, assembled 1.56% | scripts/check_vt_share.py on the final netlists, top-route-2 |
-| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS; top 1.23% on VDD, 1.21% on VSS; sum 1.96% and 1.84% (scripts/check_ir_sum.py) | top-route-2, slice-signoff-4 |
-| scan | 32 chains of at most 1,100 flops within 5% | 721 to 722 flops, 0.14% apart; shift simulation of 32 chains passes (786 cycles) | scripts/scan_report.py and scripts/scan_shift.sh on the routed netlist of top-route-2 |
-| SRAM setup margin with BIST multiplexers | at least 48 ps | worst 51.3 ps (route table to history address 486 ps) | scripts/check_sram_margin.tcl on backend-2, c398d45 |
+| outline and channels | 2:1, channels at most 12 um | 449.28 x 224.64 um with an 81 um spine, widest channel 9.99 um | scripts/check_channels.tcl on the routed top, top-route-3 |
+| SLVT share | at most 25% | slice 0%, top 6.13%, assembled 1.55% | scripts/check_vt_share.py on the final netlists, top-route-3 |
+| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS; top 1.22% on VDD, 1.41% on VSS; sum 1.95% and 2.04% (scripts/check_ir_sum.py) | top-route-3, slice-signoff-5 |
+| scan | 32 chains of at most 1,100 flops within 5% | 721 to 722 flops, 0.14% apart; shift simulation of 32 chains passes (786 cycles) | scripts/scan_report.py on top-route-2; scripts/scan_shift.sh on top-route-3 |
+| SRAM setup margin with BIST multiplexers | at least 48 ps | worst 51.3 ps (route table to history address 486 ps) | scripts/check_sram_margin.tcl on backend-2, in `make signoff` at 04b7bf2 |
 | slice routing layers | M1 to M5 | met (routing check) | slice sign-off backend-2, c398d45 |
 | slice DRC and LVS | no error class beyond a stock block's | pass | slice sign-off backend-2, c398d45 |
-| top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | routing, lvs and drc pass (the deck on 207 of 1,035 windows) | top-route-2 |
-| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control; top 100% lines and branches, 29 of 30, 18 of 20 on RTL 8b37628 | slice-signoff-4; top-route-2 sign-off run |
-| control outputs known after reset | none unknown | pass | scripts/xcheck.sh in CI, 9f8546a |
-| flat timing across both levels | every mode closes | fails: func and bist setup -180.0 ps (slow), hold -21.4 ps (fast); shift hold -49.3 ps (fast) | scripts/flat_timing.tcl, runs/top-flat-timing.rst, top-route-2 |
+| top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | routing, lvs and drc pass (the deck on 207 of 1,035 windows) | top-route-3 |
+| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control; top 100% lines and branches, 29 of 30, 18 of 20 on RTL e2c6c2e | slice-signoff-5; top-route-3 sign-off run |
+| control outputs known after reset | none unknown | pass | scripts/xcheck.sh in `make signoff` and CI, e2c6c2e |
+| flat timing across both levels | every mode closes | fails: func and bist setup -196.5 ps (slow), hold -55.6 ps (fast) and -40.0 ps (slow); shift the same | scripts/flat_timing.tcl, runs/top-flat-timing.rst, top-route-3 |
 
 ## Documents
 
@@ -80,7 +80,7 @@ check, and `signoff run --early` on both levels. Other targets:
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | both Murphi models (outside CI) |
 | `make slice-place`, `make top-place` | each level through detailed placement |
-| `make top-eco` | setup repair by sizing on the routed top, with the touched nets routed again (not part of the chain to GDS, and its detailed route does not converge) |
+| `make top-eco` | setup repair by sizing on the routed top, with the touched nets routed again (not part of the chain to GDS; tried on the slice only since its last fix) |
 | `make signoff` | both levels to GDS, hand-off views, a full sign-off run of each and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 
 Stages keep their databases under build/ and run again only when the
@@ -91,38 +91,37 @@ content of their inputs changes. build/ is not part of the repository.
 Every failing sign-off item stands in signoff/pending with its figure.
 Beyond those:
 
-- The top is routed to GDS (top-route-2) but misses timing. The slices'
-  configuration acknowledge and read data cross about 350 um of spine to
-  the control block through weak buffers, and the crossbar's source bits
-  and selects into slices 2 and 5 keep slow stages; sign-off reads setup
-  -187.0 ps in func at SS and flat timing -180.0 ps. Detailed routing was
-  started from a global route at -137.3 ps and -15.8 ps hold, below the
-  judge's floors, which were lowered on the command line for this pass
-  (runs/top-route-2.rst, runs/top-flat-timing.rst).
-- The route stage puts its hold delay cells at the failing D pins, and
-  flow/top/hold_mend.tcl reads their setup slack a million times too large
-  (the constraints already count in picoseconds, and the script scales by
-  1e12), so every endpoint with negative setup is left and every other one
-  gets its cell. The host data inputs into the entry registers are left so
-  (-12.9 ps at FF), and would need their delay ahead of the entries' load
-  multiplexers instead. Delay cells on link inputs of slice 5, legalized
-  far away in the 2.7 um south strip, give the worst slew (633.4 ps) and
-  the three capacitance misses.
-- Shift hold misses by 49.3 ps at FF on the AHB request words, because the
-  ``hclk`` root delay is set against ``clk`` at the slow corner only.
-- The setup ECO (flow/top/eco.tcl, `make top-eco`) read -77.1 ps after
-  sizing on the extracted database of top-route-1. Its detailed route of
-  the 3,977 touched nets rose past a million violations in its first round,
-  with or without a full global route and with the untouched nets' guides
-  cleared, so the ECO is not in the chain to GDS and no figure here rests
-  on it.
+- The top is routed to GDS (top-route-3) but misses timing: sign-off
+  reads setup -174.1 ps in func and bist at SS and flat timing -196.5 ps.
+  The worst paths are the crossbar from slices 2 and 5. The trunk clocks
+  slice 2's clk pin 59 ps after slice 1's at SS, because the east column's
+  late top leaves hang on that column's tap net, and the placement
+  estimate that balanced the columns does not see it. flow/top/post_cts.tcl
+  now hangs them on a feed buffer of their own, which the next routed run
+  must confirm. Detailed routing started from a global route at -66.7 ps,
+  within the floors given on the command line (-150 ps and -20 ps), and
+  runs/top-route-3.rst has the details.
+- Hold misses by 17.7 ps at FF, on host_in_data into the host port's entry
+  registers: the route stage's delay cells asked for three times the miss
+  plus 40 ps of setup on the path and found about 90 ps. The guard is now
+  twice the miss plus 30 ps, not yet routed.
+- One clock pin misses the 60 ps clock slew limit at TT (84.6 ps), a
+  register that the tree left on a branch net that drives nine leaf
+  buffers. The cause is not found.
+- The hold mending at global route estimated parasitics from placement
+  between its rounds and added 923 delay cells for misses that the routed
+  estimate had not shown; it now keeps the caller's estimate, not yet
+  routed.
+- The setup ECO (flow/top/eco.tcl, `make top-eco`) did not count pin swaps
+  as changes and cleared the guides that its router needs from its fourth
+  pass. Both are fixed and the fix routes the slice with no net left
+  unrouted and five markers after six passes, but it has not been run on
+  the top, where the old script rose past a million violations in its
+  first round for a cause not found. The ECO is not in the chain to GDS and
+  no figure here rests on it.
 - Synthesis merges the six equal slice reset registers into one flop that
   drives all six slices, and re-encodes the AHB slave's and the BIST
   controller's state machines; sign-off lists those registers as retimed.
-- The whole run of top-route-2 failed sdc on the scan inputs' budget in
-  func and bist, where the configuration still asked for half a period; it
-  now gives them the pin's share, like scan_out, and sdc passes in a run
-  of its own, but the whole run has not been repeated.
 - The die grew to 449.28 x 224.64 um to keep 2:1 with the 81 um spine, so
   the west column is 87.4 um wide, mostly empty.
 - Two slice mutants survive. The history SRAM's write enable stuck at 1 in
@@ -145,10 +144,10 @@ Beyond those:
 - With ``test_mode`` high and ``rst_n`` low the AHB port answers ERROR,
   because the AHB side's copy of the core reset state is not forced by
   ``test_mode``; the specification states this.
-- `make signoff` has not been run end to end. Its steps were run one by
-  one for top-route-2: the slice's whole sign-off run, the top's in two
-  runs (drc apart), flat timing in every mode and corner, and every
-  project script.
+- `make signoff` ran end to end once (top-route-3, 3 h 6 min) and reads
+  FAIL on the top's sign-off and flat timing. The slice's stages were not
+  built again, because their inputs had not changed, so a rebuild from a
+  clean checkout has not been run.
 
 ## RTL freeze
 
