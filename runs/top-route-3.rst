@@ -120,11 +120,15 @@ passing, and its figures are recorded in runs/signoff.csv.
 The configuration read path now reads -64.8 ps at SS, from the bridge's
 ``selected`` register through the read data multiplexer. The AHB request
 words no longer miss hold in shift. The crossbar paths from slices 2 and 5
-are now the worst, and the trunk is part of the cause: sign-off reads slice
-2's clk pin at 389.9 ps and slice 1's at 330.9 ps at SS, because the late
-leaves of the east column hang on that column's tap net, which they load to
-52 fF against 15 fF at the middle column. The placement estimate that
-balanced the columns did not see it.
+are now the worst, and the trunk is part of the cause. On the worst path
+sign-off reaches slice 2's clk pin at 389.9 ps on the late side and slice
+1's at 330.9 ps on the early side, and after 23.8 ps of common-path credit
+the clock costs the path 35.2 ps. About 23 ps of that is the difference
+between the columns without the 5% derate, and the rest is the derate on
+the branches that the two slices do not share. The east column's tap net
+carries the wires of its late top leaves, 52 fF against 15 fF at the
+middle column, and the placement estimate that balanced the columns
+(356.3 ps against 353.9 ps) did not see it.
 
 .. list-table:: Project checks in ``make signoff``
    :header-rows: 1

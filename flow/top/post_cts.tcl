@@ -224,8 +224,9 @@ foreach inst [$block getInsts] {
 # trunk, through delay buffers that put its registers with the slices'.
 # The leaves hang on one feed buffer beside the column's taps. Hung on the
 # tap net itself, their wires loaded it to 52 fF, against 15 fF at the
-# middle column, and sign-off put slice 2's clk pin 59 ps after slice 1's
-# at SS (run top-route-3).
+# middle column, and global route read the east column's clk pins at
+# 418.0 ps at SS on the late side, against 372.2 ps with the feed buffer
+# (runs top-route-3 and top-route-4).
 set leaf_late 40.0
 set reference [sample_arrival $ungated slow]
 set target [slice_register_arrival $slice_pins $latency]

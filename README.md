@@ -93,12 +93,11 @@ Beyond those:
 
 - The top is routed to GDS (top-route-3) but misses timing: sign-off
   reads setup -174.1 ps in func and bist at SS and flat timing -196.5 ps.
-  The worst paths are the crossbar from slices 2 and 5. The trunk clocks
-  slice 2's clk pin 59 ps after slice 1's at SS, because the east column's
-  late top leaves hang on that column's tap net, and the placement
-  estimate that balanced the columns does not see it. flow/top/post_cts.tcl
-  now hangs them on a feed buffer of their own, which the next routed run
-  must confirm. Detailed routing started from a global route at -66.7 ps,
+  The worst paths are the crossbar from slices 2 and 5, where the clock
+  costs up to 35.2 ps: the east column's late top leaves hang on that
+  column's tap net, and the placement estimate that balanced the columns
+  does not see their load. flow/top/post_cts.tcl now hangs them on a feed
+  buffer of their own (top-route-4, not through sign-off). Detailed routing started from a global route at -66.7 ps,
   within the floors given on the command line (-150 ps and -20 ps), and
   runs/top-route-3.rst has the details.
 - Hold misses by 17.7 ps at FF, on host_in_data into the host port's entry
