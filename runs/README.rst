@@ -273,6 +273,17 @@ the cause and the fix.
      - 0 routing violations; deck passes on 207 of 1,035 windows; IR 1.22% and 1.41%
      - 5,194 um2 top cells, die 449.28 x 224.64 um
      - top-route-3.rst, top-flat-timing.rst
+   * - top-route-4
+     - top
+     - clock tree, global route; detailed route stopped in round 10
+     - e2c6c2e RTL, flow b616c5a, placement of top-route-3
+     - -155.1 at global route (flow-only scan_en path), -138.0 on the crossbar
+     - -14,660 at global route
+     - +0.1 at global route
+     - 0
+     - 53 in round 10 when stopped
+     - -
+     - top-route-3.rst
    * - slice-ir-14
      - slice
      - sign-off ir

@@ -97,7 +97,9 @@ Beyond those:
   costs up to 35.2 ps: the east column's late top leaves hang on that
   column's tap net, and the placement estimate that balanced the columns
   does not see their load. flow/top/post_cts.tcl now hangs them on a feed
-  buffer of their own (top-route-4, not through sign-off). Detailed routing started from a global route at -66.7 ps,
+  buffer of their own. Run top-route-4 took that change, with the two
+  below, through the clock tree and global route, but its detailed route
+  was stopped in its tenth round, so it has no routed figures. Detailed routing started from a global route at -66.7 ps,
   within the floors given on the command line (-150 ps and -20 ps), and
   runs/top-route-3.rst has the details.
 - Hold misses by 17.7 ps at FF, on host_in_data into the host port's entry
