@@ -686,7 +686,9 @@ clocked together. SRAM clock pins hang on the register tree, not on a
 separate macro tree. The tree builder reaches the few top registers beside
 the east columns about 100 ps late, so a leaf buffer whose registers are
 more than 40 ps late is fed from its column's branch of the trunk instead,
-through delay buffers that put its registers with the slices'. ``hclk``
+through a feed buffer beside the column's taps and delay buffers that put
+its registers with the slices'. Hung on the tap net itself, such leaves
+load it enough to clock the column's slices late. ``hclk``
 serves only the AHB interface in the west column. Its tree gets buffers at
 its root up to the mean of the top's ``clk`` registers, because in shift
 both clocks come from one tester source and the AHB request words reach
@@ -694,7 +696,8 @@ both clocks come from one tester source and the AHB request words reach
 
 Hold misses left after the tree's own repair get delay cells sized by the
 miss. Each goes on the first pin of the failing path, counted back from the
-endpoint, whose setup slack is at least three times the miss plus 40 ps.
+endpoint, whose setup slack is at least twice the miss plus 30 ps, because
+an HB cell is about 1.8 times slower at SS than at FF.
 The host's entry registers load ``host_in_data`` under an enable from
 ``host_in_valid``, whose setup is short, so their delay cells sit ahead of
 the load multiplexers' data inputs. Slice pins are passed over, because a
