@@ -76,10 +76,11 @@ seventeen rounds):
 Sign-off run
 ------------
 
-``make signoff`` ran the slice's whole sign-off run (slice-signoff-5, 32
-min) side by side with the top's build (1 h 57 min), then the top's whole sign-off run with
-every check, drc included (build/signoff_top, 57 min on six jobs), flat
-timing in every mode and corner and the project's scripts. It took
+``make signoff`` ran the slice's whole sign-off run (slice-signoff-5,
+32 min) side by side with the top's build (1 h 57 min), then the top's
+whole sign-off run with every check, drc included (build/signoff_top,
+57 min on six jobs), flat timing in every mode and corner and the
+project's scripts. It took
 3 h 6 min and ended ``make signoff FAIL: top-signoff flat-func-slow
 flat-func-fast flat-bist-slow flat-bist-fast flat-shift-slow
 flat-shift-fast``. The slice's stages were not built again, because their
