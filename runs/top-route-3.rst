@@ -118,6 +118,10 @@ passing, and its figures are recorded in runs/signoff.csv.
      - pass, including sdc, bench (16 of 16), coverage, mutants (29 of 30), gatesim (24 of 24), equiv, rtl, crossings, lvs, routing, power and levels
      - sdc failed on the scan inputs' budget
 
+After signoff/pending was renewed from these figures, a run of slack,
+electrical and clocks alone (build/signoff_top_pend3) read all three OPEN,
+wholly under their pending rows.
+
 The configuration read path now reads -64.8 ps at SS, from the bridge's
 ``selected`` register through the read data multiplexer. The AHB request
 words no longer miss hold in shift. The crossbar paths from slices 2 and 5
