@@ -26,3 +26,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.029]
+
+# Outline at 56% utilization from the scan-inserted netlist, which is
+# 7,550.8 um2 on the frozen RTL; a ceiling, with about 1% for the grid
+[[goal]]
+figure = "die_area_um2"
+max = 7630

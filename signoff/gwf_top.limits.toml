@@ -72,3 +72,15 @@ max = 15
 [[goal]]
 figure = "bench_bist_cycles"
 max = 3999
+
+# Outline: the 2:1 die around six slices at 56% and the crossbar spine,
+# 100,926 um2 on the frozen RTL; a ceiling, with about 1% for the grid
+[[goal]]
+figure = "die_area_um2"
+max = 101950
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
