@@ -70,9 +70,17 @@ The test command, which CI runs at every landing, is
 
     make ci
 
-It runs the lock, design and bench checks of both levels, the testbench
-mutants, the slice flow through placement with its floorplan and scan
-check, and `signoff run --early` on both levels. Other targets:
+It runs eight parts side by side, each with sign-off and build folders of
+its own: the lock, design and bench checks, the coverage and the testbench
+mutants of each level, the four-state reset check, and the slice flow
+through placement with its floorplan and scan check, followed by
+`signoff run --early` on both levels. Every part runs to its end, and CI
+fails when any of them fails. mk/ci.mk sets the threads of each part, 12
+in all. With the parts held to 8 threads, a run from a fresh clone took
+15 minutes (run ci-parallel-1) while other jobs kept the machine's load
+average near 15. The mutants of both levels are the longest parts, and
+about half of their time is one C++ compile of the testbench. Other
+targets:
 
 | target | what it does |
 |---|---|
