@@ -50,10 +50,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Port delays, as a share of the period outside the slice
-proc slice_input {share ports} {
+# The minimum input delay is in ps, because the top's shortest paths do not
+# scale with the shift period.
+proc slice_input {share ports {earliest 0}} {
   upvar outside outside period period
   set_input_delay {*}$outside -max [expr {$share * $period}] $ports
-  set_input_delay {*}$outside -min 0 $ports
+  set_input_delay {*}$outside -min $earliest $ports
 }
 proc slice_output {share ports} {
   upvar outside outside period period
@@ -62,21 +64,33 @@ proc slice_output {share ports} {
 }
 
 # Link, outer edge
-slice_input 0.40 [get_ports link_in_*]
+# The minimum input delay is negative, because the top balances the slices'
+# registers with its own at SS alone. At FF they come about 40 ps after the
+# top's mean, and the 5% derate on the top's part of their clock adds more,
+# which flat timing read as -27.0 ps on link 3 (run top-route-3).
+slice_input 0.40 [get_ports link_in_*] -50
 slice_output 0.40 [get_ports link_out_*]
 
 # Crossbar
-# The top keeps the quarter of the cycle between the two budgets for its
-# 7:1 multiplexer and the spine wires.
-slice_output 0.65 [get_ports xbar_out_*]
-slice_input 0.60 [get_ports xbar_in_*]
+# The port registers sit at the spine edge, so the slice needs only its
+# clock-to-output and pin buffers on one side and an input buffer and setup on
+# the other. The top keeps half the cycle for the spine and the 7:1
+# multiplexer. xbar_in_valid also enables the clock gate of the receive
+# stage, whose CLK pin is about 170 ps ahead of the registers, so it keeps
+# 35%. The minimum delays are the top's shortest crossbar paths at the fast
+# corner, less 20 ps, so the slice puts no delay cells on them.
+slice_output 0.78 [get_ports xbar_out_*]
+slice_input 0.72 [get_ports xbar_in_data*] 20
+slice_input 0.72 [get_ports xbar_in_vc*] 30
+slice_input 0.65 [get_ports xbar_in_valid] 70
+slice_input 0.72 [get_ports {xbar_in_head xbar_in_tail}] 95
 
 # Switch request and grant
 # The top's arbiter decides within the request's cycle, and the grant drives
 # the staging buffer's read address here, so each side keeps 75% where its
 # logic is.
 slice_output 0.75 [get_ports req_*]
-slice_input 0.25 [get_ports grant_valid]
+slice_input 0.25 [get_ports grant_valid] 50
 
 # Link state, credits and control flits toward the top
 slice_output 0.65 [get_ports {link_up tx_credit_* ctrl_*}]
@@ -89,7 +103,7 @@ slice_input 0.60 [get_ports {cfg_valid cfg_write cfg_addr cfg_wdata}]
 slice_output 0.65 [get_ports {cfg_ack cfg_error cfg_rdata}]
 
 # Memory BIST
-slice_input 0.60 [get_ports {bist_active bist_clear bist_write bist_read bist_addr bist_data bist_compare bist_expect}]
+slice_input 0.60 [get_ports {bist_active bist_clear bist_write bist_read bist_addr bist_data bist_compare bist_expect}] 15
 slice_output 0.65 [get_ports bist_fail]
 
 # Static slice number, reset and scan

@@ -193,10 +193,12 @@ sdc = ["constraints/gwf_slice.sdc"]
 name = "shift"
 sdc = ["constraints/gwf_slice.sdc"]
 
-# Port budgets, as a share of the period outside the slice. The link takes
-# the top's link budget of 384 ps. The other spine ports split a
-# register-to-register cycle with the top, except the request and the grant,
-# where the top's arbiter and the slice's buffer read each keep 75%.
+# Port budgets outside the slice. The link takes the top's link budget of
+# 384 ps. The crossbar leaves the top half the cycle. The other spine ports
+# split a register-to-register cycle with the top, except the request and the
+# grant, where the top's arbiter and the slice's buffer read each keep 75%.
+# Minimum input delays are absolute, from the top's shortest paths at the
+# fast corner (Floorplan and clocking in the specification).
 [[timing.port]]
 name = "link_in_*"
 input_pct = [0.0, 40.0]
@@ -210,9 +212,38 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = "xbar_*"
-input_pct = [0.0, 60.0]
-output_pct = [0.0, 65.0]
+name = "xbar_out_*"
+output_pct = [0.0, 78.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "xbar_in_data*"
+input_ns = [0.020, 0.6912]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "xbar_in_vc*"
+input_ns = [0.030, 0.6912]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "xbar_in_valid"
+input_ns = [0.070, 0.624]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "xbar_in_head"
+input_ns = [0.095, 0.6912]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "xbar_in_tail"
+input_ns = [0.095, 0.6912]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -224,7 +255,14 @@ load_ff = 5
 
 [[timing.port]]
 name = "grant_valid"
-input_pct = [0.0, 25.0]
+input_ns = [0.050, 0.24]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.015, 0.576]
+output_pct = [0.0, 65.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
