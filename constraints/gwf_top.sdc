@@ -100,9 +100,7 @@ set_output_delay {*}$core_outside -min 0 $host_outputs
 # only at scan inputs and at scan muxes that case analysis holds, and a scan
 # input into an hclk register falls under the crossing bound below, which
 # counts the reference register's clock latency into the input delay. The
-# flow gives the test ports no outside delay, because their paths are real
-# only at the shift period and each slice's scan_en takes most of a core
-# period inside.
+# flow gives the test ports no outside delay.
 set test_inputs [get_ports {scan_in* scan_en test_mode bist_mode}]
 set test_outputs [get_ports scan_out*]
 set test_delay [expr {$top_mode eq "flow" ? 0.0 : ($top_mode eq "shift" ? 0.5 : 0.1) * $clk_period}]
@@ -110,6 +108,19 @@ set_input_delay {*}$core_outside -max $test_delay $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
 set_output_delay {*}$core_outside -max $test_delay $test_outputs
 set_output_delay {*}$core_outside -min 0 $test_outputs
+
+# The flow gives the mode pins shift's budget. scan_en changes only while
+# shifting at the tester's 10 ns period, with half of it outside, and
+# test_mode and bist_mode are constant in every sign-off mode. Timed at the
+# core period they sent repair after paths that no mode has (scan_en into
+# slice 5 at -155.1 ps in global route, run top-route-4). Sign-off's shift
+# mode times the same paths at the real period. The hold check stays on the
+# launching edge.
+if {$top_mode eq "flow"} {
+  set mode_inputs [get_ports {scan_en test_mode bist_mode}]
+  set_multicycle_path -setup 5 -from $mode_inputs
+  set_multicycle_path -hold 4 -from $mode_inputs
+}
 
 # hclk ports: AHB-Lite
 set bus_outside [at_mean_arrival hclk]

@@ -358,8 +358,11 @@ Resets
 that they reset, so that scan controls every flop. The AHB side's copy of
 the core reset state is not forced: with ``test_mode`` high and ``rst_n``
 low the AHB port still answers ERROR, which is harmless because the port is
-not used in test mode. The top registers the core reset once more at each
-slice. All state is reset synchronously,
+not used in test mode. The top registers the core reset once more for
+each slice, in a register of its own that stands at that slice's ``rst_n``
+pin, so each slice's reset tree starts beside it. Synthesis would merge
+the six equal registers into one, so the flow keeps them apart. All state
+is reset synchronously,
 since no ASAP7 scan flop has an asynchronous reset. Both pins are
 asynchronous, and both clocks run during either reset.
 
@@ -688,7 +691,13 @@ the east columns about 100 ps late, so a leaf buffer whose registers are
 more than 40 ps late is fed from its column's branch of the trunk instead,
 through a feed buffer beside the column's taps and delay buffers that put
 its registers with the slices'. Hung on the tap net itself, such leaves
-load it enough to clock the column's slices late. ``hclk``
+load it enough to clock the column's slices late. The six slice ``clk``
+pins are held within 10 ps of each other at SS: the taps are made equal on
+placement parasitics after the tree, and again on global-route parasitics,
+where a slice more than half a buffer early gets one more buffer ahead of
+its tap. A register that the tree builder hangs on a net that also drives
+leaf buffers gets a leaf buffer of its own, since its clock pin otherwise
+sees the branch's slew. ``hclk``
 serves only the AHB interface in the west column. Its tree gets buffers at
 its root up to the mean of the top's ``clk`` registers, because in shift
 both clocks come from one tester source and the AHB request words reach
@@ -746,6 +755,126 @@ over the slice rows is kept for crossbar signals, which adds 2 x 69.12 /
 0.064 = 2,160 tracks less the supply straps, and brings the demand of about
 2,100 wires to under half of the 5,100 tracks. The global router keeps
 15% of M2 and M3 for cell pins, and 2% of M4 to M7.
+
+Repeaters and layers
+~~~~~~~~~~~~~~~~~~~~
+
+The crossbar's input buses run east and west along the spine on the
+horizontal layers M4 and M6, and over the slice rows on M6. M8 and M9
+carry the supply, so M6 is the upper layer that the buses can use, with
+11.9 ohm/um against 20.3 ohm/um on M4. The router picks the layer within
+that plan; global routing put 94% of the crossbar's length on the layers
+that detailed routing used (run top-route-3).
+
+Long wires get a repeater at least every 160 um. A repeater of intrinsic
+delay t and drive resistance R into its own input capacitance C gives the
+least delay per um over a segment of sqrt(2 (t + R C) / (r c)), with r
+and c the wire's resistance and capacitance per um. On M6 as extracted
+(11.9 ohm and 0.227 fF per um) that is about 110 um for a BUFx6f at SS
+(t + R C about 16 ps) and about 130 um for a BUFx12 (about 23 ps), at
+about 0.5 ps/um, and on M4 about 20% shorter. The resizer's own estimate
+for its buffers is 151 um, and below that it warns that the wires get
+slower, so the flow sets 160 um as the longest unbuffered wire at
+placement and again at global route. Global
+route estimates the wires with the extracted capacitance per um of each
+layer, 17 to 29% above the platform's values, so that its repair sees the
+loads that sign-off will see.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+A crossbar transfer runs from a port register at one slice's spine edge,
+through the spine and a 7:1 multiplexer, into a port register at another
+slice's spine edge, in one cycle. The slice's constraints give each side
+its share of the period, counted from the slice's mean register clock, and
+its 29 ps of setup uncertainty comes out of that share. What the two slices
+leave is the top's, for its wires, repeaters and multiplexer.
+
+The first budgets left the top a quarter of the cycle (the slice kept 35%
+on its outputs and 40% on its inputs). In run top-route-3 the worst path,
+from slice 2 to slice 1, read -174.1 ps at SS. Its slice launch took
+345.4 ps from the clk pin, about 235 ps of it the slice's own clock
+latency, and its top part took 759.4 ps.
+Inside the slices the output side is the register's QN, an inverter and
+the pin buffer (193 ps in slice-signoff-5), and the input side held an
+HB4 delay cell of 114 ps ahead of the input buffer. That cell was there
+only because the minimum input delay was zero.
+
+The budgets now follow what the port registers need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - slice keeps (SS)
+     - outside
+     - minimum input delay (ps)
+   * - ``xbar_out_*``
+     - 22% (211 ps)
+     - 78%
+     - -
+   * - ``xbar_in_data``
+     - 28% (269 ps)
+     - 72%
+     - 20
+   * - ``xbar_in_vc``
+     - 28%
+     - 72%
+     - 30
+   * - ``xbar_in_valid``
+     - 35%
+     - 65%
+     - 70
+   * - ``xbar_in_head``, ``xbar_in_tail``
+     - 28%
+     - 72%
+     - 95
+   * - ``grant_valid``
+     - 75%
+     - 25%
+     - 50
+   * - ``bist_*`` inputs
+     - 40%
+     - 60%
+     - 15
+   * - ``link_in_*``
+     - 60%
+     - 40%
+     - -50
+   * - every other input
+     - as before
+     - as before
+     - 0
+
+The output share is the measured 193 ps less a gate upsize, plus the
+uncertainty. The input share is an input buffer, a gate and setup with no
+delay cell. ``xbar_in_valid`` also enables the receive stage's clock gate,
+whose CLK pin runs about 170 ps ahead of the registers, and at 28% it
+missed by 33.6 ps at global route (run slice-route-6), so it keeps 35%. Together they leave the top 480 ps for the spine and the
+multiplexer, against 240 ps before.
+
+Each minimum input delay is the earliest arrival at that pin in
+top-route-3 at FF, counted from the slice's clk pin, less the slice's mean
+register latency at FF (120.2 ps), less 20 ps. The 20 ps covers the 5%
+derate on about 250 ps of the top's clock path to the pin, which the slice
+alone does not see, and the 4 to 6 ps by which hold inside a block reads
+worse in flat timing. The earliest ``xbar_in_data`` arrival (141.1 ps) comes
+from the host's source registers in the top, while the slices' own outputs
+arrive no earlier than 164.5 ps. The budget takes the slices' figure, so
+the top's hold repair delays the host's paths, whose setup has room, rather
+than every crossbar bit inside each slice. The update lanes, the stamp and
+the configuration bus arrive within 20 ps of the mean register clock and
+keep a minimum of zero, and so do the reset and scan inputs, whose
+earliest paths differ by mode.
+
+The link inputs come straight from the die's pins, whose budget counts from
+the top's mean register clock. The top balances the slices' registers with
+its own at SS alone, and at FF they come about 40 ps later, with the 5%
+derate on the top's part of their clock path on top of that. Flat timing
+of top-route-3 read -27.0 ps at FF on link 3's inputs, where the slice
+alone read +13.0 ps. The slice therefore takes its link inputs as arriving
+up to 50 ps before its own mean register clock, and delays them itself.
+Their setup inside the slice had 185.9 ps to spare.
 
 Main sizes and margins
 ----------------------

@@ -433,5 +433,5 @@ reason = "lockup latches where a scan segment passes from the hclk tree to the c
 
 # State registers that synthesis changes
 [[retimed]]
-registers = ["u_control.u_ahb_slave.phase*", "u_control.u_bist_controller.phase*", "u_control.u_bist_controller.element*", "slice_rst_n*"]
-reason = "synthesis re-encodes the AHB slave's and the BIST controller's state machines one-hot, and merges the six equal slice reset registers into one"
+registers = ["u_control.u_ahb_slave.phase*", "u_control.u_bist_controller.phase*", "u_control.u_bist_controller.element*"]
+reason = "synthesis re-encodes the AHB slave's and the BIST controller's state machines one-hot"

@@ -5,7 +5,20 @@ hierarchy -check -top $::env(DESIGN_NAME)
 
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :fine {*}$synth_args
+synth -flatten -run :coarse {*}$synth_args
+
+# Registers kept one bit per flop
+# Synthesis merges equal bits of a register into one flop. Each bit of these
+# drives its own load, placed beside it, so the bits are split and kept
+# before the first merge.
+if {[env_var_exists_and_non_empty SYNTH_KEEP_REGISTERS]} {
+  yosys proc
+  foreach name $::env(SYNTH_KEEP_REGISTERS) {
+    simplemap w:$name %ci1 t:\$dff %i
+    setattr -set keep 1 w:$name %ci1 t:\$_DFF_P_ %i
+  }
+}
+synth -flatten -run coarse:fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 
 chformal -remove

@@ -31,6 +31,8 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 960
+# One reset register per slice, beside that slice's reset tree
+export SYNTH_KEEP_REGISTERS = slice_rst_n
 
 # Corners for every OpenROAD step
 export CORNERS = slow fast

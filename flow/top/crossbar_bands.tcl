@@ -218,6 +218,50 @@ proc crossbar_preplace {} {
   }
 }
 
+# Slice reset registers
+# Each slice's reset register stands at that slice's rst_n pin, in the row
+# between the slice and its band, so the slice's reset tree starts beside
+# it. Left to the placer, two of them sat 90 um along the spine, drawn by
+# the scan chain.
+proc slice_reset_preplace {} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set placed 0
+  foreach slice [crossbar_slices] {
+    set pin [$slice findITerm rst_n]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      utl::error FLW 984 "[$slice getName]/rst_n is not connected"
+    }
+    # The scan flop has only QN, so an inverter stands between it and the pin
+    set cells {}
+    set driver [[$pin getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]]} {
+      lappend cells [$driver getInst]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || ![string match SDF* [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 985 "[$slice getName]/rst_n is not driven by a register"
+    }
+    lappend cells [$driver getInst]
+    lassign [$pin getAvgXY] found x y
+    lassign [crossbar_band $slice] x_low y_low x_high y_high
+    if {[$slice getOrient] eq "R0"} {
+      set y $y_high
+    } else {
+      set y [expr {$y_low - $row_height}]
+    }
+    foreach cell $cells {
+      set width [[$cell getMaster] getWidth]
+      set x [expr {$x - $width}]
+      $cell setLocation $x $y
+      $cell setPlacementStatus FIRM
+      odb::dbIntProperty_create $cell slice_reset 1
+    }
+    incr placed
+  }
+  puts "Slice reset registers: $placed placed at their slices' rst_n pins"
+}
+
 proc crossbar_regions {} {
   set block [ord::get_db_block]
   set groups {}
@@ -238,6 +282,11 @@ proc crossbar_regions {} {
   }
   if {$members == 0} {
     utl::error FLW 982 "no crossbar band cells in the database"
+  }
+  foreach inst [$block getInsts] {
+    if {[odb::dbIntProperty_find $inst slice_reset] ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
   }
   puts "Crossbar regions: $members cells"
 }

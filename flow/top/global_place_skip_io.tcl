@@ -2,3 +2,4 @@
 source $::env(TOP_FLOW_DIR)/scan_stitch.tcl
 source $::env(TOP_FLOW_DIR)/crossbar_bands.tcl
 crossbar_preplace
+slice_reset_preplace

@@ -285,6 +285,32 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# Registers on branch nets
+# The tree builder can hang a register on a net that also drives leaf
+# buffers (gen_output[4].u_output_port.select[3]_reg in top-route-3, whose
+# clock pin slewed 84.6 ps at TT against 60). Such registers get a leaf
+# buffer of their own, one level down like their neighbours.
+set lone 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      incr buffers
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$buffers || ![llength $registers]} continue
+  delay_loads clkleaf_lone_$lone $net $registers
+  puts [format "Top CTS: %d registers moved off branch net %s" [llength $registers] [$net getName]]
+  incr lone
+}
+estimate_parasitics -placement
+
 set root_loads {}
 foreach iterm [$port_net getITerms] {
   if {[[$iterm getInst] getName] ne "clktrunk_0"} {

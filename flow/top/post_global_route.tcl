@@ -10,10 +10,51 @@ estimate_parasitics -global_routing
 # the regions and routed incrementally, and the guides that detailed
 # routing reads are written again.
 source $::env(TOP_FLOW_DIR)/hold_mend.tcl
+
+# Slice clock pins on routed parasitics
+# The trunk's taps were made equal on placement parasitics. Each slice
+# whose clk pin comes before the latest one by more than three quarters of
+# a buffer (about 22 ps here) gets as many buffers ahead of its tap as
+# bring it nearest, which leaves the six pins within about 10 ps at SS
+# without pushing the latest one later. The buffers join the incremental
+# route of the repair below. They go in through the resizer, because cells
+# made directly in the database leave its parasitics inconsistent (EST-0104).
+source /opt/signoff/sdc.tcl
+proc slice_clock_arrivals {slices} {
+  sta::worst_slack_cmd max
+  return [lmap inst $slices {
+    set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
+    expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk slow] * 1e12}
+  }]
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slices [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "gwf_slice"} continue
+  set inst
+}]
+set arrivals [slice_clock_arrivals $slices]
+set latest [tcl::mathfunc::max {*}$arrivals]
+puts [format "Global route: slice clk pins %s ps (slow)" [join [lmap value $arrivals {format %.1f $value}] " "]]
 global_route -start_incremental
+foreach inst $slices arrival $arrivals {
+  set count [expr {int(($latest - $arrival) / 22.0 + 0.25)}]
+  for {set k 0} {$k < $count} {incr k} {
+    set tap [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    lassign [$tap getLocation] x y
+    set name clktap_late_${k}_[$inst getName]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$tap getName]/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name clknet_$name
+  }
+  if {$count} {
+    puts [format "Global route: %s gets %d buffers ahead of its tap" [$inst getName] $count]
+  }
+}
+
 # The first routed run left 323 pins over the 320 ps slew limit at sign-off,
 # so the routed estimate is repaired with a fifth in hand.
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -max_wire_length 160 -slew_margin 20 -cap_margin 10
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 150
 hold_mend 4 global_routing
@@ -26,6 +67,9 @@ check_placement -verbose
 global_route -end_incremental
 write_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing
+
+puts [format "Global route: slice clk pins %s ps (slow) after repair" \
+  [join [lmap value [slice_clock_arrivals $slices] {format %.1f $value}] " "]]
 
 set report $::env(REPORTS_DIR)/global_route_timing.rpt
 report_worst_slack -max -digits 1 > $report

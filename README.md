@@ -128,9 +128,8 @@ Beyond those:
   the top, where the old script rose past a million violations in its
   first round for a cause not found. The ECO is not in the chain to GDS and
   no figure here rests on it.
-- Synthesis merges the six equal slice reset registers into one flop that
-  drives all six slices, and re-encodes the AHB slave's and the BIST
-  controller's state machines; sign-off lists those registers as retimed.
+- Synthesis re-encodes the AHB slave's and the BIST controller's state
+  machines; sign-off lists those registers as retimed.
 - The die grew to 449.28 x 224.64 um to keep 2:1 with the 81 um spine, so
   the west column is 87.4 um wide, mostly empty.
 - Two slice mutants survive. The history SRAM's write enable stuck at 1 in
