@@ -261,6 +261,15 @@ partner spent one on it. An appended tail returns no credit to the partner. Flit
 arrive while the receiver is in reset are lost, and a control flit that
 arrives while the link is not up is dropped.
 
+The credit output carries at most one credit a cycle. A discarded flit's
+credit is owed on its VC, and owed credits leave lowest VC first, at the
+earliest 3 cycles after the discarded flit was on the input pins. When an
+owed credit and a granted flit's credit are due in the same cycle they take
+turns, starting with the granted flit's credit each time the link comes up,
+and a granted flit's credit that gives way is owed in its turn. With
+nothing else owed, a discarded flit's credit therefore leaves 3 or 4 cycles
+after the flit, even while a granted flit returns a credit in every cycle.
+
 Control flits need no credit and no output-VC ownership. The receiving
 slice absorbs them at C0 while it is up. The top spaces control flits on
 each output at least 16 cycles apart.

@@ -22,6 +22,9 @@ module gwf_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AHB_RESET_CYCLES = 41;
 
+  // a discarded flit on the input pins to its credit on the output pins
+  localparam int DISCARD_CREDIT_DELAY = 3;
+
   // link pins, indexed by link
   logic         link_in_valid [NUM_LINKS];
   logic         link_in_head [NUM_LINKS];
@@ -570,6 +573,14 @@ module gwf_tb;
   longint  delivered_flits = 0;
   longint  delivered_packets = 0;
 
+  // data flits that our receivers discard, as seen at the pins
+  typedef struct {
+    int     link;
+    int     vc;
+    longint at;
+  } discard_t;
+  discard_t discards [$];
+
   // per-output flit counts for throughput and shares
   bit      window_on = 1'b0;
   longint  window_flits [NUM_PORTS];
@@ -787,6 +798,7 @@ module gwf_tb;
         if (tail) begin
           p.drop_expected = 1'b1;
           expected_drops[port]++;
+          discards.push_back('{link: port, vc: int'(vc), at: cycle});
           lfsr_exact[port] = 1'b0;
         end else begin
           p.x = lfsr[port][7:0];
@@ -814,6 +826,7 @@ module gwf_tb;
     if (id == 0) begin
       if (port != HOST_PORT) begin
         expected_drops[port]++;
+        discards.push_back('{link: port, vc: int'(vc), at: cycle});
       end
       return;
     end
@@ -1114,16 +1127,17 @@ module gwf_tb;
     end
   end
 
-  // credit pulses on our link outputs, for the receive-side latency check
+  // credit pulses on our link outputs, for the receive-side latency checks
   typedef struct {
     int     link;
+    int     vc;
     longint at;
   } credit_event_t;
   credit_event_t credit_times [$];
   always @(posedge clk) begin
     for (int k = 0; k < NUM_LINKS; k++) begin
       if (link_out_credit_valid[k]) begin
-        credit_times.push_back('{link: k, at: cycle});
+        credit_times.push_back('{link: k, vc: int'(link_out_credit_vc[k]), at: cycle});
         if (credit_times.size() > 256) begin
           credit_times.delete(0);
         end
@@ -2264,6 +2278,30 @@ module gwf_tb;
     end
     stop_streams();
     wait_idle(3000, "odd lengths");
+
+    // Route-table reads on slice 0 under two VCs of undecided two-flit
+    // packets, where every forced access puts the decisions a cycle further
+    // behind the heads. Then the heads on VC 0 turn decided non-minimal, so
+    // they wait two cycles and more in the order queue with an undecided head
+    // behind them. Only the undecided phase builds up the delay, because a
+    // decided head leaves the route table free for an access.
+    fork
+      route_traffic(1400, 1 << 0, 1'b0);
+      begin
+        longint start;
+        start = cycle;
+        while (cycle < start + 1400) begin
+          if (source_vc_queued(0, 0) < 24) begin
+            void'(send_routed(0, 0, 2, (cycle < start + 600) ? 0 : 2, 4));
+          end
+          if (source_vc_queued(0, 1) < 24) begin
+            void'(send_routed(0, 1, 2, 0, 4));
+          end
+          clocks(1);
+        end
+      end
+    join
+    wait_idle(3000, "heads behind route-table reads");
     check_settled("headqueue");
     for (int s = 0; s < NUM_LINKS; s++) begin
       check_counters(s, 0, 0, 0, "headqueue");
@@ -3035,6 +3073,48 @@ module gwf_tb;
     end
   endtask
 
+  // a one-flit packet on VC 2 or an orphan body on VC 3 of link 0, left 30 cycles to settle
+  task automatic discard_on_link0(int vc);
+    flit_t f;
+    at_negedge();
+    discards.delete();
+    f.vc = 2'(vc);
+    if (vc == 2) begin
+      f.head = 1'b1;
+      f.tail = 1'b1;
+      f.data = head_data(next_id++, 1, 0, 2, pick_dest(0, 3), 0, 1'b1, 1'b0, 0, 0);
+    end else begin
+      f.head = 1'b0;
+      f.tail = 1'b0;
+      f.data = body_data(next_id++, 1, 2, 0, 3);
+    end
+    partner_push(0, vc, f);
+    clocks(30);
+  endtask
+
+  // the credit of the one flit discarded since discard_on_link0
+  function automatic void check_discard_credit(string what, bit granted_first);
+    longint credit_at;
+    longint due;
+    if (discards.size() != 1) begin
+      fail($sformatf("%s: link 0 saw %0d discarded flits, expected 1", what, discards.size()));
+      return;
+    end
+    credit_at = -1;
+    due = discards[0].at + DISCARD_CREDIT_DELAY;
+    foreach (credit_times[i]) begin
+      if (credit_at < 0 && credit_times[i].link == 0 && credit_times[i].vc == discards[0].vc
+          && credit_times[i].at >= discards[0].at) begin
+        credit_at = credit_times[i].at;
+      end
+    end
+    if (granted_first ? (credit_at != due + 1) : (credit_at != due && credit_at != due + 1)) begin
+      fail($sformatf("%s: link 0 credit for a flit discarded on VC %0d at cycle %0d came at %0d, expected %s%0d",
+                     what, discards[0].vc, discards[0].at, credit_at,
+                     granted_first ? "" : $sformatf("%0d or ", due), due + 1));
+    end
+  endfunction
+
   // Six lanes violate in every cycle of the flood, so 12,000 cycles count about 72,000.
   localparam int RATE_FLOOD = 12000;
 
@@ -3206,6 +3286,37 @@ module gwf_tb;
     check_counters(0, 0, 0, 0, "discards cleared by a write of ones");
     expected_drops[0] = 0;
     check_settled("discards under a stream");
+
+    // One discard at a time under the same stream. With nothing else owed,
+    // the discarded flit's credit leaves 3 cycles after the flit, or 4 when
+    // a granted flit's credit has the turn.
+    stream(0, 3, 4'b0010, 2, 4, 3'b010);
+    clocks(100);
+    for (int n = 0; n < 6; n++) begin
+      discard_on_link0(2 + n % 2);
+      check_discard_credit($sformatf("round %0d", n), 1'b0);
+    end
+
+    // After the link comes up the granted flit's credit has the first turn,
+    // so the first discard under the stream returns its credit in 4 cycles.
+    for (int n = 0; n < 2; n++) begin
+      stop_streams();
+      wait_idle(1000, "link 0 before it comes up again");
+      set_enable(0, 1'b0);
+      clocks(20);
+      set_enable(0, 1'b1);
+      wait_links_up(400);
+      stream(0, 3, 4'b0010, 2, 4, 3'b010);
+      clocks(100);
+      discard_on_link0(2 + n);
+      check_discard_credit($sformatf("first discard after link up, round %0d", n), 1'b1);
+    end
+    stop_streams();
+    wait_idle(1000, "one discard at a time");
+    check_counters(0, 0, expected_drops[0], 0, "one discard at a time");
+    reg_write(slice_address(0, A_ERR_DROP), 32'h0);
+    expected_drops[0] = 0;
+    check_settled("one discard at a time");
 
     // STATUS shows held flits and QEST follows the credits in use
     set_stall(3, 1'b1);
