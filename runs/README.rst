@@ -284,6 +284,61 @@ the cause and the fix.
      - 53 in round 10 when stopped
      - -
      - top-route-3.rst
+   * - slice-route-6
+     - slice
+     - global route, stopped at the judge
+     - e2c6c2e RTL, new port budgets with xbar_in_valid at 72% outside
+     - -33.6 at global route (xbar_in_valid into the receive clock gate)
+     - -33.6
+     - +10.0
+     - 0
+     - -
+     - -
+     - top-route-5.rst
+   * - slice-signoff-6
+     - slice
+     - whole chain, every sign-off check, recorded
+     - e2c6c2e RTL, a89b82b port budgets
+     - +13.5
+     - 0
+     - +8.7
+     - 0
+     - 0; electrical fails on 11 scan enable pins at FF (324.9 ps)
+     - 2,969 um2 cells
+     - top-route-5.rst, runs/signoff.csv
+   * - slice-route-7
+     - slice
+     - clock tree to detailed route, stopped
+     - slice-signoff-6 with a 20% slew margin in repair
+     - +1.2 at global route
+     - 0
+     - +10.0
+     - 0
+     - stopped in its second detailed routing round at 11 GB
+     - -
+     - top-route-5.rst
+   * - top-eco-trial
+     - top
+     - ECO on top-route-3's routed database, stopped
+     - flow/top/eco.tcl at 9bdb373 with slew repair added
+     - -174.1 before, -46.8 after sizing on extracted wires
+     - -7,332 after sizing
+     - -25.6 before
+     - -
+     - 0 at 10% of the first pass, stopped at 26 GB after 47 min of incremental global route
+     - -
+     - top-route-5.rst
+   * - ci-parallel-1
+     - both
+     - CI from a fresh clone, held to 8 threads
+     - 9bdb373 with the parallel CI files
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8 parts passed in 881 s
+     - top-route-5.rst
    * - slice-ir-14
      - slice
      - sign-off ir

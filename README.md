@@ -14,19 +14,22 @@ all 42 SRAMs.
 
 ![Routed top level: M4 green, M6 blue, M7 orange](runs/gwf_top_layout.png)
 
-The port slice passes its whole sign-off run (SIGNOFF PASS, run
-slice-signoff-5 on the frozen RTL). The top is routed to GDS and has been
+The port slice with the new port budgets (run slice-signoff-6) passes
+every check of its whole sign-off run but electrical, where 11 scan enable
+pins miss the slew limit at FF by up to 4.9 ps; the slice of the previous
+budgets passed (slice-signoff-5). The top is routed to GDS and has been
 through one whole sign-off run with every check, its figures recorded
-(top-route-3, both from one `make signoff`). It meets its IR drop share but
-fails on timing, slew, one clock pin's slew and the items in
-signoff/pending, so the design is not signed off.
+(top-route-3). It meets its IR drop share but fails on timing, slew, one
+clock pin's slew and the items in signoff/pending, so the design is not
+signed off. Run top-route-5, on the new slice, is described in
+runs/top-route-5.rst.
 The table below gives each target against
 the latest measured figure, with the run and the commit that produced it;
 signoff/pending lists every open item with its figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +9.6 ps, hold +7.9 ps in func, bist and shift; the slice's whole sign-off run reads SIGNOFF PASS | slice-signoff-5 on the backend-2 layout, e2c6c2e |
+| core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +13.5 ps, hold +8.7 ps in func, bist and shift; every check but electrical passes (slew, 11 pins at FF) | slice-signoff-6, RTL e2c6c2e, budgets a89b82b |
 | core clock, slice placed | within 48 ps before the tree | setup +23.8 ps at SS | slice-ci, 9f8546a |
 | core clock, top | as above | routed, sign-off parasitics: setup -174.1 ps in func and bist at SS (1,467 of 10,751 endpoints), +77.4 ps at TT; hold -17.7 ps at FF in every mode (272 endpoints); see signoff/pending | top-route-3: RTL e2c6c2e, flow 04b7bf2 |
 | sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille | bench `+test=workload`, CI run at 9f8546a |
@@ -42,7 +45,7 @@ signoff/pending lists every open item with its figure.
 | slice routing layers | M1 to M5 | met (routing check) | slice sign-off backend-2, c398d45 |
 | slice DRC and LVS | no error class beyond a stock block's | pass | slice sign-off backend-2, c398d45 |
 | top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | routing, lvs and drc pass (the deck on 207 of 1,035 windows) | top-route-3 |
-| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control; top 100% lines and branches, 29 of 30, 18 of 20 on RTL e2c6c2e | slice-signoff-5; top-route-3 sign-off run |
+| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control; top 100% lines and branches (1,086 and 423), 29 of 30, 20 of 20 control on RTL e2c6c2e | slice-signoff-5; top: `signoff run --only lock,design,bench,coverage,mutants` with testbench b9a4906 |
 | control outputs known after reset | none unknown | pass | scripts/xcheck.sh in `make signoff` and CI, e2c6c2e |
 | flat timing across both levels | every mode closes | fails: func and bist setup -196.5 ps (slow), hold -55.6 ps (fast) and -40.0 ps (slow); shift the same | scripts/flat_timing.tcl, runs/top-flat-timing.rst, top-route-3 |
 
@@ -99,35 +102,29 @@ content of their inputs changes. build/ is not part of the repository.
 Every failing sign-off item stands in signoff/pending with its figure.
 Beyond those:
 
-- The top is routed to GDS (top-route-3) but misses timing: sign-off
-  reads setup -174.1 ps in func and bist at SS and flat timing -196.5 ps.
-  The worst paths are the crossbar from slices 2 and 5, where the clock
-  costs up to 35.2 ps: the east column's late top leaves hang on that
-  column's tap net, and the placement estimate that balanced the columns
-  does not see their load. flow/top/post_cts.tcl now hangs them on a feed
-  buffer of their own. Run top-route-4 took that change, with the two
-  below, through the clock tree and global route, but its detailed route
-  was stopped in its tenth round, so it has no routed figures. Detailed routing started from a global route at -66.7 ps,
-  within the floors given on the command line (-150 ps and -20 ps), and
-  runs/top-route-3.rst has the details.
-- Hold misses by 17.7 ps at FF, on host_in_data into the host port's entry
-  registers: the route stage's delay cells asked for three times the miss
-  plus 40 ps of setup on the path and found about 90 ps. The guard is now
-  twice the miss plus 30 ps, not yet routed.
-- One clock pin misses the 60 ps clock slew limit at TT (84.6 ps), a
-  register that the tree left on a branch net that drives nine leaf
-  buffers. The cause is not found.
-- The hold mending at global route estimated parasitics from placement
-  between its rounds and added 923 delay cells for misses that the routed
-  estimate had not shown; it now keeps the caller's estimate, not yet
-  routed.
-- The setup ECO (flow/top/eco.tcl, `make top-eco`) did not count pin swaps
-  as changes and cleared the guides that its router needs from its fourth
-  pass. Both are fixed and the fix routes the slice with no net left
-  unrouted and five markers after six passes, but it has not been run on
-  the top, where the old script rose past a million violations in its
-  first round for a cause not found. The ECO is not in the chain to GDS and
-  no figure here rests on it.
+- The top of top-route-3 misses setup by 174.1 ps at SS. Its worst
+  paths, the crossbar from slices 2 and 5, lost about 114 ps to a delay
+  cell inside each slice's crossbar input (the slice's constraints gave
+  those inputs no minimum delay) and had weak drivers on long wires,
+  because global route estimated 17 to 29% less wire capacitance than
+  sign-off extracts and so read the worst path 127.6 ps too well. The
+  slice's budgets now leave the top half the cycle with minimum input
+  delays from the top's shortest paths (slice-signoff-6), and global route
+  estimates the wires as extracted. Run top-route-5 read -39.8 ps (TNS
+  -14.7 ns) at global route on that estimate, on ``host_in_valid`` into
+  the host port's entry registers, whose clock arrives about 64 ps before
+  the top's mean register clock that the input budget counts from
+  (runs/top-route-5.rst).
+- The setup ECO (flow/top/eco.tcl, `make top-eco`) ran on top-route-3's
+  routed database. Sizing on the extracted wires took the worst slack
+  from -174.1 ps to -46.8 ps, but its incremental global route took 47
+  minutes on one thread and its detailed route passed 21.8 GB in its first
+  pass, so it costs about a full route and is not in the chain to GDS. No
+  figure here rests on it.
+- The slice fails electrical at FF: 11 scan enable pins at up to 324.9 ps
+  against 320 ps, on nets repaired to the limit itself (slice-signoff-6).
+  A run with a slew margin could not finish its detailed route beside the
+  top's route.
 - Synthesis re-encodes the AHB slave's and the BIST controller's state
   machines; sign-off lists those registers as retimed.
 - The die grew to 449.28 x 224.64 um to keep 2:1 with the 81 um spine, so
@@ -140,10 +137,13 @@ Beyond those:
   twice the requirements' 22,000 and 18,000 (runs/cell-count.rst). The
   measured design is about 139,000 placed cells against the planned
   150,000, and nothing was added to reach it.
-- Three mutants survive at the top: a lost reset of a register that no
-  output shows, the turn order of owed and grant credits, which the
-  specification leaves free, and a packet slot's decided bit that needs a
-  head to wait two cycles in the order queue.
+- One mutant survives at the top, a lost reset of a slice's switch
+  request slot: every reader of that register is enabled only after a
+  write, so no output can show it. The decided bit of a waiting head and
+  the credit turn after link-up are now tested (testbench b9a4906).
+- Owed credits leave lowest VC first, so a discard's credit on a VC above
+  a granted stream can wait until that stream pauses. This was found by
+  reading the RTL and was not simulated.
 - The workload figure is measured in two parts of 1,500 cycles, because
   seven inputs cannot overload all seven outputs at once while the host
   also sends control flits; in each part every measured output is offered
@@ -155,7 +155,8 @@ Beyond those:
 - `make signoff` ran end to end once (top-route-3, 3 h 6 min) and reads
   FAIL on the top's sign-off and flat timing. The slice's stages were not
   built again, because their inputs had not changed, so a rebuild from a
-  clean checkout has not been run.
+  clean checkout has not been run. The runs since then (slice-signoff-6,
+  top-route-5) were started stage by stage.
 
 ## RTL freeze
 
