@@ -328,6 +328,17 @@ the cause and the fix.
      - 0 at 10% of the first pass, stopped at 26 GB after 47 min of incremental global route
      - -
      - top-route-5.rst
+   * - top-route-5
+     - top
+     - whole chain, GDS, sign-off recorded (drc in a run of its own)
+     - e2c6c2e RTL, flow 85ef5ac, slice of slice-signoff-6
+     - -122.5 (func SS); -39.8 at global route
+     - -20,660
+     - -32.9 (FF, every mode); -4.1 (TT)
+     - 0
+     - 0 routing violations after 28 rounds; IR 1.50% and 1.59%
+     - 5,326 um2 top cells, die 449.28 x 224.64 um
+     - top-route-5.rst
    * - ci-parallel-1
      - both
      - CI from a fresh clone, held to 8 threads

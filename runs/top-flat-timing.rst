@@ -46,9 +46,13 @@ from slice 2 into slice 1 (-196.5 ps), the same path that sign-off reads
 at -174.1 ps with the slice's timing view; the configuration acknowledge
 no longer appears. The worst listed hold paths across the boundary are link
 inputs into slice 3's receive registers (-27.0 ps at fast). The script's
-report lists boundary paths only, and the endpoints of the -55.6 ps and
--40.0 ps hold figures were not read. The AHB request words no longer miss
-hold in shift.
+report then listed boundary paths only. It now names the worst endpoints
+of every class and reads the parasitics before the constraints, as
+sign-off does. Read so, top-route-3's hold at fast is -34.9 ps, on
+``host_in_data`` into the host port's entry registers inside the top, and
+the link inputs into slice 3 read -6.4 ps; about 20.6 ps of the old
+-55.6 ps came from the reading order. The AHB request words no longer miss
+hold in shift. The figures of top-route-5 are in runs/top-route-5.rst.
 
 Second run (top-route-2)
 ------------------------

@@ -17,12 +17,11 @@ all 42 SRAMs.
 The port slice with the new port budgets (run slice-signoff-6) passes
 every check of its whole sign-off run but electrical, where 11 scan enable
 pins miss the slew limit at FF by up to 4.9 ps; the slice of the previous
-budgets passed (slice-signoff-5). The top is routed to GDS and has been
-through one whole sign-off run with every check, its figures recorded
-(top-route-3). It meets its IR drop share but fails on timing, slew, one
-clock pin's slew and the items in signoff/pending, so the design is not
-signed off. Run top-route-5, on the new slice, is described in
-runs/top-route-5.rst.
+budgets passed (slice-signoff-5). The top of run top-route-5, on the new
+slice, is routed to GDS and its sign-off figures are recorded. It meets
+its IR drop share and the outline goals, and its clock pins now meet
+their slew limit, but it fails on setup, hold, slew and the items in
+signoff/pending, so the design is not signed off.
 The table below gives each target against
 the latest measured figure, with the run and the commit that produced it;
 signoff/pending lists every open item with its figure.
@@ -31,23 +30,23 @@ signoff/pending lists every open item with its figure.
 |---|---|---|---|
 | core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +13.5 ps, hold +8.7 ps in func, bist and shift; every check but electrical passes (slew, 11 pins at FF) | slice-signoff-6, RTL e2c6c2e, budgets a89b82b |
 | core clock, slice placed | within 48 ps before the tree | setup +23.8 ps at SS | slice-ci, 9f8546a |
-| core clock, top | as above | routed, sign-off parasitics: setup -174.1 ps in func and bist at SS (1,467 of 10,751 endpoints), +77.4 ps at TT; hold -17.7 ps at FF in every mode (272 endpoints); see signoff/pending | top-route-3: RTL e2c6c2e, flow 04b7bf2 |
+| core clock, top | as above | routed, sign-off parasitics: setup -122.5 ps in func and bist at SS (744 of 10,761 endpoints, TNS -20.7 ns), +77.2 ps at TT; hold -32.9 ps at FF in every mode (198 endpoints), -4.1 ps at TT (4 endpoints); see signoff/pending | top-route-5: RTL e2c6c2e, flow 85ef5ac |
 | sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille | bench `+test=workload`, CI run at 9f8546a |
 | latency at an idle input | at most 15 cycles | 12 cycles | bench `+test=latency`, 9f8546a |
 | congestion estimate used 6 cycles after arrival | every decision | all checks pass | bench `+test=congestion`, 9f8546a |
 | BIST of 42 SRAMs | under 4,000 cycles, one flag per SRAM | 2,568 cycles; a stuck bit flags its SRAM alone (route table, history, buffer) | bench `+test=bist` runs, 9f8546a |
 | slice utilization from the scan-inserted netlist | 56% | 56.4% | scripts/check_floorplan.tcl in CI, 9f8546a |
-| outline and channels | 2:1, channels at most 12 um | 449.28 x 224.64 um with an 81 um spine, widest channel 9.99 um | scripts/check_channels.tcl on the routed top, top-route-3 |
-| SLVT share | at most 25% | slice 0%, top 6.13%, assembled 1.55% | scripts/check_vt_share.py on the final netlists, top-route-3 |
-| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS; top 1.22% on VDD, 1.41% on VSS; sum 1.95% and 2.04% (scripts/check_ir_sum.py) | top-route-3, slice-signoff-5 |
-| scan | 32 chains of at most 1,100 flops within 5% | 721 to 722 flops, 0.14% apart; shift simulation of 32 chains passes (786 cycles) | scripts/scan_report.py on top-route-2; scripts/scan_shift.sh on top-route-3 |
-| SRAM setup margin with BIST multiplexers | at least 48 ps | worst 51.3 ps (route table to history address 486 ps) | scripts/check_sram_margin.tcl on backend-2, in `make signoff` at 04b7bf2 |
+| outline and channels | 2:1, channels at most 12 um, die at most 101,950 um2 | 449.28 x 224.64 um (100,926 um2) with an 81 um spine, widest channel 9.99 um | scripts/check_channels.tcl and the goals of the sign-off run, top-route-5 |
+| SLVT share | at most 25% | slice 0%, top 5.21%, assembled 1.32% | scripts/check_vt_share.py on the final netlists, top-route-5 |
+| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS; top 1.50% on VDD, 1.59% on VSS; sum 2.23% and 2.22% (scripts/check_ir_sum.py) | top-route-5, slice-signoff-6 |
+| scan | 32 chains of at most 1,100 flops within 5% | 721 to 722 flops, 0.14% apart; shift simulation of 32 chains passes (786 cycles) | scripts/scan_report.py on top-route-2; scripts/scan_shift.sh on top-route-5 |
+| SRAM setup margin with BIST multiplexers | at least 48 ps | fails: 35.3 ps on the route table address and 36.2 ps on its chip enable (51.3 ps on slice-signoff-5) | scripts/check_sram_margin.tcl on the slice of slice-signoff-6 |
 | slice routing layers | M1 to M5 | met (routing check) | slice sign-off backend-2, c398d45 |
 | slice DRC and LVS | no error class beyond a stock block's | pass | slice sign-off backend-2, c398d45 |
-| top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | routing, lvs and drc pass (the deck on 207 of 1,035 windows) | top-route-3 |
+| top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | routing and lvs pass on top-route-5 (0 violations after 28 rounds); the deck passed on 207 of 1,035 windows on top-route-3 | top-route-5, top-route-3 |
 | coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control; top 100% lines and branches (1,086 and 423), 29 of 30, 20 of 20 control on RTL e2c6c2e | slice-signoff-5; top: `signoff run --only lock,design,bench,coverage,mutants` with testbench b9a4906 |
 | control outputs known after reset | none unknown | pass | scripts/xcheck.sh in `make signoff` and CI, e2c6c2e |
-| flat timing across both levels | every mode closes | fails: func and bist setup -196.5 ps (slow), hold -55.6 ps (fast) and -40.0 ps (slow); shift the same | scripts/flat_timing.tcl, runs/top-flat-timing.rst, top-route-3 |
+| flat timing across both levels | every mode closes | fails: func and bist setup -155.6 ps (slow), hold -39.9 ps (fast) and -37.8 ps (slow), inside the top; shift hold the same | scripts/flat_timing.tcl, top-route-5 |
 
 ## Documents
 
@@ -102,19 +101,22 @@ content of their inputs changes. build/ is not part of the repository.
 Every failing sign-off item stands in signoff/pending with its figure.
 Beyond those:
 
-- The top of top-route-3 misses setup by 174.1 ps at SS. Its worst
-  paths, the crossbar from slices 2 and 5, lost about 114 ps to a delay
-  cell inside each slice's crossbar input (the slice's constraints gave
-  those inputs no minimum delay) and had weak drivers on long wires,
-  because global route estimated 17 to 29% less wire capacitance than
-  sign-off extracts and so read the worst path 127.6 ps too well. The
-  slice's budgets now leave the top half the cycle with minimum input
-  delays from the top's shortest paths (slice-signoff-6), and global route
-  estimates the wires as extracted. Run top-route-5 read -39.8 ps (TNS
-  -14.7 ns) at global route on that estimate, on ``host_in_valid`` into
-  the host port's entry registers, whose clock arrives about 64 ps before
-  the top's mean register clock that the input budget counts from
-  (runs/top-route-5.rst).
+- The top misses setup by 122.5 ps at SS (top-route-5, against 174.1 ps
+  in top-route-3). In top-route-3 the crossbar lost about 114 ps to a
+  delay cell inside each slice's crossbar input and had weak drivers on
+  long wires, because global route estimated 17 to 29% less wire
+  capacitance than sign-off extracts. The slice's budgets now leave the
+  top half the cycle with minimum input delays from the top's shortest
+  paths, and global route estimates the wires as extracted, so its judge
+  read -39.8 ps. The worst paths are now the output ports' select
+  registers, each driving its port's whole 259-bit band, into the slices'
+  crossbar inputs; splitting them per band segment is an RTL change not
+  yet made.
+- Hold misses by 32.9 ps at FF, on the scan inputs of the slice reset
+  registers, which the flow stitched into the chains before moving them to
+  the slices' pins. The host port's entry registers are clocked about
+  64 ps before the top's mean register clock, which costs their
+  ``host_in_valid`` setup and ``host_in_data`` hold (runs/top-route-5.rst).
 - The setup ECO (flow/top/eco.tcl, `make top-eco`) ran on top-route-3's
   routed database. Sizing on the extracted wires took the worst slack
   from -174.1 ps to -46.8 ps, but its incremental global route took 47
