@@ -250,13 +250,18 @@ whole 259-bit band, and ends at the slice's crossbar input:
 
    fail setup/func/SS: -0.12248 ns (at least 0), gen_output[5].u_output_port.select[4]_reg/QN to u_slice5/xbar_in_data[54]; 744 of 10761 endpoints miss
 
-The worst hold miss is new and comes from this run's own change: the
-slice reset registers were stitched into the scan chains after the first
-global placement and only then moved to the slices' ``rst_n`` pins, so a
-chain now runs from ``u_update_broadcast.upd_estimate[26]_reg`` to
-``slice_rst_n[2]_reg/SI`` at -32.9 ps. Stitching after the move removes
-it. Next come the host's source data registers into the output ports'
-select registers (-16.0 ps) and AHB inputs (-10.1 ps).
+The worst hold miss is new and comes from this run's own changes. The
+reset register of slice 2, alone at the slice's ``rst_n`` pin, was reached
+by the tree builder from a wire repeater (``wire38580``), and the leaf
+buffer that the flow now gives a register on such a net stands at the
+register, at the far end of that wire (98.5 ps). The register is therefore
+clocked 179 ps after its scan predecessor
+``u_update_broadcast.upd_estimate[26]_reg``, and the scan path reads
+-32.9 ps at FF despite eight delay cells. Hanging the reset registers on
+their column's feed buffer beside the slices' clock taps, like the late
+leaves, would clock them with the slices. Next come the host's source data
+registers into the output ports' select registers (-16.0 ps) and AHB
+inputs (-10.1 ps).
 
 The project's own checks on this run:
 
@@ -319,7 +324,7 @@ What is left
   multiplexer bits, so one register per band segment (an RTL change, with
   the testbench, coverage and mutants run again) is the next step for the
   worst setup class.
-- Stitch the scan chains after the slice reset registers move.
+- Clock the slice reset registers from their column's feed buffer.
 - The host port's entry registers are clocked about 64 ps before the
   top's mean register clock; their ``host_in_valid`` setup and
   ``host_in_data`` hold both follow from that.

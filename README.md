@@ -112,9 +112,10 @@ Beyond those:
   registers, each driving its port's whole 259-bit band, into the slices'
   crossbar inputs; splitting them per band segment is an RTL change not
   yet made.
-- Hold misses by 32.9 ps at FF, on the scan inputs of the slice reset
-  registers, which the flow stitched into the chains before moving them to
-  the slices' pins. The host port's entry registers are clocked about
+- Hold misses by 32.9 ps at FF, on the scan input of slice 2's reset
+  register, which stands alone at the slice's pin and is clocked 179 ps
+  after its scan predecessor through a leaf buffer at the end of a long
+  clock wire. The host port's entry registers are clocked about
   64 ps before the top's mean register clock, which costs their
   ``host_in_valid`` setup and ``host_in_data`` hold (runs/top-route-5.rst).
 - The setup ECO (flow/top/eco.tcl, `make top-eco`) ran on top-route-3's
