@@ -691,11 +691,13 @@ the east columns about 100 ps late, so a leaf buffer whose registers are
 more than 40 ps late is fed from its column's branch of the trunk instead,
 through a feed buffer beside the column's taps and delay buffers that put
 its registers with the slices'. Hung on the tap net itself, such leaves
-load it enough to clock the column's slices late. The six slice ``clk``
-pins are held within 10 ps of each other at SS: the taps are made equal on
-placement parasitics after the tree, and again on global-route parasitics,
-where a slice more than half a buffer early gets one more buffer ahead of
-its tap. A register that the tree builder hangs on a net that also drives
+load it enough to clock the column's slices late. The target for the six
+slice ``clk`` pins is 10 ps apart at SS. The taps are made equal on
+placement parasitics after the tree, and again on global-route
+parasitics, where a slice more than three quarters of a buffer early gets
+one more buffer ahead of its tap. Run top-route-5 had them 13.8 ps apart on
+global-route parasitics but about 28 ps between slices 0 and 2 at
+sign-off, so the target is not met yet. A register that the tree builder hangs on a net that also drives
 leaf buffers gets a leaf buffer of its own, since its clock pin otherwise
 sees the branch's slew. ``hclk``
 serves only the AHB interface in the west column. Its tree gets buffers at
