@@ -336,7 +336,7 @@ the cause and the fix.
      - -20,660
      - -32.9 (FF, every mode); -4.1 (TT)
      - 0
-     - 0 routing violations after 28 rounds; IR 1.50% and 1.59%
+     - 0 routing violations after 28 rounds; deck passes on 207 of 1,035 windows; IR 1.50% and 1.59%
      - 5,326 um2 top cells, die 449.28 x 224.64 um
      - top-route-5.rst
    * - ci-parallel-1

@@ -240,7 +240,8 @@ first reads SIGNOFF FAIL with 24 checks passing:
 
 The clocks check fails only because its pending row no longer has a miss
 under it, and levels because the slice's own run (slice-signoff-6) fails
-electrical. The goals on the outline pass (100,926 um2, aspect 2.00).
+electrical. drc, in its run of 38 minutes, passes on 207 of the 1,035
+windows, with 140,654 markers in 20 rules that stock blocks break too. The goals on the outline pass (100,926 um2, aspect 2.00).
 
 The worst setup path is no longer from a slice. It starts at an output
 port's select register, which drives the select inputs of its port's
