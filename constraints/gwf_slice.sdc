@@ -46,6 +46,12 @@ if {![info exists ::slice_views]} {
 }
 set_load 5 [all_outputs]
 
+# The top's first repeater of a crossbar output bit sat behind 15.5 fF of
+# wire, and a request bit fans out to seven arbiters at about 30 fF, where
+# 5 fF had left the slice's drivers slewing 104 ps (top-route-5).
+set_load 15 [get_ports xbar_out_*]
+set_load 30 [get_ports req_*]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -113,3 +119,15 @@ slice_input 0.10 [get_ports slice_id]
 slice_input 0.30 [get_ports {rst_n scan_en}]
 slice_input 0.60 [get_ports scan_in]
 slice_output 0.65 [get_ports scan_out]
+
+# SRAM setup margin in the flow
+# The SRAMs have a typical view only, and their functional inputs must keep
+# 48 ps of setup slack at SS. The flow times the paths into them with that
+# much more uncertainty, so that repair leaves the margin, and
+# scripts/check_sram_margin.tcl reads it on the routed slice. Sign-off and
+# the timing views keep the clock's own 29 ps.
+if {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)] && ![info exists ::slice_views]} {
+  set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] \
+    -filter "direction == input && name =~ *clk"]
+  set_clock_uncertainty -setup [expr {29 + 48}] $sram_clock_pins
+}

@@ -1,5 +1,6 @@
 // Switch state of one output: credit counters and VC ownership, the arbiter over the seven
-// inputs, and the delayed crossbar select. Eligibility per VC is formed from registers only,
+// inputs, and the delayed crossbar select, whose last stage has one copy for each segment of
+// the multiplexer band. Eligibility per VC is formed from registers only,
 // so the request path is a VC multiplexer, one priority encoder and the grant register.
 // While the output is down, or an owned VC is still in discard, flits are granted without
 // credit and their crossbar select is cleared.
@@ -17,7 +18,7 @@ module gwf_output_port
   input  logic [NUM_PORTS-1:0]         request_control,
   input  logic [NUM_PORTS*VC_W-1:0]    request_vc,
   output logic [NUM_PORTS-1:0]         grant,
-  output logic [NUM_PORTS-1:0]         select,
+  output logic [SELECT_COPIES-1:0][NUM_PORTS-1:0] select,
   output logic [VC_W-1:0]              select_vc,
   output logic [6:0]                   in_use
 );
@@ -46,7 +47,8 @@ module gwf_output_port
   logic [VC_W-1:0]                     granted_vc;
   logic                                granted_dropped;
 
-  logic [SELECT_STAGES-1:0][NUM_PORTS-1:0] select_pipe;
+  logic [SELECT_STAGES-2:0][NUM_PORTS-1:0] select_pipe;
+  logic [SELECT_COPIES-1:0][NUM_PORTS-1:0] select_copy;
   logic [SELECT_STAGES-1:0][VC_W-1:0]      vc_pipe;
 
   // per-VC eligibility from registers
@@ -156,21 +158,29 @@ module gwf_output_port
   end
 
   // crossbar select, used three cycles after the grant
+  // One register drove the whole 259-bit band of its output, and that was the worst setup
+  // path of the top (run top-route-5). Each copy drives one segment of the band.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_pipe <= '0;
+      select_copy <= '0;
       vc_pipe <= '0;
     end else begin
       select_pipe[0] <= granted_dropped ? '0 : grant;
       vc_pipe[0] <= granted_vc;
-      for (int s = 1; s < SELECT_STAGES; s++) begin
+      for (int s = 1; s < SELECT_STAGES - 1; s++) begin
         select_pipe[s] <= select_pipe[s-1];
+      end
+      for (int s = 1; s < SELECT_STAGES; s++) begin
         vc_pipe[s] <= vc_pipe[s-1];
+      end
+      for (int c = 0; c < SELECT_COPIES; c++) begin
+        select_copy[c] <= select_pipe[SELECT_STAGES-2];
       end
     end
   end
 
-  assign select = select_pipe[SELECT_STAGES-1];
+  assign select = select_copy;
   assign select_vc = vc_pipe[SELECT_STAGES-1];
 
   // credits in use for the queue filter

@@ -12,6 +12,10 @@ package gwf_pkg;
   localparam int HOST_PORT = 6;
   localparam int PKT_QUEUE_DEPTH = 9;
 
+  // crossbar select copies, one for each 32-bit segment of the flit and one for valid, head and tail
+  localparam int SELECT_SEGMENTS = 8;
+  localparam int SELECT_COPIES = SELECT_SEGMENTS + 1;
+
   // congestion estimates
   localparam int EST_W = 12;
   localparam int EST_FRAC = 5;

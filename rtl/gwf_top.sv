@@ -196,7 +196,7 @@ module gwf_top
   logic [NUM_PORTS-1:0]           output_up;
   logic [NUM_PORTS-1:0]           output_credit_valid;
   logic [NUM_PORTS*VC_W-1:0]      output_credit_vc;
-  logic [NUM_PORTS*NUM_PORTS-1:0] select;
+  logic [NUM_PORTS-1:0][SELECT_COPIES-1:0][NUM_PORTS-1:0] select;
   logic [NUM_PORTS*VC_W-1:0]      select_vc;
   // The host output has no queue filter.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -784,7 +784,7 @@ module gwf_top
       .request_control (request_control),
       .request_vc      (effective_vc),
       .grant           (grant[o]),
-      .select          (select[o*NUM_PORTS +: NUM_PORTS]),
+      .select          (select[o]),
       .select_vc       (select_vc[o*VC_W +: VC_W]),
       .in_use          (in_use[o*7 +: 7])
     );

@@ -66,6 +66,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# The scan enable tree was repaired to the 320 ps limit itself and read
+# 324.9 ps at FF after extraction (slice-signoff-6), so repair aims 20%
+# under the slew limit and 10% under the capacitance limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/report_timing.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/report_timing.tcl

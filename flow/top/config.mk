@@ -31,8 +31,10 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 960
-# One reset register per slice, beside that slice's reset tree
-export SYNTH_KEEP_REGISTERS = slice_rst_n
+# One reset register per slice, beside that slice's reset tree, and the
+# copies of each output port's crossbar select, one for each segment of its
+# band. Synthesis would merge either into one flop.
+export SYNTH_KEEP_REGISTERS = slice_rst_n select
 
 # Corners for every OpenROAD step
 export CORNERS = slow fast

@@ -216,6 +216,80 @@ proc crossbar_preplace {} {
     }
     puts "Crossbar band of [lindex $band 0]: $count cells"
   }
+
+  # Select copies
+  # Each copy of an output port's select register drives one segment of its
+  # band. Left free, the placer kept it beside the port's arbiter, 160 to
+  # 270 um from the band (run top-route-5), so it is placed among its loads.
+  set copies [lrepeat [llength $bands] 0]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set loads [crossbar_register_loads $inst]
+    set targets {}
+    foreach load $loads {
+      set property [odb::dbIntProperty_find $load crossbar_band]
+      if {$property eq "NULL"} {
+        set targets {}
+        break
+      }
+      dict set targets [$property getValue] 1
+    }
+    if {[dict size $targets] != 1 || [llength $loads] < 2} continue
+    set index [lindex [dict keys $targets] 0]
+    lassign [lindex [lindex $bands $index] 1] x_low y_low x_high y_high
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign [$load getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set width [[$inst getMaster] getWidth]
+    set x [expr {round(max($x_low, min($x_high - $width, $x / [llength $loads] - $width / 2)))}]
+    set y [expr {$y_low + round(($y / [llength $loads] - $y_low) / $row_height) * $row_height}]
+    set y [expr {max($y_low, min($y_high - $row_height, $y))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    odb::dbIntProperty_create $inst crossbar_band $index
+    lset copies $index [expr {[lindex $copies $index] + 1}]
+  }
+  foreach band $bands count $copies {
+    puts "Crossbar band of [lindex $band 0]: $count select registers"
+  }
+}
+
+# Cells that a register drives, through buffers and inverters. The next
+# flop of its scan chain does not count.
+proc crossbar_register_loads {inst} {
+  set loads {}
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[llength [$net getBTerms]]} {
+        return {}
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] eq "SI"} continue
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+          set output [[$load findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        } else {
+          lappend loads $load
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $loads
 }
 
 # Slice reset registers

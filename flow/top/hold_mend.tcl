@@ -25,16 +25,18 @@ proc hold_mend_object {name} {
   return [get_pins $name]
 }
 
-# Endpoints that miss hold at the fast corner, as a flat list of pin name,
-# slack (ps) and the input pins of the worst hold path from the endpoint back.
-proc hold_mend_misses {} {
+# Endpoints under the hold margin (ps) at the fast corner, as a flat list of
+# pin name, slack (ps) and the input pins of the worst hold path from the
+# endpoint back.
+proc hold_mend_misses {margin} {
   sta::redirect_string_begin
   report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -format end -slack_max 0 -corner fast
+    -format end -slack_max $margin -corner fast
   set text [sta::redirect_string_end]
   set misses {}
   foreach line [split $text "\n"] {
-    if {![regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)} $line -> pin slack]} continue
+    if {![regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> pin slack]} continue
+    if {$slack >= $margin} continue
     set pins {}
     set path_end [lindex [find_timing_paths -path_delay min -to [hold_mend_object $pin] -corner fast] 0]
     if {$path_end ne ""} {
@@ -57,12 +59,12 @@ proc hold_mend_misses {} {
 }
 
 # Puts delay cells on the pins chosen for the misses; returns their count.
-proc hold_mend_insert {misses round tag} {
+proc hold_mend_insert {misses round tag {margin 0}} {
   set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   set count 0
   set taken [dict create]
   foreach {pin slack pins} $misses {
-    set miss [expr {-$slack + 5}]
+    set miss [expr {$margin - $slack + 5}]
     set cell [lindex $delay_cells [expr {min(3, int($miss / 12))}]]
     set need [expr {2 * $miss + 30}]
     set chosen ""
@@ -95,13 +97,13 @@ proc hold_mend_insert {misses round tag} {
 # Parasitics are estimated again after each round from the source that the
 # caller timed with. Estimated from placement at global route, rounds 1 to 3
 # saw 1,000 misses where the routed estimate had 34 (run top-route-3).
-proc hold_mend {rounds {parasitics placement}} {
+proc hold_mend {rounds {parasitics placement} {margin 0}} {
   unset_dont_use [hold_mend_delay_cells]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set misses [hold_mend_misses]
+    set misses [hold_mend_misses $margin]
     if {![llength $misses]} break
-    set count [hold_mend_insert $misses $round ""]
+    set count [hold_mend_insert $misses $round "" $margin]
     puts "Hold mend round $round: [expr {[llength $misses] / 3}] endpoints, $count delay cells"
     incr added $count
     if {!$count} break

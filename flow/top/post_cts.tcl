@@ -216,6 +216,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Registers of an ungated leaf buffer, or none
+proc leaf_registers {inst} {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set name [[$iterm getInst] getName]
+      if {[dict exists $::top_gated $name]} {
+        return {}
+      }
+      lappend sinks $name
+    }
+  }
+  return $sinks
+}
+
 # Late leaves onto the trunk
 # The tree builder reaches the few top registers beside the east columns
 # over long wires, and they come out about 100 ps after the rest, against
@@ -233,16 +251,8 @@ set target [slice_register_arrival $slice_pins $latency]
 set moved 0
 set feeds {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} continue
-  set sinks {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend sinks [[$iterm getInst] getName]
-    }
-  }
-  if {![llength $sinks] || [llength [lmap name $sinks {
-    if {[dict exists $::top_gated $name]} {set name} else continue
-  }]]} continue
+  set sinks [leaf_registers $inst]
+  if {![llength $sinks]} continue
   set lateness [expr {[sample_arrival $sinks slow 100000] - $reference}]
   if {$lateness <= $leaf_late} continue
   lassign [$inst getLocation] x y
@@ -285,12 +295,45 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# Early leaves
+# The tree builder also leaves a few leaves well ahead of the rest. The
+# input budgets count from the mean register clock, so an early leaf under
+# the host port's entry registers cost host_in_valid 77 ps of its setup
+# (-32.3 ps at SS in top-route-5). A leaf whose registers come more than
+# 40 ps early gets delay buffers ahead of it, as many as bring it nearest
+# the mean.
+set reference [sample_arrival $ungated slow]
+set delayed 0
+foreach inst [$block getInsts] {
+  set sinks [leaf_registers $inst]
+  if {![llength $sinks]} continue
+  set earliness [expr {$reference - [sample_arrival $sinks slow 100000]}]
+  if {$earliness <= $leaf_late} continue
+  set leaf_input [$inst findITerm A]
+  set buffers [expr {int(round($earliness / 24.0))}]
+  for {set k 0} {$k < $buffers} {incr k} {
+    delay_loads clkleaf_early_${delayed}_$k [$leaf_input getNet] [list $leaf_input]
+  }
+  estimate_parasitics -placement
+  puts [format "Top CTS: %s was %.1f ps early with %d registers, %d buffers, now %.1f ps against %.1f ps" \
+    [$inst getName] $earliness [llength $sinks] $buffers [sample_arrival $sinks slow 100000] $reference]
+  incr delayed
+}
+
 # Registers on branch nets
 # The tree builder can hang a register on a net that also drives leaf
 # buffers (gen_output[4].u_output_port.select[3]_reg in top-route-3, whose
-# clock pin slewed 84.6 ps at TT against 60). Such registers get a leaf
-# buffer of their own, one level down like their neighbours.
-set lone 0
+# clock pin slewed 84.6 ps at TT against 60). Such a register joins the net
+# of the nearest ungated leaf buffer, so it is clocked like its neighbours.
+# A leaf buffer of its own, at the end of the branch's wire, clocked slice
+# 2's reset register 179 ps after its scan predecessor (top-route-5).
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[llength [leaf_registers $inst]]} {
+    lappend leaves $inst
+  }
+}
+set joined 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
   set buffers 0
@@ -304,11 +347,29 @@ foreach net [$block getNets] {
       lappend registers $iterm
     }
   }
-  if {!$buffers || ![llength $registers]} continue
-  delay_loads clkleaf_lone_$lone $net $registers
-  puts [format "Top CTS: %d registers moved off branch net %s" [llength $registers] [$net getName]]
-  incr lone
+  if {!$buffers} continue
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} {
+      utl::error FLW 978 "no ungated leaf buffer for [[$iterm getInst] getName]"
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    puts [format "Top CTS: %s moved off branch net %s onto %s, %.1f um away" \
+      [[$iterm getInst] getName] [$net getName] [$nearest getName] [expr {double($best) / $dbu}]]
+    incr joined
+  }
 }
+puts "Top CTS: $joined registers moved off branch nets"
 estimate_parasitics -placement
 
 set root_loads {}

@@ -56,8 +56,16 @@ foreach inst $slices arrival $arrivals {
 # so the routed estimate is repaired with a fifth in hand.
 repair_design -max_wire_length 160 -slew_margin 20 -cap_margin 10
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 150
-hold_mend 4 global_routing
+
+# Even with the extracted layer values this estimate read the crossbar about
+# 40 ps better than sign-off (vias and coupling, top-route-3 and
+# top-route-5), so setup is repaired with 30 ps in hand.
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_iterations 150
+
+# Sign-off read hold up to 16 ps under what this estimate left at 0, on the
+# update broadcast and the select registers' scan inputs (top-route-5), so
+# the delay cells here aim 15 ps over.
+hold_mend 4 global_routing 15
 source $::env(TOP_FLOW_DIR)/region_adopt.tcl
 if {[catch {detailed_placement}]} {
   utl::warn FLW 975 "legalizing again with a reach of 2000 sites and 600 rows"

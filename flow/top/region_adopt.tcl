@@ -2,8 +2,8 @@
 # The legalizer keeps every cell that is not a member out of a region, so
 # port buffers and repair buffers that the resizer put inside the west
 # column or a crossbar band would have to leave it. They join the region's
-# group instead. Clock tree cells stay out of the crossbar bands, which
-# hold no registers.
+# group instead. Clock tree cells stay out of the crossbar bands, whose only
+# registers are the select copies placed there before.
 set block [ord::get_db_block]
 if {[$block findRegion west_column] eq "NULL"} {
   utl::error FLW 960 "west_column region not found"
