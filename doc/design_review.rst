@@ -4,8 +4,9 @@ Design review
 The first plan was reviewed against the requirements before any design
 work. Every finding below was shown with a failing case, and each fix is
 now part of the specification. No requirement was eased. Testbench runs
-are named by their plusarg. Sign-off checks marked "not run yet" cover
-layout and have not been run on a layout.
+are named by their plusarg, and every one of them passes in the sign-off
+bench of run top-route-5. Other rows name the run in runs/ or the model
+that covers them, with its result.
 
 Findings on the plan
 --------------------
@@ -23,42 +24,42 @@ Findings on the plan
      - The top spent a credit on every grant, but a receiver drops a control flit at C0 and returns nothing. At one control flit in 16 cycles a VC loses all 16 credits within 256 cycles and stops.
      - serious
      - Control flits need no credit and no output-VC ownership, and the top spaces them at least 16 cycles apart on each output.
-     - ``+test=workload`` (control flits mixed into sustained data on every local output, credit counts checked)
+     - ``+test=workload`` (a control flit every 16 cycles on each of outputs 0 to 3 under sustained data for 3,000 cycles, 1000 permille on every output, then a credit probe of every output VC)
    * - R2
      - A 4-cycle ``rst_n`` in mid-stream costs the partner 4 credits for good. Restoring full credits while the partner still holds our flits overruns its buffer, and the first head after reset reads an unprogrammed route table.
      - serious
      - A ``ready`` each way per link, counters held at zero while the partner is not ready, full credits when ready rises, and links enabled by software after the route table is written.
-     - ``+test=resets``, ``+test=linkreset`` (credit conservation at every port, no unknown value on link outputs after reset)
+     - ``+test=resets``, ``+test=linkreset`` (credit conservation at every port), scripts/xcheck.sh (no control output unknown after reset), and the link model (Protocol models, section Link protocol)
    * - R3
      - ``scan_en`` was held at one value in every mode, which sign-off fails for an inserted enable. With the test enable held at 1, no edge passes the clock gates in the timer, so gated registers went untimed in shift.
      - serious
      - ``scan_en`` is free in the shift mode, so shift and capture are both timed and repaired.
-     - ``signoff run --early`` and slack in the shift mode (not run yet)
+     - ``signoff run --early`` on both levels in CI, shift mode included (run ci-parallel-1). At sign-off slice-signoff-6 meets setup and hold in shift, and top-route-5 meets setup in shift and misses hold at FF by 32.9 ps, as in the other modes (signoff/pending)
    * - R4
      - The credit loop is 16 cycles. Five VCs leave 12 flits per VC (0.75 flit per cycle) and six leave 10 (0.63), and a single VC is the normal case because the route fixes the output VC.
      - serious
      - The loop is budgeted at 16 cycles stage by stage, with the partner's share of 9, and ``NUM_VC`` is 4.
-     - ``+test=workload`` (sustained single-VC stream), specification section Credit loop
+     - ``+test=workload`` (output 1 carries a single-VC stream at 1000 permille), specification section Credit loop
    * - R5
      - A route-table access waiting on the ``clk`` side outlived ``hresetn``, and its acknowledge completed the next access. Under ``rst_n`` alone a raised request could write after the reset, and in BIST a route-table read returned BIST data with OKAY.
      - serious
      - ``hresetn`` clears both sides of the handshake, a core reset ends an outstanding access with ERROR on the ``clk`` side, route-table accesses answer ERROR in BIST, and the minimum ``hresetn`` covers the 64-cycle wait.
-     - ``+test=resets``, ``+test=registers``, ``+test=bist`` (each reset in each cycle of a transfer, an access in the first cycle after each reset)
+     - ``+test=resets`` (each reset at its minimum length in each cycle of a route-table write, an access in the first cycle after each reset), ``+test=registers`` (reads through a core reset), ``+test=bist`` (route-table read and write answer ERROR in BIST)
    * - R6
      - The grant is known a cycle after the request, so after a tail the slice could not request the next head's output. Back-to-back two-flit packets on one VC ran H, T, gap, which is 2/3 flit per cycle.
      - serious
      - The first request after a tail is marked dependent, and so is every request that assumes the previous grant. When the previous request was refused, the top arbitrates it again in place of the dependent one, so no cycle beyond the lost one is wasted.
-     - ``+test=workload`` (back-to-back two-flit packets on one VC)
+     - ``+test=workload`` (back-to-back two-flit packets on VC 0 of link 0, against host control flits), runs bench-968 and bench-1000, and the allocation model (Protocol models, section Allocation pipeline)
    * - R7
      - Host packets had no route lookup. Borrowing a slice's route table breaks the 15-cycle bound, a 43rd SRAM breaks the macro count, and a flop copy costs 8,192 flops.
      - serious
      - The host engine supplies output port, output VC and decided fields in every head.
-     - ``+test=workload`` (host ingress to every output)
+     - ``+test=latency`` (a host packet to each of outputs 0 to 5) and ``+test=workload`` (host streams to outputs 4, 5 and 6), with every host head checked for its port, VC and unchanged fields
    * - R8
      - The decision is made at C5 but the head was written at C1, so a non-minimal head left still undecided and the next forwarder could route it again, breaking the rising-VC order.
      - serious
      - The head's ``inter``, ``decided`` and ``nonmin`` fields are rewritten at C9 from the VC's recorded decision.
-     - ``+test=workload`` (outgoing head fields checked against the model on every non-minimal decision)
+     - Every testbench run checks each outgoing head's fields against the model. ``+test=congestion`` takes non-minimal decisions and ``+test=workload`` carries decided non-minimal packets
    * - R9
      - Only mates' control flits fed the histories, so a decision whose minimal path leaves on this NIC's own global link read an entry that was never written.
      - serious
@@ -73,12 +74,12 @@ Findings on the plan
      - A two-entry host skid buffer turns each entry round in 3 cycles (request, grant, read), so host ingress reached 2/3 flit per cycle at best.
      - serious
      - A host FIFO of 4 flits with ``ready`` from its free count.
-     - ``+test=workload`` (saturating host stream)
+     - ``+test=workload`` (a host stream that never runs dry). It shares its two outputs with links, so host ingress reads 650 permille, and a flit per cycle on host ingress alone is not measured
    * - R12
      - With one feed point per bump on a 50 um pitch, the top's drop read 2.7% at 1.6 W/mm2, and the slices' SRAM power alone nearly spends the top's 1.75%.
      - serious
      - Sign-off feeds each 16 um pad at several points, and the split of 0.75% and 1.75% is confirmed from the power estimate after placement.
-     - top ``ir`` check and the sum of slice and top drop (not run yet)
+     - top-route-5: top ``ir`` check 1.50% on VDD and 1.59% on VSS against 1.75%, and scripts/check_ir_sum.py 2.23% against 2.5% with the slice's 0.73% (slice-signoff-6)
    * - R13
      - Heads on different VCs can arrive on consecutive cycles while decisions start at most every two cycles.
      - minor
@@ -88,7 +89,7 @@ Findings on the plan
      - One 256-address March stream aliases on the 64-deep SRAMs, so all of them would flag.
      - minor
      - Writes and compares beyond each SRAM's depth are gated off.
-     - ``+test=bist`` (a clean run flags nothing, a forced stuck bit flags one SRAM)
+     - ``+test=registers`` (a clean run flags nothing in 2,568 cycles) and ``+test=bist`` (a stuck bit in a buffer, route table or history SRAM flags that SRAM alone)
    * - R15
      - A mate that stops sending looks fresh again once the age stamp wraps.
      - minor
@@ -112,13 +113,13 @@ Findings on the plan
    * - R19
      - About 63 ps of hold at FF on 682 SRAM inputs per slice takes up to 3,000 delay cells in the densest spot.
      - minor
-     - The cells are counted in the slice's size and area, with a placement strip in front of each SRAM pin edge.
-     - cell count after the clock tree, and hold slack at the fast corner (not run yet)
+     - The cells are counted in the slice's size and fit in the area that 56% utilization leaves, with a placement strip in front of each SRAM pin edge.
+     - slice-signoff-6: hold +8.7 ps at FF in every mode, with 2,339 HB delay cells (238.7 um2) in its routed database
    * - R20
      - About 1,830 crossbar wires cross every vertical cut of the spine, which is about all of its M4 and M6 tracks at 50 um.
      - minor
      - M6 over the slice rows is kept for crossbar signals, supply joins use M7 straps with short M6 stubs, and the spine's height comes from the global route.
-     - top global-route overflow map (not run yet)
+     - The top's global route overflowed by 6,427 with the 50 um spine (top-place-2) and not at all with the 81 um spine from top-place-6 on. top-route-5 routed with no overflow and no routing violations
 
 Further cases
 -------------
@@ -139,22 +140,22 @@ review. Their fixes are in the specification as well.
      - Three VCs were taken as enough for non-minimal routing. The longest non-minimal path (host to mate, mate to the global owner, global, a local hop in the intermediate group, global, a local hop to the destination) rises through L0, L1, G1, L2, G2, L3, so with 3 VCs a level repeats and the channel dependency graph has a cycle. A candidate in our own group, or an intermediate phase kept past the first global hop, adds further local hops.
      - serious
      - Candidates are taken only in other groups, ``nonmin`` is cleared on the first global hop, and ``NUM_VC`` is fixed at 4.
-     - ``+test=workload`` (non-minimal traffic across groups, output VCs checked against the model)
+     - Every testbench run checks each head's output VC against the model's Output VC rule. ``+test=workload`` carries decided non-minimal packets and ``+test=congestion`` takes non-minimal decisions
    * - R22
      - When one NIC alone is reset in mid-packet, its partner keeps a received packet that will never get its tail and an output VC owned by a packet whose remaining flits wait for credits that never come. Both VCs stay owned, and the link never comes back.
      - serious
      - The sender discards cut packets, the receiver ends partly received packets with a tail, both drain, and full credits are loaded whenever own enable and the partner's ready are both high.
-     - ``+test=linkreset``
+     - ``+test=linkreset`` (the partner resets with packets open both ways), and the link model (Protocol models, section Link protocol)
    * - R23
      - Under full load with two-flit packets, route-table accesses delay decisions while heads keep arriving, and a head queue of ``NUM_VC`` entries overflows.
      - serious
-     - A queue entry for every head the staging buffer can hold (8 per VC, 32 in all).
+     - A queue entry for every head the staging buffer can hold (9 per VC, 36 in all).
      - ``+test=headqueue`` (head queues under route-table access)
    * - R24
      - With a fixed two-cycle slot pattern, every second head of a stream of odd-length packets waits one cycle for its slot, which stretches that VC's credit loop to 17 cycles (0.94 flit per cycle).
      - serious
      - A decision starts in any cycle at least two after the previous one, and history writes take any free cycle.
-     - ``+test=workload`` (single-VC streams of three-flit packets)
+     - ``+test=workload`` (link 2 sends three-flit packets on VC 1 alone, at 1000 permille) and ``+test=headqueue`` (lengths 3 and 5 mixed on one VC)
    * - R25
      - With one epoch bit, an entry not written for two wraps of the stamp carries the current epoch again and reads as fresh.
      - minor

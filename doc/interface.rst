@@ -539,7 +539,7 @@ violations that the slice itself sees on any of the seven lanes.
      - ``BIST_CYCLES``
      - RO
      - 0
-     - 15:0 cycles from start to done
+     - 11:0 cycles from start to done, 15:12 read 0
    * - 0x6018
      - ``BIST_FAIL0``
      - RO

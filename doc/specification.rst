@@ -547,8 +547,9 @@ for addresses of 64 and above. It starts in the first cycle after the core
 reset when ``bist_mode`` is high.
 
 The run is 1 + 2 + 2 + 2 + 2 + 1 = 10 operations per address, so 10 x 256 =
-2,560 operation cycles. The read, compare and flag registers add a few
-cycles, so ``BIST_CYCLES`` reads about 2,570 against the limit of 4,000.
+2,560 operation cycles. The read, compare and flag registers add 8 more,
+so ``BIST_CYCLES`` reads 2,568 against the limit of 4,000 (testbench runs
+``+test=bist`` and ``+test=registers``).
 Without the gating, the 64-deep SRAMs would see addresses 64 to 255 alias
 onto 0 to 63, and every one of them would flag.
 
@@ -568,9 +569,11 @@ and F_top are the flop counts of one slice and of the top's own logic. All
 chains are equal within a few flops, well inside the 5% balance limit. The
 limit of 1,100 flops per chain gives F_slice <= (16 / 3) x (1,100 - F_top /
 32). With F_top = 0 that is 5,866, and each 1,000 top flops take 167 from
-it. For about 2,800 top flops a slice may hold at most about 5,400 flops.
-F_slice and F_top are set from the first scan-inserted synthesis of each
-level.
+it. The built slice has F_slice = 3,328 (final netlist of slice-signoff-6)
+and the top F_top = 3,120 (final netlist of top-route-5), so every chain
+holds 3 x 208 + 97 or 98 = 721 or 722 flops, and a slice could grow to
+(16 / 3) x (1,100 - 97.5) = 5,346 flops before the limit. The chain lists
+and segment lengths are in the scan chains document, section Chain lengths.
 
 ``hclk`` flops sit at the head of their segments, followed by a lockup
 latch. Shifting 1,100 flops at 100 MHz takes 11 us per pattern.
@@ -578,12 +581,13 @@ latch. Shifting 1,100 flops at 100 MHz takes 11 us per pattern.
 Floorplan and clocking
 ----------------------
 
-The die is a 2:1 rectangle of 449.28 x 224.64 um. The slices' size comes
-from the scan-inserted netlist at 56% slice utilization, and the spine's
-height from the global route of the crossbar. A west column
-holds the top's pin logic, the spine runs east from it between two rows of
-three slices, and every slice's flit flows from its outer edge to its spine
-edge.
+The die is a 2:1 rectangle of 449.28 x 224.64 um (100,926 um2 in run
+top-route-5), against the goals of at most 101,950 um2 and an aspect of 1.99
+to 2.01. The slices' size comes from the scan-inserted netlist at 56% slice
+utilization (see Slice and die area), and the spine's height from the
+global route of the crossbar. A west column holds the top's pin logic, the
+spine runs east from it between two rows of three slices, and every slice's
+flit flows from its outer edge to its spine edge.
 
 .. list-table::
    :header-rows: 1
@@ -598,28 +602,29 @@ edge.
      - 81 high, east of the west column
      - crossbar multiplexers in bands, arbiters, credit counters, update broadcast, filters, configuration and BIST buses
    * - north row
-     - 3 slices of 109.242 x 69.12
+     - 3 slices (see Slice and die area)
      - slices 0, 1, 2, orientation R0
    * - south row
-     - 3 slices of 109.242 x 69.12
+     - 3 slices
      - slices 3, 4, 5, mirrored about the x axis (MX)
    * - channels
-     - 10 (at most 12)
+     - 9.99 (at most 12)
      - between neighbouring slices of a row
 
 The height is 2 x (1.08 + 1.62 + 69.12) + 80 = 223.64 um, snapped up to
 224.64 um on the 1.08 um grid (1.08 um core margin and a 1.62 um outer strip
-for the link port buffers on each side), which makes the spine 81 um. The width is twice that, and the
-west column takes what the three slices, their channels and margins leave.
-The plan had a 50 um spine in a 390 x 195 um die. With the crossbar's
-multiplexers gathered in the middle of that spine, global routing
-overflowed by 6,427, and with each multiplexer in a band beside its slice
-by over 39,000 in the first rounds, so the spine was raised to 70 um.
-There the global route still overflowed in the gcell columns of the M5
-supply straps, whose M2 to M5 via stacks at every rail take horizontal
-tracks, and around the host's multiplexer, so the host's multiplexer got a
-band of its own and the spine was raised to 80 um. The west column grew
-with the die, from 26.9 to 87.4 um.
+for the link port buffers on each side), which makes the spine 81 um. The
+width is twice that, and the west column takes what the three slices, their
+channels and margins leave (see Slice shape and the west column).
+
+The spine was first planned at 50 um. With the crossbar's multiplexers
+gathered in the middle of that spine, global routing overflowed by 6,427,
+and with each multiplexer in a band beside its slice by over 39,000 in the
+first rounds, so the spine was raised to 70 um. There the global route
+still overflowed in the gcell columns of the M5 supply straps, whose M2 to
+M5 via stacks at every rail take horizontal tracks, and around the host's
+multiplexer, so the host's multiplexer got a band of its own and the spine
+was raised to 80 um (runs top-place-2 to top-place-6).
 
 .. list-table:: Pins
    :header-rows: 1
@@ -638,12 +643,12 @@ with the die, from 26.9 to 87.4 um.
      - 758
 
 A link has 265 pins each way (256 data, ``valid``, ``head``, ``tail``, 2 VC
-bits, 3 credit bits and ``ready``). The 530 pins of one link over 113 um
-need one pin every 0.21 um, against the M5 pitch of 0.048 um. Each link
-pin sits directly over the matching slice pin, so the connection is a
-straight wire. A slice's crossbar, arbitration, update, configuration and
-BIST ports sit on its spine edge, and its scan ports on its west and east
-edges.
+bits, 3 credit bits and ``ready``). The 530 pins of one link over the
+slice's 109.2 um need one pin every 0.21 um, against the M5 pitch of
+0.048 um. Each link pin sits directly over the matching slice pin, so the
+connection is a straight wire. A slice's crossbar, arbitration, update,
+configuration and BIST ports sit on its spine edge, and its scan ports on
+its west and east edges.
 
 Inside a slice the staging buffer SRAMs stand along the slice's sides with
 their pins (all on one edge, M4) turned toward the datapath. The route
@@ -910,16 +915,139 @@ Slice and die area
 
 Utilization is 56% of the slice's core area, counting standard cells and
 SRAMs, from the scan-inserted netlist. The slice area is therefore (1,463 +
-A_cells) / 0.56, where A_cells is the standard-cell area of one slice with
-its scan, BIST collar and hold buffers.
+A_cells) / 0.56, where A_cells is the standard-cell area of one slice's
+scan-inserted netlist with every flop counted at the area of its scan twin.
+Hold buffers, the clock tree and repair come later and go into the
+remaining 44%.
 
-**A_cells: to be set from the first scan-inserted synthesis of**
-``gwf_slice`` **(the first slice run in the runs table).**
+In run slice-signoff-6 the netlist counts 4,034.7 um2 with its SRAMs, so
+A_cells is 2,571.7 um2 and the core needs 7,204.8 um2. The flow keeps the
+plan's aspect of 113:71, rounds the width to the 0.054 um site and the
+height to the nearest 2.16 um, where the rows and the M4 tracks meet. That
+gives a core of 107.082 x 66.96 um (7,170.2 um2, 56.3% full) and, with a
+1.08 um margin on each side, a slice of 109.242 x 69.12 um (7,550.8 um2)
+against the goal of at most 7,630 um2. After routing the slice holds
+2,969.2 um2 of standard cells, and with its SRAMs and taps fills 62.3% of
+its core.
 
-The planned outline of 113 x 71 um (8,023 um2) holds A_cells up to 0.56 x
-8,023 - 1,463 = 3,030 um2. The die of 390 x 195 um (76,050 um2) holds the
-six slices (48,138 um2, 63%), the spine (about 50 x 370 um) and the west
-column (about 20 x 195 um).
+The die follows from the slice as given in Floorplan and clocking. Its area
+divides as follows (top-route-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - area (um2)
+     - share of the die
+   * - six slices
+     - 45,305
+     - 44.9%
+   * - spine, under the slice rows
+     - 28,164
+     - 27.9%
+   * - west column
+     - 19,439
+     - 19.3%
+   * - channels, outer strips and margins
+     - 8,019
+     - 7.9%
+
+Slice shape and the west column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The west column is about a fifth of the die but holds only 857.6 um2 of
+cells (4,074 instances in top-route-5), 4.4% of its area. It is that wide
+because the outline is set by its height. Two slice rows, their strips and
+the 81 um spine make the die 224.64 um high, the 2:1 aspect makes it
+449.28 um wide, and a row of three slices with its channels, strips and
+margins needs only 2 x 2.70 + 3 x 109.242 + 3 x 10 = 363.1 um of that. The
+other 86.2 um, with the west outer strip, make up the west column, where the
+plan had about 20 um.
+
+A wider, lower slice of the same area would fill the row instead. We
+worked the rules of flow/slice/floorplan_size.tcl and flow/top/floorplan.tcl
+through for each slice height on the 2.16 um core grid. The core width is
+7,170.2 um2 over the core height, rounded to the site. The die height is
+2 x (2.70 + slice height) + 80, snapped up to 1.08 um, and the die is twice
+as wide unless the row needs more, in which case the row sets the width and
+the spine grows. The spine length below is the length of the slice rows,
+which the crossbar bands span. The crossbar wire counts the 1,813 input bus
+wires (see Crossbar tracks across the spine), each running that length. It
+is an estimate, to be set against the 1,593 mm of wire that top-route-5
+routed in all. The last column is the 809 pins on a slice's spine edge over
+its width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice (um)
+     - die (um)
+     - die area (um2)
+     - west column (um)
+     - spine length (um)
+     - crossbar wire (mm)
+     - spine-edge pins per um
+   * - 109.242 x 69.12 (built)
+     - 449.28 x 224.64
+     - 100,926
+     - 87.4
+     - 347.7
+     - 630
+     - 7.41
+   * - 112.806 x 66.96
+     - 440.64 x 220.32
+     - 97,082
+     - 68.4
+     - 358.2
+     - 649
+     - 7.17
+   * - 116.640 x 64.80
+     - 432.00 x 216.00
+     - 93,312
+     - 48.1
+     - 369.8
+     - 670
+     - 6.94
+   * - 120.690 x 62.64
+     - 423.36 x 211.68
+     - 89,617
+     - 27.3
+     - 382.1
+     - 693
+     - 6.70
+   * - 125.118 x 60.48
+     - 432.00 x 216.00 (spine 89.6 um)
+     - 93,312
+     - 22.6
+     - 395.6
+     - 717
+     - 6.47
+
+The best of these is the 120.690 x 62.64 um slice. It meets the slice's goal
+(7,560 um2), keeps the spine at 81 um and the die at 2:1, and saves 11,309
+um2 (11.2%) of die as the west column drops to 27.3 um. Its core, 60.48 um
+high, still has room for the 42 um route table. The spine-edge pins spread
+from 7.41 to 6.70 per um, and the link pins on the outer edge from 4.85 to
+4.39 per um, but neither edge is short of tracks in the built slice (809
+pins on the 2,276 M5 tracks of the spine edge). Any lower, and the row no
+longer fits in a die twice as wide as it is high, so the row sets the width
+and the spine grows instead.
+
+The cost lands on the crossbar. The slice rows grow by 34.3 um (9.9%), and
+every input bus and every band with them, about 63 mm more wire in the
+spine. At about 0.5 ps/um for repeated wire (see Repeaters and layers), the
+longest crossbar paths gain about 17 ps, and those are the paths that miss
+setup today (top-route-5 reads -122.5 ps into the slices' crossbar inputs).
+The saving, on the other hand, is empty area, and the die already meets its
+goal with 1,024 um2 in hand.
+
+The present shape therefore stays. The outline was frozen at RTL freeze, and
+both levels have been built on it and taken through their sign-off runs
+(slice-signoff-6, top-route-5). A lower slice would need a new macro and pin
+placement in the slice, new supply feed rows (the M6 rows, 4.94 um apart,
+that hold the slice's drop at 0.73% against its 0.75% share are spaced over
+its present height), and a new top floorplan, grid and bump table, all to be
+closed again for a gain in area that no target asks for.
 
 SRAM-to-SRAM path
 ~~~~~~~~~~~~~~~~~
@@ -956,9 +1084,8 @@ IR drop
 
 The static drop limit of 2.5% per rail is shared between the levels, since
 their drops add: 0.75% inside a slice and 1.75% in the top (4.7 and 11.0 mV
-of 0.63 V at SS). The power estimate after the first placement confirms
-the split. SRAM power for the drop is 1 mW per 64x64, 1.5 mW per 256x32 and
-0.8 mW per 64x28 SRAM.
+of 0.63 V at SS). SRAM power for the drop is 1 mW per 64x64, 1.5 mW per
+256x32 and 0.8 mW per 64x28 SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -986,6 +1113,32 @@ the split. SRAM power for the drop is 1 mW per 64x64, 1.5 mW per 256x32 and
 
 The six slices draw 42.6 mW in their SRAMs alone (about 68 mA at 0.63 V),
 all of it through the top's M8 and M9 grid.
+
+The built design keeps the split:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - limit
+     - run
+   * - slice
+     - 0.73%
+     - 0.63%
+     - 0.75%
+     - slice-signoff-6
+   * - top
+     - 1.50%
+     - 1.59%
+     - 1.75%
+     - top-route-5
+   * - sum (scripts/check_ir_sum.py)
+     - 2.23%
+     - 2.22%
+     - 2.5%
+     - both
 
 Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1019,9 +1172,11 @@ so 20 to 30 ps must come from delay cells when the SRAM clock pin is not
 late. HB1xp67 gives 12 to 16 ps and HB4xp67 34 to 41 ps at FF. That is one
 or two cells per input (680 to 1,360 cells, about 40 to 140 um2), and up to
 about 3,000 cells if the SRAM clock pins lag the flops by 30 ps. These
-cells are counted in the slice's size and area, and they are placed in the
-strip kept in front of each SRAM pin edge. The count after the clock tree
-gives the final figure.
+cells count in the slice's size, and their area comes out of the 44% that
+the scan-inserted netlist leaves free (see Slice and die area). They are
+placed in the strip kept in front of each SRAM pin edge. The routed slice of
+slice-signoff-6 holds 2,339 HB delay cells (238.7 um2) for all of its hold
+repair, SRAM inputs included, and its hold at FF reads +8.7 ps.
 
 RTL freeze
 ----------
