@@ -9,6 +9,7 @@ SIGNOFF_FLAGS ?=
 include flow/slice/Makefile.inc
 include flow/top/Makefile.inc
 include mk/signoff.mk
+include mk/handoff.mk
 include mk/ci.mk
 
 LEVELS = slice top
@@ -23,6 +24,7 @@ help:
 	@echo "make ci        what CI runs, side by side: bench, mutants, xcheck, slice flow to placement with"
 	@echo "               its floorplan check, early sign-off of both levels"
 	@echo "make signoff   both levels to GDS and a full sign-off run of each"
+	@echo "make handoff   hand-off views of both levels and their manifest, into build/handoff"
 
 # Function, one sign-off run and folder for each check and level
 bench: $(addprefix bench-,$(LEVELS))

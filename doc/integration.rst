@@ -1,48 +1,100 @@
 Integration notes
 =================
 
-Rufisque-GWF is delivered as one hardened block, ``gwf_top``, of about 390
-x 195 um. It contains six copies of the hardened port slice ``gwf_slice``
+Rufisque-GWF is delivered as one hardened block, ``gwf_top``, of 449.28
+x 224.64 um. It contains six copies of the hardened port slice ``gwf_slice``
 and needs nothing from the chip but its clocks, resets, supply, the six
 link partners, the host engine and an AHB-Lite master. Ports, flit formats
 and registers are in the interface document, and the rules behind them in
 the specification.
 
-None of the views below has been built yet, and every size and figure
-here comes from the specification, not from a measurement. The outline,
-pin positions and the block's clock insertion delay are fixed by the first
-layout.
+The block is not signed off yet. The views and figures here come from run
+top-route-5 for the top and run slice-signoff-6 for the slice. The next
+clean ``make signoff`` renews every view, because its last step is ``make
+handoff``.
 
 Hand-off views
 --------------
+
+``make handoff`` writes the views of both levels into ``build/handoff``,
+one folder a level. It reads the final database of each level, the
+slice's own timing views and the top's sign-off parasitics, and stops
+with a ``make handoff FAIL`` line when any of them is missing. The views
+are built again only when the content of an input changes, as with the
+flow's stages. The input folders can be moved with ``HANDOFF_SLICE_BUILD``,
+``HANDOFF_TOP_BUILD``, ``HANDOFF_TOP_SIGNOFF`` and ``HANDOFF_OUT``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - level
+     - files in ``build/handoff``
      - use
    * - GDS
-     - ``gwf_top`` (with the slices), ``gwf_slice``
+     - ``gwf_top/gwf_top.gds`` (with the six slices merged), ``gwf_slice/gwf_slice.gds``
      - chip assembly
    * - LEF abstract
-     - ``gwf_top``, ``gwf_slice``
-     - floorplan and routing over the block; the slice obstructs M1 to M5 only
+     - ``gwf_top/gwf_top.lef``, ``gwf_slice/gwf_slice.lef``
+     - floorplan and routing around the block
    * - Liberty timing model
-     - ``gwf_top``, ``gwf_slice``, one per corner and mode
-     - chip timing; written from an SDC without the clock port's driving cell
+     - ``gwf_top/gwf_top_slow.lib`` and ``_fast.lib``, ``gwf_slice/gwf_slice_slow.lib``, ``_typical.lib`` and ``_fast.lib``
+     - chip timing in func
    * - netlist
-     - ``gwf_top`` with the slices, after scan insertion
+     - ``gwf_top/gwf_top.v`` (instances ``u_slice0`` to ``u_slice5``), ``gwf_slice/gwf_slice.v``
      - equivalence, gate simulation, flat timing
    * - SPEF
-     - each level, at the slow and fast corners
+     - ``gwf_top/gwf_top_slow.spef``, ``_typical.spef`` and ``_fast.spef``, the same three for the slice
      - flat timing with extracted parasitics
    * - SDC
-     - one per mode: func, bist, shift
+     - ``gwf_top/gwf_top_func.sdc``, ``_bist.sdc`` and ``_shift.sdc``, the same three for the slice
      - the block's own constraints and port budgets
+   * - manifest
+     - ``manifest.csv``
+     - what each file is and where it came from
 
-The SRAMs inside the slices have only a typical Liberty model, so every
-timing figure of the block that runs through them is an estimate.
+Both netlists are taken after scan insertion and routing. The top's GDS
+is the flow's own stream, into which the slice's GDS is merged, and the
+target fails unless the top places the slice cell six times with the same
+shapes as the slice's GDS beside it. The slice's abstract obstructs M1 to
+M5, which leaves M6 and above to the top. The top's abstract obstructs M1
+to M9, so the chip routes nothing over the block. ASAP7 has a single set
+of extraction rules, so the three SPEF files of a level hold the same
+parasitics under the corners' names. The top's parasitics are the ones
+its sign-off run extracted.
+
+The Liberty views time the func mode. Each is written by
+``write_timing_model`` in a session that loads one corner alone, because
+with several corners loaded the fast view gets the slow clock-to-output.
+The top's view is written with the slice's view of the same corner in
+place of each slice. Neither level's constraints keep their driving cells
+for the views, because ``write_timing_model`` would add the driver's delay
+to every arc.
+
+Each SDC is written by ``write_sdc`` from the level's final layout with its
+constraints read in that mode, so it is plain SDC that needs neither the
+sign-off command nor the flow. Every port delay counts from the register
+nearest the mean clock arrival, named with ``-reference_pin``, which is
+chosen with the slow and fast parasitics both loaded. The settings that
+only the flow uses (the top's mode ``flow``, and the slice's extra SRAM
+setup uncertainty) are not in these files. The slice has no mode pins, so
+its func and bist files are the same. Times are in ps and loads in fF,
+and each file says so in its first line. Read back on the top's final
+layout with its SS parasitics, the top's func file gives a worst setup
+slack of -122.5 ps, the figure of the top's sign-off run.
+
+``manifest.csv`` has one row a file, with its sha256 and size, the input
+files it was made from, the stage key of the build that made them and the
+commit of the checkout, marked ``dirty`` where the working tree had
+changes. Before it is written, the target checks that the top's sign-off
+run read the same top database, slice GDS, abstract and Liberty views as
+those handed off, so views of two different runs are never mixed.
+
+The SRAMs inside the slices have only a typical Liberty model. Every
+Liberty view of either level at slow or fast therefore times its SRAM
+arcs from that model and is an estimate, and so is any figure that the
+SDCs give on a path through an SRAM. The ``sram_models`` column of the
+manifest marks these views. The slice's typical view uses the model at
+its own corner.
 
 Clocks
 ------
@@ -160,8 +212,8 @@ Scan
 The block has 32 chains, each of at most 1,100 flops and balanced within
 5%. Chain k (0 to 15) runs from ``scan_in[k]`` through top segment k and
 slice chain k of slices 0, 1 and 2 to ``scan_out[k]``. Chain 16+k runs
-through top segment 16+k and slices 3, 4 and 5. The exact lengths come from
-scan insertion and are given with the netlist.
+through top segment 16+k and slices 3, 4 and 5. The exact lengths are in
+the scan and memory BIST notes, section Chain lengths.
 
 .. list-table::
    :header-rows: 1

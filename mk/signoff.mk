@@ -55,6 +55,9 @@ signoff:
 	$(call signoff_step,scan-shift,scripts/scan_shift.sh)
 	$(call signoff_step,xcheck,scripts/xcheck.sh)
 
+# Hand-off views, from the best databases even when a check above failed
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
+
 	@if [ -s $(SIGNOFF_RECORD)/failed ]; then \
 	  echo "make signoff FAIL: $$(tr '\n' ' ' < $(SIGNOFF_RECORD)/failed)"; exit 1; \
 	fi
