@@ -702,9 +702,14 @@ placement parasitics after the tree, and again on global-route
 parasitics, where a slice more than three quarters of a buffer early gets
 one more buffer ahead of its tap. Run top-route-5 had them 13.8 ps apart on
 global-route parasitics but about 28 ps between slices 0 and 2 at
-sign-off, so the target is not met yet. A register that the tree builder hangs on a net that also drives
-leaf buffers gets a leaf buffer of its own, since its clock pin otherwise
-sees the branch's slew. ``hclk``
+sign-off, so the target is not met yet. A leaf whose registers come
+more than 40 ps before the mean gets delay buffers ahead of it, because the
+input budgets count from the mean register clock. A register that the
+tree builder hangs on a net that also drives leaf buffers joins the net of
+the nearest ungated leaf buffer, since its clock pin otherwise sees the
+branch's slew. A leaf buffer of its own, at the end of the branch's wire,
+clocked slice 2's reset register 179 ps after its scan predecessor in
+top-route-5. ``hclk``
 serves only the AHB interface in the west column. Its tree gets buffers at
 its root up to the mean of the top's ``clk`` registers, because in shift
 both clocks come from one tester source and the AHB request words reach
@@ -713,7 +718,9 @@ both clocks come from one tester source and the AHB request words reach
 Hold misses left after the tree's own repair get delay cells sized by the
 miss. Each goes on the first pin of the failing path, counted back from the
 endpoint, whose setup slack is at least twice the miss plus 30 ps, because
-an HB cell is about 1.8 times slower at SS than at FF.
+an HB cell is about 1.8 times slower at SS than at FF. At global route
+the cells aim 15 ps over zero, because sign-off read hold up to 16 ps under
+what the global-route estimate left at zero (top-route-5).
 The host's entry registers load ``host_in_data`` under an enable from
 ``host_in_valid``, whose setup is short, so their delay cells sit ahead of
 the load multiplexers' data inputs. Slice pins are passed over, because a
@@ -762,6 +769,18 @@ over the slice rows is kept for crossbar signals, which adds 2 x 69.12 /
 0.064 = 2,160 tracks less the supply straps, and brings the demand of about
 2,100 wires to under half of the 5,100 tracks. The global router keeps
 15% of M2 and M3 for cell pins, and 2% of M4 to M7.
+
+Each select bit of an output drives 256 AND terms across its band, 109 um
+wide. With one register a bit, kept beside the output's arbiter in the
+west of the spine, the register drove a buffer tree from 160 to 270 um
+away, and in run top-route-5 that was the worst setup path (-122.5 ps at
+SS, 837 ps from the register to the slice pin). The select's last stage
+therefore has nine copies a bit, one for each 32-bit segment of the flit
+and one for valid, head and tail, so each copy drives 32 terms over about
+14 um. Synthesis keeps the copies apart, and the flow places each data
+copy among its loads in the band, where it joins the band's region. The
+path into the copies, from the select's second stage beside the arbiter,
+has the whole cycle for the distance. This adds 392 flops to the top.
 
 Repeaters and layers
 ~~~~~~~~~~~~~~~~~~~~
@@ -882,6 +901,13 @@ of top-route-3 read -27.0 ps at FF on link 3's inputs, where the slice
 alone read +13.0 ps. The slice therefore takes its link inputs as arriving
 up to 50 ps before its own mean register clock, and delays them itself.
 Their setup inside the slice had 185.9 ps to spare.
+
+The slice's outputs are loaded as the top loads them. The top's first
+repeater of a crossbar output bit sat behind 15.5 fF of wire in
+top-route-5, and a request bit, which reaches all seven arbiters, carried
+about 30 fF, where the slice had been built for 5 fF on every output and
+its crossbar drivers slewed 104 ps at the pin. The slice's constraints now
+put 15 fF on ``xbar_out_*`` and 30 fF on ``req_*``, and 5 fF on the rest.
 
 Main sizes and margins
 ----------------------
@@ -1079,6 +1105,14 @@ a setup and hold of 50 ps, for a typical corner only, so they take 10% OCV.
 Nothing else may sit on that path. These figures rest on the typical-only
 SRAM models and are estimates.
 
+The slice's flow times every path into an SRAM with 29 + 48 = 77 ps of
+setup uncertainty, set on the SRAMs' clock pins, so that its repair leaves
+the 48 ps margin. Sign-off and the timing views keep 29 ps, and
+scripts/check_sram_margin.tcl reads the margin on the routed slice. In run
+slice-signoff-6, without this, the route table's address had 35.3 ps,
+behind a hold delay cell of 124.6 ps. With it, the worst functional SRAM
+input has 101.4 ps (run slice-signoff-8).
+
 IR drop
 ~~~~~~~
 
@@ -1187,3 +1221,9 @@ commit the top testbench passes 16 of 16 runs with 100% of lines and
 branches covered, 29 of 30 mutants and 18 of 20 control mutants are caught,
 and the four-state reset check passes. A later RTL change needs a reason
 from a report, a review or a failing test, given in its commit.
+
+One change has been made since, at commit 1cf5423: the output ports'
+crossbar select copies (Crossbar tracks across the spine), for the worst
+setup path of run top-route-5. It changes no function. On it the top
+testbench passes 16 of 16, lines and branches are 100% covered (1,092 and
+423), and 29 of 30 mutants and 20 of 20 control mutants are caught.

@@ -317,6 +317,17 @@ the cause and the fix.
      - stopped in its second detailed routing round at 11 GB
      - -
      - top-route-5.rst
+   * - slice-signoff-8
+     - slice
+     - whole chain, every sign-off check, recorded: SIGNOFF PASS
+     - 1cf5423: SRAM inputs timed with 48 ps more uncertainty in the flow, 20% slew and 10% capacitance margin in repair, 15 fF and 30 fF on the crossbar and request outputs
+     - +15.3
+     - 0
+     - +4.5
+     - 0
+     - 0; electrical passes (the 11 scan enable pins are under the limit); SRAM margin 101.4 ps; IR 0.73%
+     - 2,969 um2 cells
+     - top-route-6.rst, runs/signoff.csv
    * - top-eco-trial
      - top
      - ECO on top-route-3's routed database, stopped

@@ -59,8 +59,8 @@ estimate_parasitics -global_routing
 
 # Even with the extracted layer values this estimate read the crossbar about
 # 40 ps better than sign-off (vias and coupling, top-route-3 and
-# top-route-5), so setup is repaired with 30 ps in hand.
-repair_timing -setup -setup_margin 30 -repair_tns 100 -max_iterations 150
+# top-route-5), so setup can be repaired with some in hand.
+repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -repair_tns 100 -max_iterations 150
 
 # Sign-off read hold up to 16 ps under what this estimate left at 0, on the
 # update broadcast and the select registers' scan inputs (top-route-5), so

@@ -9,3 +9,6 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 # buffers could not be legalized (DPL-0036). Hold left after the tree is
 # mended by post_global_route.tcl, which legalizes with the regions.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Setup margin (ps) of the repair at global route
+export TOP_GRT_SETUP_MARGIN ?= 30
