@@ -7,7 +7,7 @@ module gwf_crossbar
   input  logic [NUM_PORTS-1:0]           source_head,
   input  logic [NUM_PORTS-1:0]           source_tail,
   input  logic [NUM_PORTS*FLIT_W-1:0]    source_data,
-  input  logic [NUM_PORTS-1:0][SELECT_COPIES-1:0][NUM_PORTS-1:0] select,
+  input  logic [NUM_PORTS*SELECT_COPIES*NUM_PORTS-1:0] select,
   output logic [NUM_PORTS-1:0]           valid,
   output logic [NUM_PORTS-1:0]           head,
   output logic [NUM_PORTS-1:0]           tail,
@@ -20,12 +20,12 @@ module gwf_crossbar
     for (int o = 0; o < NUM_PORTS; o++) begin
       logic [NUM_PORTS-1:0] chosen;
       logic [FLIT_W-1:0]    flit;
-      chosen = select[o][SELECT_SEGMENTS];
+      chosen = select[(o*SELECT_COPIES + SELECT_SEGMENTS)*NUM_PORTS +: NUM_PORTS];
       flit = '0;
       for (int i = 0; i < NUM_PORTS; i++) begin
         for (int s = 0; s < SELECT_SEGMENTS; s++) begin
           flit[s*SEGMENT_W +: SEGMENT_W] = flit[s*SEGMENT_W +: SEGMENT_W]
-            | (source_data[i*FLIT_W + s*SEGMENT_W +: SEGMENT_W] & {SEGMENT_W{select[o][s][i]}});
+            | (source_data[i*FLIT_W + s*SEGMENT_W +: SEGMENT_W] & {SEGMENT_W{select[(o*SELECT_COPIES + s)*NUM_PORTS + i]}});
         end
       end
       valid[o] = |(chosen & source_valid);

@@ -196,7 +196,7 @@ module gwf_top
   logic [NUM_PORTS-1:0]           output_up;
   logic [NUM_PORTS-1:0]           output_credit_valid;
   logic [NUM_PORTS*VC_W-1:0]      output_credit_vc;
-  logic [NUM_PORTS-1:0][SELECT_COPIES-1:0][NUM_PORTS-1:0] select;
+  logic [NUM_PORTS*SELECT_COPIES*NUM_PORTS-1:0] select;
   logic [NUM_PORTS*VC_W-1:0]      select_vc;
   // The host output has no queue filter.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -784,7 +784,7 @@ module gwf_top
       .request_control (request_control),
       .request_vc      (effective_vc),
       .grant           (grant[o]),
-      .select          (select[o]),
+      .select          (select[o*SELECT_COPIES*NUM_PORTS +: SELECT_COPIES*NUM_PORTS]),
       .select_vc       (select_vc[o*VC_W +: VC_W]),
       .in_use          (in_use[o*7 +: 7])
     );
