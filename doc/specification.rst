@@ -1224,6 +1224,9 @@ from a report, a review or a failing test, given in its commit.
 
 One change has been made since, at commit 1cf5423: the output ports'
 crossbar select copies (Crossbar tracks across the spine), for the worst
-setup path of run top-route-5. It changes no function. On it the top
+setup path of run top-route-5. It changes no function. Commit efefb92
+writes the crossbar's select as one flat vector, because Icarus did not
+elaborate the three-dimensional one, and Yosys proves the two crossbars
+equal. On it the top
 testbench passes 16 of 16, lines and branches are 100% covered (1,092 and
 423), and 29 of 30 mutants and 20 of 20 control mutants are caught.

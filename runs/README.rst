@@ -350,6 +350,28 @@ the cause and the fix.
      - 0 routing violations after 28 rounds; deck passes on 207 of 1,035 windows; IR 1.50% and 1.59%
      - 5,326 um2 top cells, die 449.28 x 224.64 um
      - top-route-5.rst
+   * - top-route-6
+     - top
+     - global route, judged; detailed route killed for memory in its fifth round
+     - 1cf5423 (select copies, clock leaves, hold margin), slice of slice-signoff-8
+     - -71.2 at global route (-38.7 after the tree)
+     - -33,376 at global route
+     - +12.7 at global route
+     - 0
+     - 7,130 after four rounds, then killed
+     - -
+     - top-route-6.rst
+   * - top-route-6-grt0
+     - top
+     - global route again without the setup margin, in a copy
+     - as top-route-6, TOP_GRT_SETUP_MARGIN=0
+     - stopped on GRT-0229 (edge usage 65534) in the repair's incremental route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-route-6.rst
    * - ci-parallel-1
      - both
      - CI from a fresh clone, held to 8 threads

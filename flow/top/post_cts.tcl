@@ -326,7 +326,9 @@ foreach inst [$block getInsts] {
 # clock pin slewed 84.6 ps at TT against 60). Such a register joins the net
 # of the nearest ungated leaf buffer, so it is clocked like its neighbours.
 # A leaf buffer of its own, at the end of the branch's wire, clocked slice
-# 2's reset register 179 ps after its scan predecessor (top-route-5).
+# 2's reset register 179 ps after its scan predecessor (top-route-5). A
+# register behind a clock gate must stay behind it, so it gets a leaf
+# buffer on its own net as before.
 set leaves {}
 foreach inst [$block getInsts] {
   if {[llength [leaf_registers $inst]]} {
@@ -334,8 +336,11 @@ foreach inst [$block getInsts] {
   }
 }
 set joined 0
+set lone 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
   set buffers 0
   set registers {}
   foreach iterm [$net getITerms] {
@@ -348,7 +353,12 @@ foreach net [$block getNets] {
     }
   }
   if {!$buffers} continue
+  set gated {}
   foreach iterm $registers {
+    if {[dict exists $::top_gated [[$iterm getInst] getName]]} {
+      lappend gated $iterm
+      continue
+    }
     lassign [$iterm getAvgXY] found x y
     set nearest ""
     foreach leaf $leaves {
@@ -367,6 +377,11 @@ foreach net [$block getNets] {
     puts [format "Top CTS: %s moved off branch net %s onto %s, %.1f um away" \
       [[$iterm getInst] getName] [$net getName] [$nearest getName] [expr {double($best) / $dbu}]]
     incr joined
+  }
+  if {[llength $gated]} {
+    delay_loads clkleaf_lone_$lone $net $gated
+    puts [format "Top CTS: %d gated registers on branch net %s get a leaf buffer" [llength $gated] [$net getName]]
+    incr lone
   }
 }
 puts "Top CTS: $joined registers moved off branch nets"

@@ -1,0 +1,199 @@
+Sixth routed top: select copies, a signed-off slice and the clock leaves
+========================================================================
+
+Run top-route-6 is the top's chain from synthesis to GDS with the RTL of
+commit 1cf5423, which adds the crossbar select copies, against the slice of
+run slice-signoff-8, which signs off. Its changes answer the path tables of
+top-route-5 (runs/top-path-classes.rst).
+
+Slice: slice-signoff-8
+----------------------
+
+The slice was built from an empty folder (``make slice-views
+SLICE_CORES=7``, 33 min to the views) with three changes:
+
+- Every path into an SRAM is timed in the flow with 48 ps more setup
+  uncertainty, set on the SRAMs' clock pins. In slice-signoff-6 the route
+  table's address had 35.3 ps against the 48 ps that the specification
+  asks of functional SRAM paths, because hold repair had put a 124.6 ps
+  delay cell (HB4xp67) on ``addr_in[6]``.
+- Repair keeps 20% under the slew limit and 10% under the capacitance
+  limit. The 11 scan enable pins read 324.9 ps at FF, on nets repaired to
+  the limit itself.
+- The outputs carry the loads that the top gives them: 15 fF on
+  ``xbar_out_*`` (the first repeater of a crossbar bit sat behind 15.5 fF in
+  top-route-5) and 30 fF on ``req_*``.
+
+Its first sign-off run failed only on the pending row of the slice's slew,
+under which nothing failed any more. With the row removed, the whole run
+(``make slice-signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record``, 53 min)
+reads::
+
+   SIGNOFF PASS gwf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-signoff-6
+     - slice-signoff-8
+   * - setup at SS (ps)
+     - +13.5
+     - +15.3
+   * - hold at FF (ps)
+     - +8.7
+     - +4.5
+   * - electrical
+     - 11 pins over the slew limit at FF
+     - pass
+   * - SRAM setup margin, scripts/check_sram_margin.tcl (ps)
+     - 35.3 (fail)
+     - 101.4 (pass)
+   * - IR drop (VDD)
+     - 0.73%
+     - 0.73%
+   * - cell area (um2)
+     - 2,969.2
+     - 2,969.5
+   * - mutants, control mutants
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+The slice's pins moved in this build: 1,299 of its 1,373 pins stand
+elsewhere in its abstract than in slice-signoff-6, because the pin placer
+follows the new placement. A first top run, started on the views of
+slice-signoff-6 to save time, was therefore stopped after its clock tree,
+since its routing would not have met the new slice's pins.
+
+Top: changes
+------------
+
+- **Select copies** (RTL 1cf5423). Each output port's last select stage has
+  nine copies a bit, one for each 32-bit segment of its band and one for
+  valid, head and tail. Synthesis keeps them apart (``SYNTH_KEEP_REGISTERS``
+  names ``select``), and after the first global placement
+  ``crossbar_preplace`` puts each data copy among its 32 loads in the band::
+
+     Crossbar band of u_slice0: 56 select registers
+
+  for each of the seven bands. A first trial placed none, because each copy
+  also drives the next flop of its scan chain, which lies outside the band.
+  Scan inputs are now passed over when a register's loads are counted.
+- **Clock leaves.** Leaves more than 40 ps ahead of the mean register
+  clock get delay buffers (none was, in this run), and a register on a
+  branch net joins the nearest ungated leaf (17 registers, slice 2's reset
+  register among them on the first trial).
+- **Global route.** Setup repair keeps 30 ps in hand
+  (``TOP_GRT_SETUP_MARGIN``), and the delay cells aim 15 ps over zero
+  hold.
+
+Top: clock tree and global route
+--------------------------------
+
+``make top-final TOP_BUILD=build/gwf_top_r6 TOP_CORES=8
+TOP_GRT_SETUP_FLOOR=-30`` from an empty folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-route-5
+     - top-route-6
+   * - detailed placement, setup (ps)
+     - -0.34
+     - -0.29
+   * - after the tree, setup / TNS / hold
+     - -13.2 / -1.1 ns / +6.1
+     - -38.7 / -7.3 ns / +8.1
+   * - global route before repair, setup
+     - -142.4
+     - -122.8
+   * - global route judge, setup / TNS / hold
+     - -39.8 / -14.7 ns / -0.0
+     - -71.2 / -33.4 ns / +12.7
+   * - delay cells at global route
+     - 259
+     - 1,199
+   * - slice clk pins at global route, after balance (slow)
+     - 13.8 ps apart
+     - 14.1 ps apart (386.9 to 401.0)
+
+The judge stopped the make. The worst paths at global route were::
+
+   u_slice5/xbar_out_data[74] to u_slice2/xbar_in_data[74]   -71.2 ps
+   u_slice2/req_dependent to gen_output[6].u_output_port.credit[19]_reg   -66.3 ps
+
+The crossbar path spends 736 ps in the top between slices 5 and 2, which
+share a column, through a BUFx2 that drives 14.9 fF in 140 ps, and the
+request path spends 751 ps of logic between the slice's request and the
+output port's credit. After the tree, timed the same way with placement
+parasitics outside the flow, the request class read -56.0 ps in
+top-route-5 and -69.9 ps here, so this run starts about 14 ps behind on it.
+The select class, worst at sign-off in top-route-5, is not among the
+global route's worst paths.
+
+A second global route of the same tree without the 30 ps margin (in a copy
+of the folder) stopped inside the repair's incremental routing::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (552, 260) usage=65534 limit=3400
+
+A usage of 65534 is an unsigned underflow of the router's edge count, the
+kind reported for incremental global routing during repair_timing in the
+OpenROAD tracker, not congestion. That trial gave no figure.
+
+Detailed routing was started from the route judged at -71.2 ps, with the
+ORFS targets of the routing rule, to measure what the select copies and
+the clock changes do at sign-off. It converged more slowly than
+top-route-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - top-route-5 violations
+     - top-route-6 violations
+   * - 0
+     - 37,959
+     - 48,425
+   * - 1
+     - 16,826
+     - 26,767
+   * - 2
+     - 14,434
+     - 24,490
+   * - 3
+     - 3,349
+     - 10,479
+   * - 4
+     - 1,572
+     - 7,130
+
+In its fifth round, after 1 h 17 min, the kernel killed it for memory
+(``Out of memory: Killed process ... (openroad.bin) anon-rss:29907120kB``),
+because two CI runs had been started beside it, one on top of the other.
+There was then too little of the session left for a full detailed route
+(2 h 41 min in top-route-5), so the top was not routed to completion.
+
+A fault in the branch-net change
+--------------------------------
+
+The log of the tree shows that six of the host port's source data
+registers were moved too::
+
+   Top CTS: source_data\[1672\]_reg moved off branch net clknet_leaf_6_u_host_port.source_clock onto clkbuf_leaf_125_clk_regs, 2.9 um away
+
+Those registers sit behind the host port's source clock gate, and joining
+an ungated leaf takes them out from behind it, which changes the
+function. The flow now keeps a gated register on its own net with a leaf
+buffer of its own, as before, and moves only ungated registers. It also
+passes over nets that a leaf buffer drives, on which eleven registers had
+been "moved" onto the net they were already on. The clock tree stage alone
+was run again with both fixes on this run's placement (3 threads, stopped
+after the tree's own script)::
+
+   Top CTS: 6 gated registers on branch net clknet_leaf_6_u_host_port.source_clock get a leaf buffer
+
+Every netlist of top-route-6 has the fault, so its figures do not stand
+for the design, and its database is not handed off.
+
+TOP_EVAL

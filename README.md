@@ -10,27 +10,24 @@ level (`gwf_top`) that holds the 7x7 crossbar, the arbiters, the credit
 counters, the AHB-Lite register port and the March C- BIST controller of
 all 42 SRAMs.
 
-![Routed port slice](runs/gwf_slice_layout.png)
-
 ![Routed top level: M4 green, M6 blue, M7 orange](runs/gwf_top_layout.png)
 
-The port slice with the new port budgets (run slice-signoff-6) passes
-every check of its whole sign-off run but electrical, where 11 scan enable
-pins miss the slew limit at FF by up to 4.9 ps; the slice of the previous
-budgets passed (slice-signoff-5). The top of run top-route-5, on the new
-slice, is routed to GDS and its sign-off figures are recorded. It meets
-its IR drop share and the outline goals, and its clock pins now meet
-their slew limit, but it fails on setup, hold, slew and the items in
-signoff/pending, so the design is not signed off.
-The table below gives each target against
-the latest measured figure, with the run and the commit that produced it;
-signoff/pending lists every open item with its figure.
+The port slice is signed off: its whole sign-off run reads SIGNOFF PASS
+(run slice-signoff-8, commit 1cf5423). The top is not signed off. Its
+latest routed and signed-off figures are those of run top-route-5, on the
+previous slice, which fails setup, hold and slew. Run top-route-6, with the
+crossbar select copies and the signed-off slice, reached global route at
+-71.2 ps; its detailed route was killed for memory and was not repeated
+(runs/top-route-6.rst). The design is therefore not signed off.
+The table below gives each target against the latest measured figure, with
+the run and the commit that produced it; signoff/pending lists every open
+item with its figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +13.5 ps, hold +8.7 ps in func, bist and shift; every check but electrical passes (slew, 11 pins at FF) | slice-signoff-6, RTL e2c6c2e, budgets a89b82b |
+| core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +15.3 ps, hold +4.5 ps in func, bist and shift; SIGNOFF PASS, 28 checks | slice-signoff-8, 1cf5423 |
 | core clock, slice placed | within 48 ps before the tree | setup +23.8 ps at SS | slice-ci, 9f8546a |
-| core clock, top | as above | routed, sign-off parasitics: setup -122.5 ps in func and bist at SS (744 of 10,761 endpoints, TNS -20.7 ns), +77.2 ps at TT; hold -32.9 ps at FF in every mode (198 endpoints), -4.1 ps at TT (4 endpoints); see signoff/pending | top-route-5: RTL e2c6c2e, flow 85ef5ac |
+| core clock, top | as above | routed, sign-off parasitics: setup -122.5 ps in func and bist at SS (744 of 10,761 endpoints, TNS -20.7 ns), +77.2 ps at TT; hold -32.9 ps at FF in every mode (198 endpoints), -4.1 ps at TT (4 endpoints); see signoff/pending. With the select copies and the new slice, global route read -71.2 ps (TNS -33.4 ns), hold +12.7 ps, and detailed routing did not finish | top-route-5: RTL e2c6c2e, flow 85ef5ac; top-route-6: 1cf5423 |
 | sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille | bench `+test=workload`, CI run at 9f8546a |
 | latency at an idle input | at most 15 cycles | 12 cycles | bench `+test=latency`, 9f8546a |
 | congestion estimate used 6 cycles after arrival | every decision | all checks pass | bench `+test=congestion`, 9f8546a |
@@ -38,14 +35,14 @@ signoff/pending lists every open item with its figure.
 | slice utilization from the scan-inserted netlist | 56% | 56.4% | scripts/check_floorplan.tcl in CI, 9f8546a |
 | outline and channels | 2:1, channels at most 12 um, die at most 101,950 um2 | 449.28 x 224.64 um (100,926 um2) with an 81 um spine, widest channel 9.99 um | scripts/check_channels.tcl and the goals of the sign-off run, top-route-5 |
 | SLVT share | at most 25% | slice 0%, top 5.21%, assembled 1.32% | scripts/check_vt_share.py on the final netlists, top-route-5 |
-| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS; top 1.50% on VDD, 1.59% on VSS; sum 2.23% and 2.22% (scripts/check_ir_sum.py) | top-route-5, slice-signoff-6 |
-| scan | 32 chains of at most 1,100 flops within 5% | 721 to 722 flops, 0.14% apart; shift simulation of 32 chains passes (786 cycles) | scripts/scan_report.py on top-route-2; scripts/scan_shift.sh on top-route-5 |
-| SRAM setup margin with BIST multiplexers | at least 48 ps | fails: 35.3 ps on the route table address and 36.2 ps on its chip enable (51.3 ps on slice-signoff-5) | scripts/check_sram_margin.tcl on the slice of slice-signoff-6 |
-| slice routing layers | M1 to M5 | met (routing check) | slice sign-off backend-2, c398d45 |
-| slice DRC and LVS | no error class beyond a stock block's | pass | slice sign-off backend-2, c398d45 |
+| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD (slice-signoff-8), 0.63% on VSS (slice-signoff-6); top 1.50% on VDD, 1.59% on VSS; sum 2.23% and 2.22% (scripts/check_ir_sum.py on top-route-5 and slice-signoff-6) | top-route-5, slice-signoff-6, slice-signoff-8 |
+| scan | 32 chains of at most 1,100 flops within 5% | 721 to 722 flops, 0.14% apart; shift simulation of 32 chains passes (786 cycles); the select copies add 392 top flops, about 12 a chain, not yet in a routed netlist | scripts/scan_table.py and scripts/scan_shift.sh on top-route-5 |
+| SRAM setup margin with BIST multiplexers | at least 48 ps | 101.4 ps, on the route table address (35.3 ps on slice-signoff-6) | scripts/check_sram_margin.tcl on the slice of slice-signoff-8, 1cf5423 |
+| slice routing layers | M1 to M5 | met (routing check) | slice-signoff-8, 1cf5423 |
+| slice DRC and LVS | no error class beyond a stock block's | pass | slice-signoff-8, 1cf5423 |
 | top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | routing, lvs and drc pass on top-route-5 (0 routing violations after 28 rounds; the deck on 207 of 1,035 windows, 140,654 markers in 20 rules that stock blocks break too) | top-route-5 |
-| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control; top 100% lines and branches (1,086 and 423), 29 of 30, 20 of 20 control on RTL e2c6c2e | slice-signoff-5; top: `signoff run --only lock,design,bench,coverage,mutants` with testbench b9a4906 |
-| control outputs known after reset | none unknown | pass | scripts/xcheck.sh in `make signoff` and CI, e2c6c2e |
+| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control; top 100% lines and branches (1,092 and 423), 29 of 30, 20 of 20 control | slice-signoff-8; top: `make bench-top coverage-top mutants-top` on 1cf5423 |
+| control outputs known after reset | none unknown | pass | scripts/xcheck.sh in CI, efefb92 (it failed to compile the crossbar at d23c9fc) |
 | flat timing across both levels | every mode closes | fails: func and bist setup -155.6 ps (slow), hold -39.9 ps (fast) and -37.8 ps (slow), inside the top; shift hold the same | scripts/flat_timing.tcl, top-route-5 |
 
 ## Documents
@@ -54,7 +51,8 @@ signoff/pending lists every open item with its figure.
 |---|---|
 | doc/specification.rst | the design: pipeline, decisions, credit loop, estimates, BIST, resets, scan, floorplan and clocking, sizes and margins |
 | doc/interface.rst | ports, flit formats, link and host protocol, slice boundary, register map |
-| doc/integration.rst | notes for the chip integrator: views, clocks and resets, link partners, bring-up, BIST |
+| doc/integration.rst | notes for the chip integrator: hand-off views, clocks and resets, link partners, bring-up, BIST |
+| doc/scan.rst | scan chains, shift and capture, BIST registers and the map of the 42 flags; its chain table doc/scan_chains.rst is generated by scripts/scan_table.py |
 | doc/design_review.rst | review findings on the plan, their fixes and the runs that cover them |
 | doc/protocol_models.rst | the Murphi models of the link protocol and the allocation pipeline |
 | runs/ | run table and a record of each run that decided something |
@@ -91,7 +89,8 @@ targets:
 | `make model` | both Murphi models (outside CI) |
 | `make slice-place`, `make top-place` | each level through detailed placement |
 | `make top-eco` | setup repair by sizing on the routed top, with the touched nets routed again (not part of the chain to GDS; tried on the slice only since its last fix) |
-| `make signoff` | both levels to GDS, hand-off views, a full sign-off run of each and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | both levels to GDS, a full sign-off run of each, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make handoff` | the hand-off views of both levels and their manifest, into build/handoff (doc/integration.rst); tried on top-route-5 and slice-signoff-6 |
 
 Stages keep their databases under build/ and run again only when the
 content of their inputs changes. build/ is not part of the repository.
@@ -101,37 +100,32 @@ content of their inputs changes. build/ is not part of the repository.
 Every failing sign-off item stands in signoff/pending with its figure.
 Beyond those:
 
-- The top misses setup by 122.5 ps at SS (top-route-5, against 174.1 ps
-  in top-route-3). In top-route-3 the crossbar lost about 114 ps to a
-  delay cell inside each slice's crossbar input and had weak drivers on
-  long wires, because global route estimated 17 to 29% less wire
-  capacitance than sign-off extracts. The slice's budgets now leave the
-  top half the cycle with minimum input delays from the top's shortest
-  paths, and global route estimates the wires as extracted, so its judge
-  read -39.8 ps. The worst paths are now the output ports' select
-  registers, each driving its port's whole 259-bit band, into the slices'
-  crossbar inputs; splitting them per band segment is an RTL change not
-  yet made.
-- Hold misses by 32.9 ps at FF, on the scan input of slice 2's reset
-  register, which stands alone at the slice's pin and is clocked 179 ps
-  after its scan predecessor through a leaf buffer at the end of a long
-  clock wire. The host port's entry registers are clocked about
-  64 ps before the top's mean register clock, which costs their
-  ``host_in_valid`` setup and ``host_in_data`` hold (runs/top-route-5.rst).
+- The top has not been routed with the select copies and the signed-off
+  slice. Run top-route-6 reached global route at -71.2 ps (TNS -33.4 ns),
+  worse than top-route-5's -39.8 ps, on a crossbar path between slices 5
+  and 2 and on the request path into the output ports' credit registers.
+  Its detailed route was killed for memory beside two CI runs, and its
+  netlists carry a fault of the flow: six of the host port's gated source
+  registers were moved onto an ungated leaf. The flow is fixed (gated
+  registers keep a leaf buffer on their own net, tried on the clock tree
+  stage only), and the top's chain must be run again from synthesis.
+- Detailed routing of the top takes 2 h 41 min and about 34 GB (top-route-5)
+  and converged more slowly in top-route-6, so nothing that needs much
+  memory may run beside it.
+- A global route without the 30 ps setup margin stopped on GRT-0229 (an
+  edge usage of 65534, an underflow in the router's incremental mode),
+  so the margin's effect was not measured.
 - The setup ECO (flow/top/eco.tcl, `make top-eco`) ran on top-route-3's
   routed database. Sizing on the extracted wires took the worst slack
   from -174.1 ps to -46.8 ps, but its incremental global route took 47
   minutes on one thread and its detailed route passed 21.8 GB in its first
   pass, so it costs about a full route and is not in the chain to GDS. No
   figure here rests on it.
-- The slice fails electrical at FF: 11 scan enable pins at up to 324.9 ps
-  against 320 ps, on nets repaired to the limit itself (slice-signoff-6).
-  A run with a slew margin could not finish its detailed route beside the
-  top's route.
 - Synthesis re-encodes the AHB slave's and the BIST controller's state
   machines; sign-off lists those registers as retimed.
 - The die grew to 449.28 x 224.64 um to keep 2:1 with the 81 um spine, so
-  the west column is 87.4 um wide, mostly empty.
+  the west column is 87.4 um wide, mostly empty. The specification weighs a
+  lower, wider slice (Slice shape and the west column).
 - Two slice mutants survive. The history SRAM's write enable stuck at 1 in
   BIST only causes extra reads that are never compared, and the packet
   queue's full guard cannot fire while the partner keeps to its credits (16
@@ -142,8 +136,7 @@ Beyond those:
   150,000, and nothing was added to reach it.
 - One mutant survives at the top, a lost reset of a slice's switch
   request slot: every reader of that register is enabled only after a
-  write, so no output can show it. The decided bit of a waiting head and
-  the credit turn after link-up are now tested (testbench b9a4906).
+  write, so no output can show it.
 - Owed credits leave lowest VC first, so a discard's credit on a VC above
   a granted stream can wait until that stream pauses. This was found by
   reading the RTL and was not simulated.
@@ -156,17 +149,22 @@ Beyond those:
   because the AHB side's copy of the core reset state is not forced by
   ``test_mode``; the specification states this.
 - `make signoff` ran end to end once (top-route-3, 3 h 6 min) and reads
-  FAIL on the top's sign-off and flat timing. The slice's stages were not
-  built again, because their inputs had not changed, so a rebuild from a
-  clean checkout has not been run. The runs since then (slice-signoff-6,
-  top-route-5) were started stage by stage.
+  FAIL on the top's sign-off and flat timing. A rebuild from a clean
+  checkout has not been run, so release 1.0 is not cut. The slice of
+  slice-signoff-8 was built from an empty folder; the top runs since were
+  started stage by stage.
+- `make handoff` was tried on top-route-5 and slice-signoff-6 only, and
+  the hand-off SDC of the slice comes from the present constraints, which
+  differ from those that slice-signoff-6 read.
 
 ## RTL freeze
 
 RTL freeze is declared at commit e2c6c2e (specification, RTL freeze). Its
 last change makes the configuration bridge load its read data on every
 cycle of the wait, so the slices' acknowledge no longer drives the 32 data
-registers' enables. On that RTL the top testbench passes 16 of 16, coverage
-is 100% of lines and branches, mutants are 29 of 30 and control mutants 18
-of 20, and xcheck passes. A later RTL change needs a reason from a report,
-a review or a failing test.
+registers' enables. A later RTL change needs a reason from a report, a
+review or a failing test. One has been made since: the output ports'
+crossbar select copies (1cf5423, written as a flat vector for Icarus in
+efefb92), for the worst setup path of top-route-5. On it the top testbench
+passes 16 of 16, coverage is 100% of lines and branches, mutants are 29 of
+30 and control mutants 20 of 20, and xcheck passes.
