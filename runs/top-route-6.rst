@@ -185,13 +185,14 @@ registers were moved too::
 Those registers sit behind the host port's source clock gate, and joining
 an ungated leaf takes them out from behind it, which changes the
 function. The flow now keeps a gated register on its own net with a leaf
-buffer of its own, as before, and moves only ungated registers. It also
-passes over nets that a leaf buffer drives, on which eleven registers had
-been "moved" onto the net they were already on. The clock tree stage alone
-was run again with both fixes on this run's placement (3 threads, stopped
-after the tree's own script)::
+buffer of its own, as in top-route-5, and moves only ungated registers.
+An ungated register on a net that a leaf buffer drives stays where it is:
+eleven such registers had been "moved" onto the net they were already on.
+The clock tree stage alone was run again with both fixes on this run's
+placement (3 threads, stopped after the tree's own script)::
 
    Top CTS: 6 gated registers on branch net clknet_leaf_6_u_host_port.source_clock get a leaf buffer
+   Top CTS: 0 registers moved off branch nets
 
 Every netlist of top-route-6 has the fault, so its figures do not stand
 for the design, and its database is not handed off.

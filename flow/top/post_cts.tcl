@@ -328,7 +328,8 @@ foreach inst [$block getInsts] {
 # A leaf buffer of its own, at the end of the branch's wire, clocked slice
 # 2's reset register 179 ps after its scan predecessor (top-route-5). A
 # register behind a clock gate must stay behind it, so it gets a leaf
-# buffer on its own net as before.
+# buffer on its own net as before. An ungated register on a leaf's own net
+# stays where it is.
 set leaves {}
 foreach inst [$block getInsts] {
   if {[llength [leaf_registers $inst]]} {
@@ -340,7 +341,7 @@ set lone 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+  set leaf_net [expr {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]]}]
   set buffers 0
   set registers {}
   foreach iterm [$net getITerms] {
@@ -359,6 +360,7 @@ foreach net [$block getNets] {
       lappend gated $iterm
       continue
     }
+    if {$leaf_net} continue
     lassign [$iterm getAvgXY] found x y
     set nearest ""
     foreach leaf $leaves {
