@@ -361,6 +361,17 @@ the cause and the fix.
      - 7,130 after four rounds, then killed
      - -
      - top-route-6.rst
+   * - top-route-6-eval
+     - top
+     - detailed route stopped after four rounds, final views, sign-off's timing checks alone (not recorded)
+     - as top-route-6, 12 threads, DETAILED_ROUTE_END_ITERATION=3
+     - -110.0 (func SS, 510 endpoints)
+     - -7,367
+     - -18.0 (FF func), -23.4 (FF shift)
+     - 0
+     - 10,479 routing violations left
+     - -
+     - top-route-6.rst
    * - top-route-6-grt0
      - top
      - global route again without the setup margin, in a copy

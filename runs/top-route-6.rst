@@ -197,4 +197,115 @@ placement (3 threads, stopped after the tree's own script)::
 Every netlist of top-route-6 has the fault, so its figures do not stand
 for the design, and its database is not handed off.
 
-TOP_EVAL
+Evaluation on a partial route
+-----------------------------
+
+To see at sign-off what the select copies and the clock changes do, the
+detailed route was run again on the same global route with 12 threads and
+``DETAILED_ROUTE_END_ITERATION=3``, which stops it after four rounds with
+10,479 violations left. Final views were written from it, and sign-off ran
+its timing checks alone (``signoff run signoff/gwf_top.toml --only
+lock,parasitics,slack,corners,electrical,clocks,ir -j 8``, not recorded).
+The wires are a router's unfinished work, and the netlist has the fault
+above, so these figures are estimates for the next run and stand for no
+layout::
+
+   fail setup/func/SS: -0.11004 ns (at least 0), u_slice5/xbar_out_data[74] to u_slice2/xbar_in_data[74]; 510 of 11545 endpoints miss, by 7.367 ns in all
+   fail hold/func/FF: -0.017974 ns (at least 0), gen_output[2].u_output_port.select[15]_reg/QN to gen_output[4].u_output_port.select_vc[1]_reg/SI; 597 of 11538 endpoints miss, by 3.369 ns in all
+   fail slew/func/TT: 121.04 ps (at most 60), slice_rst_n[2]_reg/CLK; 2 of 3514 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-5, routed
+     - top-route-6, partial route
+   * - setup at SS
+     - -122.5 ps, 744 endpoints, TNS -20.7 ns
+     - -110.0 ps, 510 endpoints, TNS -7.4 ns
+   * - setup at TT
+     - +77.2 ps
+     - +56.4 ps
+   * - hold at FF
+     - -32.9 ps, 198 endpoints (func)
+     - -18.0 ps, 597 endpoints, TNS -3.4 ns (func); -23.4 ps in shift
+   * - hold at TT
+     - -4.1 ps
+     - -3.3 ps
+   * - slew over the limit at SS
+     - 48 pins, worst 435.2 ps
+     - 18 pins, worst 347.5 ps
+   * - clock pin slew at TT
+     - met
+     - 121.0 ps on slice 2's reset register (limit 60)
+   * - IR drop, worst rail
+     - 1.59%
+     - 1.64%
+
+scripts/path_split.tcl on these parasitics gives the classes at SS (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst path
+     - top part
+     - slack
+   * - crossbar
+     - u_slice5/xbar_out_data[74] to u_slice2/xbar_in_data[74]
+     - 770.4
+     - -110.0
+   * - grant to slice
+     - grant_valid[1]_reg to u_slice1/grant_valid
+     - 298.6
+     - -85.8
+   * - slice to host egress
+     - u_slice3/xbar_out_data[102] to u_host_port.egress_stage_data[102]_reg
+     - 749.4
+     - -67.5
+   * - host input
+     - host_in_valid to u_host_port.gen_entry[1].stored_data[123]_reg
+     - 348.0
+     - -40.8
+   * - request to output port
+     - u_slice2/req_dependent to gen_output[6].u_output_port.credit_available[2]_reg
+     - 746.8
+     - -37.1
+   * - inside the top
+     - u_host_port.request_index[0]_reg to gen_output[2].u_output_port.select_pipe[6]_reg
+     - 882.2
+     - -15.0
+
+No select copy is among the worst setup paths any more; the class that led
+top-route-5 at -122.5 ps is gone. The crossbar's top part is still 700 to
+770 ps, through weak buffers on the bits' fan-out to all seven bands. The
+grant registers (one a slice) drive their slice's ``grant_valid`` over up
+to 300 ps of wire, where the slice leaves the top 25% of the cycle. The
+worst hold is now the scan path from the select copies in the bands back
+to the arbiter's registers, and the reset register of slice 2, now on an
+ordinary leaf, slews 121 ps at its clock pin on this route.
+
+Flat timing (scripts/flat_timing.tcl, func) on the same parasitics::
+
+   FLAT TIMING FAIL func slow: setup WNS -143.3 ps TNS -17110.9 ps, hold WNS -31.5 ps TNS -8651.8 ps
+   FLAT TIMING FAIL func fast: setup WNS 136.8 ps TNS 0.0 ps, hold WNS -49.8 ps TNS -34476.6 ps
+
+The worst flat setup is ``grant_valid[1]_reg`` into slice 1's request VC
+register (-143.3 ps), slice to slice -93.7 ps, and inside slice 2 -58.3 ps
+from its crossbar output register into its own transmit stage, whose
+register also drives the top's long wire. The worst hold is
+``host_in_data`` into the host port's entry registers (-49.8 ps at fast).
+
+What is left
+------------
+
+- Run the top's chain again from synthesis with the fixed clock leaves,
+  early in a session and with nothing large beside its detailed route.
+- The crossbar bits' fan-out from each slice to the seven bands: a planned
+  repeater tree per bit, since repair leaves BUFx2 cells on 15 fF wires.
+- Place each slice's grant register beside that slice's ``grant_valid``
+  pin, as the reset registers are.
+- Keep the select copies' scan chain inside their band, or give its hold
+  a margin, and find why slice 2's reset register slews on its new leaf.
+- The request path from the slices into the output ports' credit and
+  select registers (about 750 ps of logic and wire).

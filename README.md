@@ -17,8 +17,9 @@ The port slice is signed off: its whole sign-off run reads SIGNOFF PASS
 latest routed and signed-off figures are those of run top-route-5, on the
 previous slice, which fails setup, hold and slew. Run top-route-6, with the
 crossbar select copies and the signed-off slice, reached global route at
--71.2 ps; its detailed route was killed for memory and was not repeated
-(runs/top-route-6.rst). The design is therefore not signed off.
+-71.2 ps; its detailed route was killed for memory, and a partial route
+of four rounds gives only estimates (setup -110.0 ps at SS, hold -18.0 ps
+at FF; runs/top-route-6.rst). The design is therefore not signed off.
 The table below gives each target against the latest measured figure, with
 the run and the commit that produced it; signoff/pending lists every open
 item with its figure.
@@ -27,7 +28,7 @@ item with its figure.
 |---|---|---|---|
 | core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +15.3 ps, hold +4.5 ps in func, bist and shift; SIGNOFF PASS, 28 checks | slice-signoff-8, 1cf5423 |
 | core clock, slice placed | within 48 ps before the tree | setup +23.8 ps at SS | slice-ci, 9f8546a |
-| core clock, top | as above | routed, sign-off parasitics: setup -122.5 ps in func and bist at SS (744 of 10,761 endpoints, TNS -20.7 ns), +77.2 ps at TT; hold -32.9 ps at FF in every mode (198 endpoints), -4.1 ps at TT (4 endpoints); see signoff/pending. With the select copies and the new slice, global route read -71.2 ps (TNS -33.4 ns), hold +12.7 ps, and detailed routing did not finish | top-route-5: RTL e2c6c2e, flow 85ef5ac; top-route-6: 1cf5423 |
+| core clock, top | as above | routed, sign-off parasitics: setup -122.5 ps in func and bist at SS (744 of 10,761 endpoints, TNS -20.7 ns), +77.2 ps at TT; hold -32.9 ps at FF in every mode (198 endpoints), -4.1 ps at TT (4 endpoints); see signoff/pending. With the select copies and the new slice, global route read -71.2 ps (TNS -33.4 ns), hold +12.7 ps; detailed routing did not finish, and a partial route of four rounds read -110.0 ps at SS (510 endpoints, TNS -7.4 ns) and -18.0 ps hold at FF, estimates only | top-route-5: RTL e2c6c2e, flow 85ef5ac; top-route-6: 1cf5423 |
 | sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille | bench `+test=workload`, CI run at 9f8546a |
 | latency at an idle input | at most 15 cycles | 12 cycles | bench `+test=latency`, 9f8546a |
 | congestion estimate used 6 cycles after arrival | every decision | all checks pass | bench `+test=congestion`, 9f8546a |
@@ -104,8 +105,10 @@ Beyond those:
   slice. Run top-route-6 reached global route at -71.2 ps (TNS -33.4 ns),
   worse than top-route-5's -39.8 ps, on a crossbar path between slices 5
   and 2 and on the request path into the output ports' credit registers.
-  Its detailed route was killed for memory beside two CI runs, and its
-  netlists carry a fault of the flow: six of the host port's gated source
+  Its detailed route was killed for memory beside two CI runs (a partial
+  route of four rounds read -110.0 ps, led by the crossbar and the grant
+  registers, with the select class gone), and its netlists carry a fault
+  of the flow: six of the host port's gated source
   registers were moved onto an ungated leaf. The flow is fixed (gated
   registers keep a leaf buffer on their own net, tried on the clock tree
   stage only), and the top's chain must be run again from synthesis.
