@@ -782,6 +782,19 @@ copy among its loads in the band, where it joins the band's region. The
 path into the copies, from the select's second stage beside the arbiter,
 has the whole cycle for the distance. This adds 392 flops to the top.
 
+Some bands read a slice's output bit inverted, and synthesis gives those
+bands one inverter for the bit. Left to the placer, the inverter went to
+the middle of its loads, so a bit could run along the spine to it and back
+again: in run top-route-6 the worst crossbar path went from slice 5's pin
+at x 351 um west to its inverter at x 187 um and back east to slice 2's
+band at x 422 um, 770 ps in the top. The flow places every such inverter
+at its source pin, in the source slice's band (869 inverters), so each
+band's branch starts at the pin.
+
+A top register that drives only input pins of one slice (the select VC
+and cfg_valid of each slice, 18 registers) is placed at its first pin,
+beside the slice's band, as the slice's reset register is.
+
 Repeaters and layers
 ~~~~~~~~~~~~~~~~~~~~
 

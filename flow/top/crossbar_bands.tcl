@@ -258,10 +258,10 @@ proc crossbar_preplace {} {
   }
 }
 
-# Cells that a register drives, through buffers and inverters. The next
-# flop of its scan chain does not count.
-proc crossbar_register_loads {inst} {
-  set loads {}
+# Input pins that a register drives, through buffers and inverters; empty
+# when it drives a port. The next flop of its scan chain does not count.
+proc register_load_pins {inst} {
+  set pins {}
   set frontier {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
@@ -283,13 +283,124 @@ proc crossbar_register_loads {inst} {
             lappend next $output
           }
         } else {
-          lappend loads $load
+          lappend pins $iterm
         }
       }
     }
     set frontier $next
   }
-  return $loads
+  return $pins
+}
+
+# Cells that a register drives
+proc crossbar_register_loads {inst} {
+  return [lmap iterm [register_load_pins $inst] {$iterm getInst}]
+}
+
+# Shared source cells
+# A crossbar input bit that some bands read inverted goes through one
+# inverter that serves all of them. Left free, the placer put it at the
+# middle of its loads: in run top-route-6 the worst crossbar path ran from
+# slice 5's pin at x 351 um west to its inverter at x 187 um and back east
+# to slice 2's band at x 422 um, 770 ps in the top. Each such cell is
+# placed at its source pin, on the slice side of the source slice's band,
+# so that every band's branch starts at the pin.
+proc crossbar_source_preplace {} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set bands [crossbar_bands]
+  set index 0
+  set placed 0
+  foreach slice [crossbar_slices] {
+    lassign [lindex $bands $index] name box side
+    lassign $box x_low y_low x_high y_high
+    foreach iterm [$slice getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"
+          || ![string match xbar_out_* [[$iterm getMTerm] getName]]} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set frontier [list [$iterm getNet]]
+      set cells {}
+      while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+          foreach load [$net getITerms] {
+            if {[$load getIoType] ne "INPUT"} continue
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+              lappend next [[$inst findITerm Y] getNet]
+            } elseif {[string match INV* $master]
+                && [odb::dbIntProperty_find $inst crossbar_band] eq "NULL"} {
+              lappend cells $inst
+            }
+          }
+        }
+        set frontier $next
+      }
+      foreach inst $cells {
+        set rows_in [expr {2 * ($placed % 4) + 2}]
+        if {$side eq "high"} {
+          set y [expr {$y_high - $rows_in * $row_height}]
+        } else {
+          set y [expr {$y_low + ($rows_in - 1) * $row_height}]
+        }
+        set width [[$inst getMaster] getWidth]
+        set x [expr {round(max($x_low, min($x_high - $width, $pin_x - $width / 2)))}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        odb::dbIntProperty_create $inst crossbar_band $index
+        incr placed
+      }
+    }
+    incr index
+  }
+  puts "Crossbar source cells: $placed placed at their slices' output pins"
+}
+
+# Slice port registers
+# A register that drives only input pins of one slice (the incoming flit's
+# VC, cfg_valid) is placed at its first pin, beside the slice's band, as
+# the reset register is. Left to the placer, slice 2's sat 154 to 219 um
+# from its pins in run top-route-6. A grant_valid register also
+# feeds its arbiter, so it stays free.
+proc slice_port_register_preplace {} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set slices [crossbar_slices]
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]
+        || [odb::dbIntProperty_find $inst slice_reset] ne "NULL"
+        || [odb::dbIntProperty_find $inst slice_pin] ne "NULL"
+        || [odb::dbIntProperty_find $inst crossbar_band] ne "NULL"} continue
+    set pins [slice_register_pins $inst]
+    if {![llength $pins]} continue
+    set slice [[lindex $pins 0] getInst]
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    lassign [crossbar_band $slice] x_low y_low x_high y_high
+    if {[$slice getOrient] eq "R0"} {
+      set y $y_high
+    } else {
+      set y [expr {$y_low - $row_height}]
+    }
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {$x - $width / 2}] $y
+    $inst setPlacementStatus FIRM
+    odb::dbIntProperty_create $inst slice_pin 1
+    incr placed
+  }
+  puts "Slice port registers: $placed placed at their slices' pins"
+}
+
+# Input pins of one slice that a register drives; empty when it drives
+# anything else.
+proc slice_register_pins {inst} {
+  set pins [register_load_pins $inst]
+  set slices [lsort -unique [lmap iterm $pins {$iterm getInst}]]
+  if {[llength $slices] != 1 || [[[lindex $slices 0] getMaster] getName] ne "gwf_slice"} {
+    return {}
+  }
+  return $pins
 }
 
 # Slice reset registers
@@ -358,7 +469,8 @@ proc crossbar_regions {} {
     utl::error FLW 982 "no crossbar band cells in the database"
   }
   foreach inst [$block getInsts] {
-    if {[odb::dbIntProperty_find $inst slice_reset] ne "NULL"} {
+    if {[odb::dbIntProperty_find $inst slice_reset] ne "NULL"
+        || [odb::dbIntProperty_find $inst slice_pin] ne "NULL"} {
       $inst setPlacementStatus PLACED
     }
   }
