@@ -333,7 +333,7 @@ are registered inside the slice unless the table says otherwise.
    * - ``grant_valid``
      - in
      - 1
-     - the effective request that the top arbitrated in the previous cycle was granted (top's C7 register)
+     - the effective request that the top arbitrated in the previous cycle was granted (the slice's copy of the top's C7 register)
    * - ``xbar_out_valid``, ``xbar_out_head``, ``xbar_out_tail``
      - out
      - 1 each

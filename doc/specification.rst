@@ -791,9 +791,9 @@ band at x 422 um, 770 ps in the top. The flow places every such inverter
 at its source pin, in the source slice's band (869 inverters), so each
 band's branch starts at the pin.
 
-A top register that drives only input pins of one slice (the select VC
-and cfg_valid of each slice, 18 registers) is placed at its first pin,
-beside the slice's band, as the slice's reset register is.
+A top register that drives only input pins of one slice (the select VC,
+cfg_valid and the grant copy below, 24 registers) is placed at its first
+pin, beside the slice's band, as the slice's reset register is.
 
 Repeaters and layers
 ~~~~~~~~~~~~~~~~~~~~
@@ -891,6 +891,17 @@ delay cell. ``xbar_in_valid`` also enables the receive stage's clock gate,
 whose CLK pin runs about 170 ps ahead of the registers, and at 28% it
 missed by 33.6 ps at global route (run slice-route-6), so it keeps 35%. Together they leave the top 480 ps for the spine and the
 multiplexer, against 240 ps before.
+
+``grant_valid`` leaves the top 25% of the cycle, about 240 ps from its
+register's clock to the slice's pin. The grant register also feeds the
+held-request select beside the arbiters, so the placer keeps it there:
+slice 5's register stood about 150 um from its pin in run top-route-6
+(-25.9 ps at global route) and about 200 um in the trial top-route-7
+(-70.8 ps), with 120 to 170 ps of wire and repeaters between. The slices
+therefore have a copy of the grant register of their own,
+``slice_grant_valid``, which drives only the slice's pin, and which the
+flow places at that pin as it does the other single-slice registers. The
+top's register keeps feeding the arbiters. This adds six flops.
 
 Each minimum input delay is the earliest arrival at that pin in
 top-route-3 at FF, counted from the slice's clk pin, less the slice's mean

@@ -191,6 +191,7 @@ module gwf_top
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] grant;
   logic [NUM_PORTS-1:0]           grant_any;
   logic [NUM_PORTS-1:0]           grant_valid;
+  logic [NUM_LINKS-1:0]           slice_grant_valid;
 
   // output state, output 6 is the host
   logic [NUM_PORTS-1:0]           output_up;
@@ -309,7 +310,7 @@ module gwf_top
     .req_head              (request_head[0]),
     .req_tail              (request_tail[0]),
     .req_dependent         (request_dependent[0]),
-    .grant_valid           (grant_valid[0]),
+    .grant_valid           (slice_grant_valid[0]),
     .xbar_out_valid        (source_valid[0]),
     .xbar_out_head         (source_head[0]),
     .xbar_out_tail         (source_tail[0]),
@@ -377,7 +378,7 @@ module gwf_top
     .req_head              (request_head[1]),
     .req_tail              (request_tail[1]),
     .req_dependent         (request_dependent[1]),
-    .grant_valid           (grant_valid[1]),
+    .grant_valid           (slice_grant_valid[1]),
     .xbar_out_valid        (source_valid[1]),
     .xbar_out_head         (source_head[1]),
     .xbar_out_tail         (source_tail[1]),
@@ -445,7 +446,7 @@ module gwf_top
     .req_head              (request_head[2]),
     .req_tail              (request_tail[2]),
     .req_dependent         (request_dependent[2]),
-    .grant_valid           (grant_valid[2]),
+    .grant_valid           (slice_grant_valid[2]),
     .xbar_out_valid        (source_valid[2]),
     .xbar_out_head         (source_head[2]),
     .xbar_out_tail         (source_tail[2]),
@@ -513,7 +514,7 @@ module gwf_top
     .req_head              (request_head[3]),
     .req_tail              (request_tail[3]),
     .req_dependent         (request_dependent[3]),
-    .grant_valid           (grant_valid[3]),
+    .grant_valid           (slice_grant_valid[3]),
     .xbar_out_valid        (source_valid[3]),
     .xbar_out_head         (source_head[3]),
     .xbar_out_tail         (source_tail[3]),
@@ -581,7 +582,7 @@ module gwf_top
     .req_head              (request_head[4]),
     .req_tail              (request_tail[4]),
     .req_dependent         (request_dependent[4]),
-    .grant_valid           (grant_valid[4]),
+    .grant_valid           (slice_grant_valid[4]),
     .xbar_out_valid        (source_valid[4]),
     .xbar_out_head         (source_head[4]),
     .xbar_out_tail         (source_tail[4]),
@@ -649,7 +650,7 @@ module gwf_top
     .req_head              (request_head[5]),
     .req_tail              (request_tail[5]),
     .req_dependent         (request_dependent[5]),
-    .grant_valid           (grant_valid[5]),
+    .grant_valid           (slice_grant_valid[5]),
     .xbar_out_valid        (source_valid[5]),
     .xbar_out_head         (source_head[5]),
     .xbar_out_tail         (source_tail[5]),
@@ -803,6 +804,18 @@ module gwf_top
       grant_valid <= '0;
     end else begin
       grant_valid <= grant_any;
+    end
+  end
+
+  // Copy of the grant register for the slices' grant_valid pins. The top's
+  // own copy feeds the held-request select beside the arbiters, and this one
+  // stands at the slice's pin, where the slice needs the grant early in the
+  // cycle (Floorplan and clocking in the specification).
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      slice_grant_valid <= '0;
+    end else begin
+      slice_grant_valid <= grant_any[NUM_LINKS-1:0];
     end
   end
 

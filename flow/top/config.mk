@@ -31,10 +31,11 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 960
-# One reset register per slice, beside that slice's reset tree, and the
-# copies of each output port's crossbar select, one for each segment of its
-# band. Synthesis would merge either into one flop.
-export SYNTH_KEEP_REGISTERS = slice_rst_n select
+# One reset register per slice, beside that slice's reset tree, the copies
+# of each output port's crossbar select, one for each segment of its band,
+# and the grant register with the slices' copy of it. Synthesis would merge
+# each into one flop, or a copy into its twin.
+export SYNTH_KEEP_REGISTERS = slice_rst_n select grant_valid slice_grant_valid
 
 # Corners for every OpenROAD step
 export CORNERS = slow fast

@@ -359,10 +359,11 @@ proc crossbar_source_preplace {} {
 
 # Slice port registers
 # A register that drives only input pins of one slice (the incoming flit's
-# VC, cfg_valid) is placed at its first pin, beside the slice's band, as
-# the reset register is. Left to the placer, slice 2's sat 154 to 219 um
-# from its pins in run top-route-6. A grant_valid register also
-# feeds its arbiter, so it stays free.
+# VC, cfg_valid, the slice's copy of the grant register) is placed at its
+# first pin, beside the slice's band, as the reset register is. Left to
+# the placer, slice 2's sat 154 to 219 um from its pins in run
+# top-route-6. The top's own grant register feeds the arbiters too, so it
+# stays free.
 proc slice_port_register_preplace {} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
