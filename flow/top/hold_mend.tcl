@@ -80,6 +80,14 @@ proc hold_mend_insert {misses round tag {margin 0}} {
         break
       }
     }
+    # A path whose only top pin is a slice's input (one slice's scan_out
+    # wired to the next one's scan_in) takes its delay cell at that pin.
+    if {$chosen eq "" && $best_setup eq "" && [regexp {^u_slice[0-9]+/} $pin]} {
+      set best_setup [get_property [hold_mend_object $pin] slack_max]
+      if {$best_setup >= $need} {
+        set chosen $pin
+      }
+    }
     if {$chosen eq ""} {
       puts [format "Hold mend: %s misses by %.1f ps, best setup on its path %s ps, left" \
         $pin $slack $best_setup]
