@@ -1254,3 +1254,12 @@ elaborate the three-dimensional one, and Yosys proves the two crossbars
 equal. On it the top
 testbench passes 16 of 16, lines and branches are 100% covered (1,092 and
 423), and 29 of 30 mutants and 20 of 20 control mutants are caught.
+
+A second change, at commit 618fd80, gives the slices a copy of the grant
+register of their own (``slice_grant_valid``, Floorplan and clocking), for
+the worst class at global route of the trial top-route-7, where the one
+grant register stood by the arbiters about 200 um from slice 5's pin. It
+changes no function: the copy loads what the grant register loads. On it
+the top testbench passes 16 of 16, lines and branches are 100% covered
+(1,097 and 425), 29 of 30 mutants and 20 of 20 control mutants are caught,
+and the four-state reset check passes.

@@ -383,6 +383,39 @@ the cause and the fix.
      - -
      - -
      - top-route-6.rst
+   * - release-attempt-1
+     - both
+     - ``make signoff`` from a fresh clone, build/ empty; stopped after the slice stage
+     - a6a9c29
+     - slice: the same figures as slice-signoff-8 (+15.3)
+     - -
+     - slice: +4.5
+     - -
+     - slice sign-off killed mid-run (power, ir, drc failed for it); no verdict
+     - slice 2,969.5 um2
+     - top-route-7.rst
+   * - top-route-7
+     - top
+     - global route, judged; detailed route started past the hold floor by hand
+     - 8cf6f4d flow (source inverters and port registers at the slice pins), RTL 1cf5423, slice of slice-signoff-8
+     - -71.8 at global route (-15.3 after the tree)
+     - -28,158 at global route
+     - -8.6 at global route
+     - 0
+     - 457 after sixteen rounds, still routing when recorded
+     - -
+     - top-route-7.rst
+   * - top-route-8
+     - top
+     - global route, judged; not routed
+     - 618fd80 (grant copy) and dccb26f (hold mend at slice pins)
+     - -81.0 at global route (-29.2 after the tree)
+     - -45,842 at global route
+     - -10.0 at global route
+     - 0
+     - -
+     - -
+     - top-route-7.rst
    * - ci-parallel-1
      - both
      - CI from a fresh clone, held to 8 threads
