@@ -402,7 +402,7 @@ the cause and the fix.
      - -28,158 at global route
      - -8.6 at global route
      - 0
-     - 457 after sixteen rounds, still routing when recorded
+     - 136 after 21 rounds, still routing when recorded
      - -
      - top-route-7.rst
    * - top-route-8

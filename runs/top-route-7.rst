@@ -182,7 +182,12 @@ TNS -11.7 ns, hold +7.7 ps; judge -81.0 ps, TNS -45.8 ns). The judge still
 reads -10.0 ps of hold, on one endpoint that the mend's report (fast
 corner, the worst 1,000 endpoints within its 15 ps margin) does not list;
 the global-route timing report's hold paths all pass (clk +8.5 ps, hclk
-+16.2 ps), so the endpoint was not found in this session.
++16.2 ps). A fresh global route of the same database in a session of its
+own (``global_route``, then global-route parasitics) reads a worst hold of
++1.4 ps, on scan_en into ``u_control.request_addr[3]_reg/SE`` (hclk) at
+the slow corner, a corner that the mend does not check; at the fast
+corner its worst is +4.5 ps. The flow's -10.0 ps is probably that
+endpoint on the flow's own parasitics, which was not confirmed.
 
 The same report shows that the flow times the mode inputs into the hclk
 registers under the clock crossing's 960 ps bound, which takes precedence
@@ -193,4 +198,92 @@ constant.
 Detailed route
 --------------
 
-(in progress)
+The ORFS targets of the routing rule were run by hand on the global route
+above (``do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc``, then
+``do-finish do-gds``, ``NUM_CORES=12``), with nothing else of size beside
+it. Violations after each round, and the round's wall time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - top-route-5
+     - top-route-6
+     - top-route-7
+     - top-route-7 wall time
+   * - 0
+     - 37,959
+     - 48,425
+     - 58,003
+     - 13 min 44 s
+   * - 1
+     - 16,826
+     - 26,767
+     - 35,627
+     - 17 min 8 s
+   * - 2
+     - 14,434
+     - 24,490
+     - 34,452
+     - 10 min 44 s
+   * - 3
+     - 3,349
+     - 10,479
+     - 18,319
+     - 10 min 46 s
+   * - 4
+     - 1,572
+     - 7,130
+     - 13,341
+     - 7 min 59 s
+   * - 5
+     - 1,039
+     - -
+     - 10,552
+     - 7 min 8 s
+   * - 9
+     - 245
+     - -
+     - 5,909
+     - 5 min 59 s
+   * - 12
+     - 51
+     - -
+     - 1,114
+     - 7 min 47 s
+   * - 16
+     - 33
+     - -
+     - 328
+     - 9 min 44 s
+   * - 17
+     - 33
+     - -
+     - 1,146
+     - 6 min 32 s
+   * - 18
+     - 23
+     - -
+     - 340
+     - 20 min 48 s
+   * - 19
+     - 18
+     - -
+     - 199
+     - 12 min 27 s
+   * - 20
+     - 15
+     - -
+     - 136
+     - -
+
+After round 5, 10,552 markers were read from the router's report: 4,646
+end-of-line keep-outs, 3,000 shorts, 1,103 end-of-line spacings, 904
+metal spacings and 690 cut spacings. They gather in the middle of the
+spine by the arbiters: 3,288 in x 150 to 200 um, y 100 to 125 um, and
+1,834 in the same x at y 125 to 150 um. The cells there (x 140 to
+200 um, y 95 to 130 um) fill 792 of 2,100 um2, 38%, so it is the nets,
+not the cells, that crowd it: every slice's requests and credits meet
+the seven arbiters there. The route had not finished when this record
+was written, so no sign-off, flat-timing or project-script figure of
+top-route-7 exists, and signoff/pending keeps top-route-5's figures.

@@ -110,7 +110,7 @@ Beyond those:
   the signed-off slice. top-route-6's netlists carry a fault of the flow
   (six gated host registers on an ungated leaf), fixed since. top-route-7
   (flow 8cf6f4d, RTL 1cf5423) was in detailed routing when these figures
-  were written, with 457 violations left after 16 rounds; its global route
+  were written, with 136 violations left after 21 rounds; its global route
   read -71.8 ps (TNS -28.2 ns) and hold -8.6 ps, and detailed routing was
   started past the judge's hold floor of -5 ps by hand. Its worst classes
   at global route are the grant_valid register into the slices and the
@@ -127,7 +127,7 @@ Beyond those:
   top-route-8) draws repair that no sign-off mode needs.
 - Detailed routing of the top takes 2 h 41 min and about 34 GB (top-route-5)
   and converged more slowly in top-route-6 and top-route-7 (58,003
-  violations after the first round, 457 after sixteen, most of them in the
+  violations after the first round, 136 after 21, most of them in the
   middle of the spine by the arbiters), so nothing that needs much memory
   may run beside it.
 - A global route without the 30 ps setup margin stopped on GRT-0229 (an
