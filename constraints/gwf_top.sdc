@@ -156,6 +156,13 @@ if {$top_mode ne "shift"} {
   if {$top_mode eq "flow"} {
     set_min_delay 0 -from [get_clocks hclk] -to [get_clocks clk]
     set_min_delay 0 -from [get_clocks clk] -to [get_clocks hclk]
+    # The mode pins keep shift's budget into hclk registers too. A bound
+    # from a port comes before one from a clock; without this one the
+    # crossing bound replaced their multicycle, and test_mode into the AHB
+    # read data drew repair at -15.5 ps (top-route-8) on a path that every
+    # sign-off mode holds constant or times at the tester's period.
+    set_max_delay [expr {5 * $clk_period}] -ignore_clock_latency -from $mode_inputs \
+      -to [get_clocks hclk]
   } else {
     set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -347,7 +347,11 @@ paths from ``hclk`` to ``clk`` registers through the synchronizers are real
 hold paths between the two trees. The flow runs without a mode, with the
 clocks of func, so it keeps a minimum delay of zero between the two clocks'
 edges in both directions, which is shift's hold check, and repairs these
-paths like any other.
+paths like any other. It gives ``scan_en``, ``test_mode`` and
+``bist_mode`` five core periods, shift's budget, into ``clk`` and ``hclk``
+registers alike; the bound on the clock crossing would otherwise replace
+their budget into ``hclk`` registers (``test_mode`` into the AHB read data
+drew repair at -15.5 ps in run top-route-8).
 ``bist_mode`` is changed only while ``rst_n`` is low.
 
 Resets
@@ -715,8 +719,8 @@ its root up to the mean of the top's ``clk`` registers, because in shift
 both clocks come from one tester source and the AHB request words reach
 ``clk`` registers as ordinary paths. At most 25% of cells are SLVT.
 
-Hold misses left after the tree's own repair get delay cells sized by the
-miss. Each goes on the first pin of the failing path, counted back from the
+Hold misses left after the tree's own repair, at the slow or the fast
+corner, get delay cells sized by the miss. Each goes on the first pin of the failing path, counted back from the
 endpoint, whose setup slack is at least twice the miss plus 30 ps, because
 an HB cell is about 1.8 times slower at SS than at FF. At global route
 the cells aim 15 ps over zero, because sign-off read hold up to 16 ps under
@@ -794,6 +798,33 @@ band's branch starts at the pin.
 A top register that drives only input pins of one slice (the select VC,
 cfg_valid and the grant copy below, 24 registers) is placed at its first
 pin, beside the slice's band, as the slice's reset register is.
+
+Each output's arbiter takes a request from all seven inputs and sends its
+grant back to all of them, so it belongs where the farthest input is
+nearest. Left to the placer, the registers of all seven arbiters, with
+their credit counters and VC owners, sit at x 140 to 190 um, west of the
+spine's middle and beside the host's band: slice 5's request runs about
+190 um along the spine to them, and the requests are the worst class
+(-79.4 ps after the tree in run top-route-8). The flow can keep those 698
+registers in a box in the middle of the spine during global placement,
+centred on the mean x of the seven request sources (each slice's
+``req_*`` pins and the west column's east edge, 233.9 um). With a box of
+48 x 32 um (run top-route-10) the requests read -62.2 ps after the tree,
+but global routing ended with an overflow of 31, over the north slice row
+by the channel between slices 0 and 1, where the crossbar buses pushed out
+of the spine pass, so the box is off (width 0) until the spine's routing
+leaves room for it. The box only guides global placement: kept through
+legalization, the placement improver moved 53 cells across its edges.
+
+The outside driver of an input (the constraints' BUFx4) is weak for the
+87 um across the west column. Global placement draws each west-edge input's
+port buffer to its loads, so that driver drove the whole wire: 55 ps from
+``host_in_valid``'s pin to its buffer in run top-route-8. The flow puts
+each such buffer at its pin after the first legalization, where the resizer
+sizes it for the wire (28 ps less on that path after the tree in run
+top-route-10). A cell that the resizer puts on a port's net stands at the
+port, outside the core; the regions count it at the nearest core point,
+so it joins the west column instead of being legalized out of it.
 
 Repeaters and layers
 ~~~~~~~~~~~~~~~~~~~~

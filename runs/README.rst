@@ -416,6 +416,39 @@ the cause and the fix.
      - -
      - -
      - top-route-7.rst
+   * - top-route-9
+     - top
+     - detailed placement failed (DPL-0036, ten buffers over slice 2)
+     - placement density 0.33 on this record's flow
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-route-9.rst
+   * - top-route-10
+     - top
+     - global route stopped with overflow (GRT-0116)
+     - arbiter box 48 x 32 um, west-edge port buffers at their pins, regions at the nearest core point from the tree on
+     - -19.5 after the tree (flow's estimate)
+     - -182 after the tree
+     - +4.7 after the tree
+     - 31 (M6 14, M7 7, M2 6, M4 4)
+     - -
+     - -
+     - top-route-9.rst
+   * - top-route-11
+     - top
+     - global route, judged; not routed
+     - this record's flow (box off), RTL 618fd80, slice of slice-signoff-8
+     - -76.4 at global route (-24.3 after the tree)
+     - -47,014 at global route
+     - -10.6 at global route
+     - 0
+     - -
+     - -
+     - top-route-9.rst
    * - ci-parallel-1
      - both
      - CI from a fresh clone, held to 8 threads

@@ -1,15 +1,17 @@
 # Hold mending with delay cells
 # repair_timing -hold can stop on a few endpoints and keep adding buffers
-# that gain nothing there (RSZ-0064). Each endpoint still failing at the fast
-# corner gets a delay cell sized by the miss. The cell goes on the first pin
-# of the endpoint's worst hold path, counted back from the endpoint, whose
-# setup slack covers twice the miss and 30 ps more, since an HB cell is
-# about 1.8 times slower at SS than at FF. The host's entry
-# registers take their data from host_in_data but their enable from
-# host_in_valid, whose setup is short, so their cells go ahead of the load
-# multiplexers' data inputs and not at the D pins. Pins of the slices are
-# passed over, since a cell there lands in the crowded strips at the die's
-# edge. The constraints set ps, so slack_max reads in ps.
+# that gain nothing there (RSZ-0064). Each endpoint still failing at either
+# corner gets a delay cell sized by the miss; the judge of the global route
+# reads both corners, and top-route-8 left it a slow-corner hold miss that
+# a fast-only search did not see. The cell goes on the first pin of the
+# endpoint's worst hold path, counted back from the endpoint, whose setup
+# slack covers twice the miss and 30 ps more, since an HB cell is about 1.8
+# times slower at SS than at FF. The host's entry registers take their data
+# from host_in_data but their enable from host_in_valid, whose setup is
+# short, so their cells go ahead of the load multiplexers' data inputs and
+# not at the D pins. Pins of the slices are passed over, since a cell there
+# lands in the crowded strips at the die's edge. The constraints set ps, so
+# slack_max reads in ps.
 
 proc hold_mend_delay_cells {} {
   return [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L \
@@ -25,20 +27,20 @@ proc hold_mend_object {name} {
   return [get_pins $name]
 }
 
-# Endpoints under the hold margin (ps) at the fast corner, as a flat list of
+# Endpoints under the hold margin (ps) at either corner, as a flat list of
 # pin name, slack (ps) and the input pins of the worst hold path from the
 # endpoint back.
 proc hold_mend_misses {margin} {
   sta::redirect_string_begin
   report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -format end -slack_max $margin -corner fast
+    -format end -slack_max $margin
   set text [sta::redirect_string_end]
   set misses {}
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> pin slack]} continue
     if {$slack >= $margin} continue
     set pins {}
-    set path_end [lindex [find_timing_paths -path_delay min -to [hold_mend_object $pin] -corner fast] 0]
+    set path_end [lindex [find_timing_paths -path_delay min -to [hold_mend_object $pin]] 0]
     if {$path_end ne ""} {
       set points [get_property $path_end points]
       for {set k [expr {[llength $points] - 1}]} {$k >= 1} {incr k -1} {

@@ -18,3 +18,12 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/global_place_skip_io.tcl
 
 export TOP_CROSSBAR_BAND = 10.8
+# Longest wire (um) without a repeater, at placement and at global route
+# (Repeaters and layers in the specification)
+export TOP_MAX_WIRE_LENGTH ?= 160
+# Arbiter region (um), off at a width of 0. At 48 x 32 um (698 registers
+# of 254 um2) the requests gained 17 ps after the tree, but global routing
+# of top-route-10 ended with an overflow of 31 over the north slice row,
+# so the flow leaves the arbiters to the placer (arbiter_region.tcl).
+export TOP_ARBITER_WIDTH = 0
+export TOP_ARBITER_HEIGHT = 32

@@ -54,7 +54,7 @@ foreach inst $slices arrival $arrivals {
 
 # The first routed run left 323 pins over the 320 ps slew limit at sign-off,
 # so the routed estimate is repaired with a fifth in hand.
-repair_design -max_wire_length 160 -slew_margin 20 -cap_margin 10
+repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) -slew_margin 20 -cap_margin 10
 estimate_parasitics -global_routing
 
 # Even with the extracted layer values this estimate read the crossbar about

@@ -9,12 +9,32 @@ if {[$block findRegion west_column] eq "NULL"} {
   utl::error FLW 960 "west_column region not found"
 }
 
+# The arbiter region only guides global placement. Kept as a region, the
+# detailed placement's improvement passes moved 53 cells across its edges
+# and the placement check failed (DPL-0008), so it is removed before the
+# first legalization and its registers keep the places the placer gave them.
+set arbiters [$block findRegion arbiters]
+if {$arbiters ne "NULL"} {
+  set group [$block findGroup arbiters]
+  if {$group ne "NULL"} {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $arbiters
+  puts "Arbiter region removed after global placement"
+}
+
 # Crossbar bands become regions before the first legalization
 if {[$block findRegion crossbar_u_slice0] eq "NULL"} {
   source $::env(TOP_FLOW_DIR)/crossbar_bands.tcl
   crossbar_regions
 }
 
+# A cell counts at its place drawn into the core. The resizer puts a buffer
+# on a port's net at the port, outside the core, and such a cell, joining
+# no region, was then legalized out of the west column to its east edge:
+# the hold buffers of host_in_data after the tree stood 88 um from the pin
+# and their input buffer (-121.5 ps by the probe after the tree, top-route-10).
+set core [$block getCoreArea]
 foreach region [$block getRegions] {
   set group [$block findGroup [$region getName]]
   if {$group eq "NULL"} continue
@@ -26,6 +46,8 @@ foreach region [$block getRegions] {
         || [$inst getGroup] ne "NULL"} continue
     if {$banded && [string match clk* [$inst getName]]} continue
     lassign [$inst getLocation] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
     if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
       $group addInst $inst
       incr adopted

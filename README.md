@@ -15,16 +15,14 @@ all 42 SRAMs.
 The port slice is signed off: its whole sign-off run reads SIGNOFF PASS
 (run slice-signoff-8, commit 1cf5423). The top is not signed off. Its
 latest routed and signed-off figures are those of run top-route-5, on the
-previous slice, which fails setup, hold and slew. Run top-route-6, with the
-crossbar select copies and the signed-off slice, reached global route at
--71.2 ps; its detailed route was killed for memory, and a partial route
-of four rounds gives only estimates (setup -110.0 ps at SS, hold -18.0 ps
-at FF; runs/top-route-6.rst). Run top-route-7 places the crossbar's
-shared inverters at their source pins, which takes the crossbar class from
--41.6 ps to +19.3 ps at global route by the same estimate; its global
-route read -71.8 ps (TNS -28.2 ns), and its detailed route had not
-finished when these figures were written (runs/top-route-7.rst). The
-design is therefore not signed off.
+previous slice, which fails setup, hold and slew. No top on the signed-off
+slice has finished detailed routing and sign-off yet. The latest, run
+top-route-11 (this flow, box off), reads -76.4 ps (TNS -47.0 ns) and hold
+-10.6 ps at global route, short of the route rule; its worst classes are
+the slices' requests through the arbiters into the output ports and into
+the grant copies at the far slices' pins, and ``host_in_valid`` into the
+host port's entries (runs/top-route-9.rst). The design is therefore not
+signed off.
 The table below gives each target against the latest measured figure, with
 the run and the commit that produced it; signoff/pending lists every open
 item with its figure.
@@ -108,23 +106,22 @@ Beyond those:
 
 - The top has not been routed to completion with the select copies and
   the signed-off slice. top-route-6's netlists carry a fault of the flow
-  (six gated host registers on an ungated leaf), fixed since. top-route-7
-  (flow 8cf6f4d, RTL 1cf5423) was in detailed routing when these figures
-  were written, with 136 violations left after 21 rounds; its global route
-  read -71.8 ps (TNS -28.2 ns) and hold -8.6 ps, and detailed routing was
-  started past the judge's hold floor of -5 ps by hand. Its worst classes
-  at global route are the grant_valid register into the slices and the
-  host's host_in_valid enable into the entry registers.
-- Commit 618fd80 answers the grant class with a copy of the grant register
-  at each slice's pin, and dccb26f lets the hold mend put a delay cell on a
-  slice's scan_in pin. Run top-route-8 (both) reached global route at
-  -81.0 ps (TNS -45.8 ns; grant class +31.2 ps by the probe) and hold
-  -10.0 ps; it has not been routed. Its worst class, host_in_valid into
-  the entry registers (-84.0 ps), is touched by neither change.
-- The flow times the mode inputs into hclk registers under the clock
-  crossing's 960 ps bound, which takes precedence over their multicycle,
-  so test_mode into the AHB read data (-15.5 ps at global route in
-  top-route-8) draws repair that no sign-off mode needs.
+  (six gated host registers on an ungated leaf), fixed since. top-route-7's
+  detailed route was stopped after about 23 rounds with 120 violations.
+  top-route-8 (RTL 618fd80, flow dccb26f) was started into detailed
+  routing past the judge's hold floor by hand at the start of the latest
+  session; its progress is in runs/top-route-9.rst.
+- At global route, top-route-11 reads -76.4 ps. The slices' requests run
+  about 200 um to the arbiters at x 140 to 190 um and, for the grant
+  copies, on to the far slice's pin in the same cycle; the arbitration is
+  about 15 gates. A box that kept the arbiters' registers in the middle of
+  the spine gained 17 ps on the requests after the tree but made global
+  routing overflow (top-route-10), so it is off. ``host_in_valid`` still
+  reaches the entry registers through an enable tree that runs 50 um down
+  the west column and back.
+- The hold mend stops after four rounds even when its last round still
+  inserted cells, and the judge's -10.6 ps hold endpoint of top-route-11
+  was not identified.
 - Detailed routing of the top takes 2 h 41 min and about 34 GB (top-route-5)
   and converged more slowly in top-route-6 and top-route-7 (58,003
   violations after the first round, 136 after 21, most of them in the
