@@ -416,10 +416,21 @@ the cause and the fix.
      - -
      - -
      - top-route-7.rst
+   * - top-route-8 detailed route
+     - top
+     - detailed route from the judged global route, by hand past the hold floor; stopped after round 20 at landing
+     - 618fd80 and dccb26f
+     - -
+     - -
+     - -
+     - -
+     - 229 after 20 rounds
+     - -
+     - top-route-9.rst
    * - top-route-9
      - top
      - detailed placement failed (DPL-0036, ten buffers over slice 2)
-     - placement density 0.33 on this record's flow
+     - placement density 0.33 on the flow of ce61671
      - -
      - -
      - -
@@ -441,7 +452,7 @@ the cause and the fix.
    * - top-route-11
      - top
      - global route, judged; not routed
-     - this record's flow (box off), RTL 618fd80, slice of slice-signoff-8
+     - flow ce61671 (box off), RTL 618fd80, slice of slice-signoff-8
      - -76.4 at global route (-24.3 after the tree)
      - -47,014 at global route
      - -10.6 at global route

@@ -9,7 +9,7 @@ slice-signoff-8:
 - top-route-9, a lower placement density, stopped by the legalizer;
 - top-route-10, the arbiters' registers in a box in the middle of the
   spine, stopped by global routing's overflow;
-- top-route-11, the flow as committed with this record, to global route.
+- top-route-11, the flow of commit ce61671, to global route.
 
 Class figures marked "probe" come from an uncommitted probe script: the
 database of the stage named, the top's SDC as the flow reads it, the
@@ -93,6 +93,18 @@ top-route-7's:
    * - 12 to 17
      - 1,210, 915, 718, 497, 426, 1,584
      - 825 after round 13, 457 after 15, 328 after 16, 1,146 after 17
+   * - 18 to 20
+     - 524, 338, 229
+     - 340, 199, 136
+
+Round 20 ended 5 h 18 min after the start. The later rounds took 10 to 30
+minutes each; from about 02:45 UTC a CI run
+and a global route shared the machine with it. It was stopped at 04:10 UTC,
+after round 20, so that the session could land: at that pace the
+remaining rounds, the final views and a sign-off run (about 45 minutes)
+could not end inside the landing window. No sign-off, flat-timing or
+project-script figure of top-route-8 exists, and signoff/pending still
+holds the top's rows from top-route-5.
 
 Changes tried
 -------------
@@ -198,9 +210,9 @@ Global route of top-route-11
 ----------------------------
 
 ``make build/gwf_top_t13/global_routed.odb TOP_BUILD=build/gwf_top_t13
-TOP_CORES=3 TOP_ARBITER_WIDTH=0``, from synthesis, with the flow of this
-record's commit (the box's width was given on the command line before
-place.mk took it to 0):
+TOP_CORES=3 TOP_ARBITER_WIDTH=0``, from synthesis, with the flow of commit
+ce61671 (the box's width was given on the command line before place.mk
+took it to 0):
 
 - 13 extra iterations, no overflow, total wirelength 1,859,949 um, as in
   top-route-8 (13, 1,855,628 um), so the overflow of top-route-10 came with
@@ -230,3 +242,13 @@ probe reads -48.2 ps at FF from ``host_out_data[175]_reg`` into
 the report's five worst of any group. The mend stops after four rounds
 even when its last round still inserted cells (three here), so it should
 run until a round finds nothing.
+
+Repeaters every 100 um at global route
+--------------------------------------
+
+The judge's worst path ends in a 70.7 ps wire with a 213 ps slew, so the
+global route stage of top-route-11 was run again from its tree with
+``TOP_MAX_WIRE_LENGTH=100`` (build/gwf_top_t14). Its ``repair_design`` at
+100 um warned that wires under 151 um get slower (RSZ-0065) and had not
+finished its first pass after 45 minutes, where at 160 um it took a few
+minutes; it was stopped at landing and gave no figure.

@@ -17,7 +17,7 @@ The port slice is signed off: its whole sign-off run reads SIGNOFF PASS
 latest routed and signed-off figures are those of run top-route-5, on the
 previous slice, which fails setup, hold and slew. No top on the signed-off
 slice has finished detailed routing and sign-off yet. The latest, run
-top-route-11 (this flow, box off), reads -76.4 ps (TNS -47.0 ns) and hold
+top-route-11 (flow ce61671, box off), reads -76.4 ps (TNS -47.0 ns) and hold
 -10.6 ps at global route, short of the route rule; its worst classes are
 the slices' requests through the arbiters into the output ports and into
 the grant copies at the far slices' pins, and ``host_in_valid`` into the
@@ -109,8 +109,9 @@ Beyond those:
   (six gated host registers on an ungated leaf), fixed since. top-route-7's
   detailed route was stopped after about 23 rounds with 120 violations.
   top-route-8 (RTL 618fd80, flow dccb26f) was started into detailed
-  routing past the judge's hold floor by hand at the start of the latest
-  session; its progress is in runs/top-route-9.rst.
+  routing past the judge's hold floor by hand and stopped after 20 rounds
+  (5 h 18 min) with 229 violations, after a jump from 426 to 1,584 at
+  round 17 (runs/top-route-9.rst).
 - At global route, top-route-11 reads -76.4 ps. The slices' requests run
   about 200 um to the arbiters at x 140 to 190 um and, for the grant
   copies, on to the far slice's pin in the same cycle; the arbitration is
