@@ -776,8 +776,18 @@ M2 (0.036 um) is left to the cells in the spine.
      - 2,952
 
 Each slice's output multiplexer is placed in a band of the spine beside
-that slice, 10.8 um deep and as wide as the slice, so each input bus runs
+that slice, 13.5 um deep and as wide as the slice, so each input bus runs
 the spine's length once and each output drops straight into its slice.
+Within a band the bits stand in their pins' order at an even pitch, and
+each of a bit's four levels of gates takes three rows, the output gate
+nearest the slice. With the bits spread in proportion to their pins' x,
+the gates followed the clusters of the slice's pins (up to 27 pins in
+3 um), and detailed routing's markers followed the gates: in run
+top-route-15 (10.8 um bands) 98% of the markers left after five rounds
+lay in the bands, and in slice 0's band 80% of them lay in the 3 um
+columns where cells covered over half the area. With the even pitch and
+the deeper band, the share of 3 x 5 um windows in a band over half
+covered fell from 9 to 23% to 3 to 7% at placement (run top-route-17).
 Left to the placer, the seven multiplexers gather in the middle of the
 spine, where every input bus runs in and every output bus back out. The
 host's multiplexer feeds the host port's egress registers in the west

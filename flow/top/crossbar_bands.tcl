@@ -55,6 +55,15 @@ proc crossbar_band {slice} {
   return [list [$box xMin] $bottom [$box xMax] [expr {$bottom + $height}]]
 }
 
+# Rows between two levels of a bit's cells: the four levels, each
+# staggered over four rows, take the band's depth
+proc crossbar_level_step {} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows [expr {round($::env(TOP_CROSSBAR_BAND) * [$block getDbUnitsPerMicron] / $row_height)}]
+  return [expr {max(2, $rows / 16)}]
+}
+
 proc crossbar_slices {} {
   set slices {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -143,11 +152,9 @@ proc crossbar_preplace {} {
   # Bands reached by each cell, and the bit and depth it was first met at
   set reach {}
   set place {}
-  set spans {}
   set index 0
   foreach band $bands {
     lassign $band name box side pins xs
-    lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
     set seen {}
     set frontier {}
     for {set bit 0} {$bit < 256} {incr bit} {
@@ -182,7 +189,26 @@ proc crossbar_preplace {} {
 
   # Each bit's cells stand together, the output gate nearest the band's
   # output side and each level further in, with neighbouring bits staggered
-  # over four rows.
+  # over four rows. The levels take the band's depth in equal steps.
+  # The bits follow their pins' order at an even pitch across the band.
+  # Spread in proportion to the pins' x, they followed the pins' clusters
+  # (up to 27 pins in 3 um): in slice 0's band of top-route-15, cells
+  # covered 50 to 85% of the busiest 5 um of the band's depth in the 3 um
+  # columns under the clusters and 37% on average elsewhere, and 80% of the
+  # markers that detailed routing left there after five rounds lay in those
+  # columns.
+  set step [crossbar_level_step]
+  set ranks {}
+  foreach band $bands {
+    set order [lsort -real -indices [lindex $band 4]]
+    set rank [lrepeat [llength $order] 0]
+    set position 0
+    foreach bit $order {
+      lset rank $bit $position
+      incr position
+    }
+    lappend ranks $rank
+  }
   set counts [lrepeat [llength $bands] 0]
   dict for {cell targets} $reach {
     if {[llength $targets] != 1} continue
@@ -192,11 +218,10 @@ proc crossbar_preplace {} {
     lassign [lindex $bands $index] name box side
     lassign $box x_low y_low x_high y_high
     lassign [dict get $place $cell] bit depth pin_x
-    lassign [lindex $spans $index] pin_low pin_high
     set margin [expr {2 * $row_height}]
-    set x [expr {$x_low + $margin + double($pin_x - $pin_low) / max(1.0, double($pin_high - $pin_low))
+    set x [expr {$x_low + $margin + [lindex $ranks $index $bit] / 255.0
       * ($x_high - $x_low - 2 * $margin)}]
-    set rows_in [expr {2 * (4 * min($depth, 3) + $bit % 4) + 1}]
+    set rows_in [expr {$step * (4 * min($depth, 3) + $bit % 4) + 1}]
     if {$side eq "high"} {
       set y [expr {$y_high - $rows_in * $row_height}]
     } else {
@@ -309,6 +334,7 @@ proc crossbar_source_preplace {} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set bands [crossbar_bands]
+  set step [crossbar_level_step]
   set index 0
   set placed 0
   foreach slice [crossbar_slices] {
@@ -338,7 +364,7 @@ proc crossbar_source_preplace {} {
         set frontier $next
       }
       foreach inst $cells {
-        set rows_in [expr {2 * ($placed % 4) + 2}]
+        set rows_in [expr {$step * ($placed % 8) + 2}]
         if {$side eq "high"} {
           set y [expr {$y_high - $rows_in * $row_height}]
         } else {

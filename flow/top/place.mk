@@ -27,7 +27,11 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 # then the crossbar multiplexers placed in their bands
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/global_place_skip_io.tcl
 
-export TOP_CROSSBAR_BAND = 10.8
+# Depth of each crossbar band (um), 50 rows. At 10.8 um (40 rows, two
+# rows between a bit's levels) detailed routing of top-route-15 left 98%
+# of its markers in the bands after five rounds; at 13.5 um each level
+# gets three rows.
+export TOP_CROSSBAR_BAND = 13.5
 # Longest wire (um) without a repeater, at placement and at global route
 # (Repeaters and layers in the specification)
 export TOP_MAX_WIRE_LENGTH ?= 160
