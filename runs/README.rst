@@ -548,6 +548,50 @@ the cause and the fix.
      - -
      - -
      - top-route-12.rst
+   * - top-route-17
+     - top
+     - global route, judged; detailed route on 12 threads to its end round 10, set on the command line
+     - e8f94fa from placement on top-route-15's synthesis and floorplan, 8 threads to global route
+     - -45.2 at global route (-3.2 after the tree)
+     - -7,902 at global route
+     - +3.1 at global route
+     - 0 (1,808,004 um)
+     - 1,702 after round 10, 99.8% in the crossbar's bands
+     - -
+     - top-route-17.rst
+   * - top-route-17 resume
+     - top
+     - detailed route taken up again for 15 passes, filled
+     - fdfeceb (top-route-resume) on top-route-17's routed database
+     - -
+     - -
+     - -
+     - -
+     - 174, 140 of them in the host band
+     - -
+     - top-route-17.rst
+   * - top-signoff-17
+     - top
+     - sign-off without drc and the RTL-level checks, not recorded
+     - fdfeceb, top-route-17 resumed and filled, top-final
+     - -43.7 (host_in_valid into the host port's entries)
+     - -1,585
+     - -16.9 (shift, FF)
+     - -
+     - 174 (drc not run), 27 shorts in lvs
+     - 5,407.9 um2 cells, die 100,930 um2
+     - top-route-17.rst
+   * - slice-trial-11
+     - slice
+     - build to abstract; sign-off stopped after its first checks; not adopted
+     - ef7e475 with 22 fF on link_up only (not committed to the design)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-route-17.rst
    * - ci-parallel-1
      - both
      - CI from a fresh clone, held to 8 threads
@@ -608,5 +652,5 @@ The cell count that fixed the planned size is in cell-count.rst. The
 routed slice is in gwf_slice_layout.png. The placed top of top-place-7, with
 its crossbar bands in red, is in gwf_top_placement.png (drawn by
 flow/top/placement_image.py from the clock-tree database's DEF), and the
-routed top of top-route-3 in gwf_top_layout.png (flow/top/layout_image.py
-on its GDS).
+routed top of top-route-17 (174 violations left) in gwf_top_layout.png
+(flow/top/layout_image.py on its GDS).

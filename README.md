@@ -10,18 +10,18 @@ level (`gwf_top`) that holds the 7x7 crossbar, the arbiters, the credit
 counters, the AHB-Lite register port and the March C- BIST controller of
 all 42 SRAMs.
 
-![Routed top level: M4 green, M6 blue, M7 orange](runs/gwf_top_layout.png)
+![Routed top level of top-route-17, 174 routing violations left: M4 green, M6 blue, M7 orange](runs/gwf_top_layout.png)
 
 The port slice is signed off: its whole sign-off run reads SIGNOFF PASS
 (run slice-signoff-9, commit ef7e475). The top is not signed off. Its
-latest routed and signed-off figures are those of run top-route-5, on an
-earlier slice, which fails setup, hold and slew. No top on a signed-off
-slice has finished detailed routing and sign-off yet. The latest, run
-top-route-15 (commit ef7e475, slice of slice-signoff-9), reads -14.5 ps
-(TNS -0.64 ns) and hold +3.2 ps at global route with no overflow, within
-the route rule; its detailed route was stopped in its sixth round with
-22,137 violations, 98% of them in the crossbar's bands
-(runs/top-route-12.rst). The design is therefore not signed off.
+latest routed top, run top-route-17 (commits e8f94fa and fdfeceb, slice of
+slice-signoff-9), was detail-routed to 174 violations and taken through
+the sign-off command without drc and the RTL-level checks: setup -43.7 ps
+at SS (109 endpoints, TNS -1.59 ns, all of them host port entry registers
+from ``host_in_valid``), hold -16.9 ps at FF (220 endpoints in shift),
+48 pins over the slew limit at SS, VSS drop 1.77% against 1.75% and 27
+shorts (runs/top-route-17.rst). Top-route-5, on an earlier slice, is
+the last top that ran every check. The design is therefore not signed off.
 The table below gives each target against the latest measured figure, with
 the run and the commit that produced it; signoff/pending lists every open
 item with its figure.
@@ -30,7 +30,7 @@ item with its figure.
 |---|---|---|---|
 | core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +14.5 ps, hold +1.0 ps in func, bist and shift; SIGNOFF PASS, 28 checks | slice-signoff-9, ef7e475 |
 | core clock, slice placed | within 48 ps before the tree | setup +23.8 ps at SS | slice-ci, 9f8546a |
-| core clock, top | as above | routed, sign-off parasitics: setup -122.5 ps in func and bist at SS (744 of 10,761 endpoints, TNS -20.7 ns), +77.2 ps at TT; hold -32.9 ps at FF in every mode (198 endpoints), -4.1 ps at TT (4 endpoints); see signoff/pending. With the select copies and the new slice, global route read -71.2 ps (TNS -33.4 ns), hold +12.7 ps; detailed routing did not finish, and a partial route of four rounds read -110.0 ps at SS (510 endpoints, TNS -7.4 ns) and -18.0 ps hold at FF, estimates only. On the slice of slice-signoff-9 with the flow's lower density, link port buffers at their pins, 30 ps slice clock lead and resistance-aware routing, global route reads -14.5 ps (TNS -0.64 ns), hold +3.2 ps, no overflow; not yet detail-routed to the end | top-route-5: RTL e2c6c2e, flow 85ef5ac; top-route-6: 1cf5423; top-route-15: ef7e475 |
+| core clock, top | as above | routed with 174 violations left, sign-off parasitics: setup -43.7 ps in func and bist at SS (109 of 11,556 endpoints, TNS -1.59 ns, all host port entry registers from host_in_valid), +41.9 ps at TT, +81.3 ps at FF; hold -13.4 ps at FF in func and bist (184 endpoints), -16.9 ps in shift (220), -6.2 ps at TT (20), -1.2 ps at SS (3); see signoff/pending. Global route read -45.2 ps (TNS -7.9 ns), hold +3.1 ps, no overflow. Top-route-5 (earlier slice, every check run): setup -122.5 ps, hold -32.9 ps | top-route-17: e8f94fa, route resumed with fdfeceb; top-route-5: RTL e2c6c2e, flow 85ef5ac |
 | sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille | bench `+test=workload`, CI run at 9f8546a |
 | latency at an idle input | at most 15 cycles | 12 cycles | bench `+test=latency`, 9f8546a |
 | congestion estimate used 6 cycles after arrival | every decision | all checks pass | bench `+test=congestion`, 9f8546a |
@@ -38,12 +38,12 @@ item with its figure.
 | slice utilization from the scan-inserted netlist | 56% | 56.4% | scripts/check_floorplan.tcl in CI, 9f8546a |
 | outline and channels | 2:1, channels at most 12 um, die at most 101,950 um2 | 449.28 x 224.64 um (100,926 um2) with an 81 um spine, widest channel 9.99 um | scripts/check_channels.tcl and the goals of the sign-off run, top-route-5 |
 | SLVT share | at most 25% | slice 0%, top 5.21%, assembled 1.32% | scripts/check_vt_share.py on the final netlists, top-route-5 |
-| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS (slice-signoff-9); top 1.50% on VDD, 1.59% on VSS; sum 2.23% and 2.22% (scripts/check_ir_sum.py on top-route-5 and slice-signoff-6) | top-route-5, slice-signoff-6, slice-signoff-9 |
+| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS (slice-signoff-9); top 1.29% on VDD, 1.77% on VSS, over the top's 1.75% (top-route-17; top-route-5: 1.50% and 1.59%); sum 2.23% and 2.22% (scripts/check_ir_sum.py on top-route-5 and slice-signoff-6, not run on top-route-17) | top-route-17, top-route-5, slice-signoff-6, slice-signoff-9 |
 | scan | 32 chains of at most 1,100 flops within 5% | 721 to 722 flops, 0.14% apart; shift simulation of 32 chains passes (786 cycles); the select copies add 392 top flops, about 12 a chain, not yet in a routed netlist | scripts/scan_table.py and scripts/scan_shift.sh on top-route-5 |
 | SRAM setup margin with BIST multiplexers | at least 48 ps | 121.3 ps, on the route table address (35.3 ps on slice-signoff-6) | scripts/check_sram_margin.tcl on the slice of slice-signoff-9, ef7e475 |
 | slice routing layers | M1 to M5 | met (routing check) | slice-signoff-9, ef7e475 |
 | slice DRC and LVS | no error class beyond a stock block's | pass | slice-signoff-9, ef7e475 |
-| top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | routing, lvs and drc pass on top-route-5 (0 routing violations after 28 rounds; the deck on 207 of 1,035 windows, 140,654 markers in 20 rules that stock blocks break too) | top-route-5 |
+| top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | top-route-17: routing fails with 174 violations (140 in the host's crossbar band) and lvs with 27 shorts, drc not run; routing, lvs and drc passed on top-route-5 (0 routing violations after 28 rounds; the deck on 207 of 1,035 windows, 140,654 markers in 20 rules that stock blocks break too) | top-route-17, top-route-5 |
 | coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control; top 100% lines and branches (1,092 and 423), 29 of 30, 20 of 20 control | slice-signoff-9; top: `make bench-top coverage-top mutants-top` on 1cf5423 |
 | control outputs known after reset | none unknown | pass | scripts/xcheck.sh in CI, efefb92 (it failed to compile the crossbar at d23c9fc) |
 | flat timing across both levels | every mode closes | fails: func and bist setup -155.6 ps (slow), hold -39.9 ps (fast) and -37.8 ps (slow), inside the top; shift hold the same | scripts/flat_timing.tcl, top-route-5 |
@@ -92,6 +92,7 @@ targets:
 | `make model` | both Murphi models (outside CI) |
 | `make slice-place`, `make top-place` | each level through detailed placement |
 | `make top-eco` | setup repair by sizing on the routed top, with the touched nets routed again (not part of the chain to GDS; tried on the slice only since its last fix) |
+| `make top-route-resume` | detailed routing taken up again on the routed top for `TOP_RESUME_ROUNDS` more passes, then filled (for a route ended at `DETAILED_ROUTE_END_ITERATION`; top-route-17) |
 | `make signoff` | both levels to GDS, a full sign-off run of each, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make handoff` | the hand-off views of both levels and their manifest, into build/handoff (doc/integration.rst); tried on top-route-5 and slice-signoff-6 |
 
@@ -103,34 +104,46 @@ content of their inputs changes. build/ is not part of the repository.
 Every failing sign-off item stands in signoff/pending with its figure.
 Beyond those:
 
-- The top has not been routed to completion with the select copies and
-  the signed-off slice. top-route-6's netlists carry a fault of the flow
-  (six gated host registers on an ungated leaf), fixed since. top-route-7's
-  detailed route was stopped after about 23 rounds with 120 violations.
-  top-route-8 (RTL 618fd80, flow dccb26f) was started into detailed
-  routing past the judge's hold floor by hand and stopped after 20 rounds
-  (5 h 18 min) with 229 violations, after a jump from 426 to 1,584 at
-  round 17 (runs/top-route-9.rst).
-- At global route, top-route-15 reads -14.5 ps, worst on slice 2's
-  ``link_up`` into the output ports' credit registers, which the slice
-  drove at a slew of 105.3 ps, and on ``host_in_valid`` into the host
-  port's entries (-12.1 ps), which still reaches them through an enable
-  tree that runs down the west column and back. The slices' requests run
-  about 200 um to the arbiters and through about 15 gates of arbitration.
-  A box that kept the arbiters' registers in the middle of the spine
-  gained 17 ps on the requests after the tree but made global routing
-  overflow (top-route-10), so it is off.
+- No top on a signed-off slice has been routed without violations.
+  top-route-17's detailed route was ended at round 10 (1,702 violations)
+  and taken up again for 15 passes with `make top-route-resume`, which left
+  174, 140 of them in the host's crossbar band; the count was still falling
+  by a fifth a pass. top-route-8 was stopped after 20 rounds (5 h 18 min)
+  with 229 violations (runs/top-route-9.rst).
+- The top's setup misses at sign-off (top-route-17, -43.7 ps) are all
+  host port entry registers from ``host_in_valid``, whose write enable
+  reaches the 256 registers of each entry down the whole west column
+  through one BUFx24 that drives 62 loads. The repair at global route had
+  that class at -5.1 ps; its changed nets, judged on placement estimates,
+  cost about 40 ps once routed. One more full repair pass after the
+  routes made 716 new hold misses and -60.2 ps, so it is not in the flow;
+  a pass that only sizes cells has not been run. The slices' ``link_up``
+  paths, -14.5 ps at top-route-15's global route, no longer fail. The
+  slices' requests run about 200 um to the arbiters and through about 15
+  gates of arbitration; a box that kept the arbiters' registers in the
+  middle of the spine made global routing overflow (top-route-10), so it
+  is off.
+- Hold at FF misses by up to 16.9 ps (220 endpoints in shift: slice 5's
+  ``ctrl_estimate`` into the update broadcast, AHB request words into the
+  configuration registers), 48 pins are over the slew limit at SS, and the
+  top's VSS drop reads 1.77% against 1.75%, at a clock leaf buffer just
+  south of slice 0's band (top-route-17).
 - Giving the slice's requests and ``link_up`` 22% of the cycle instead of
   25% and 35% made their clock-to-pin arcs about 41 ps faster, but the
   slice then missed setup by 1.0 ps on ``grant_valid`` into a request
   register (slice-signoff-10), so the slice keeps its earlier shares.
-- Detailed routing of the top takes 2 h 41 min and about 34 GB (top-route-5;
-  top-route-15 peaked at 35.7 GB on 12 threads), so nothing that needs
-  much memory may run beside it. It converges more slowly than before:
-  top-route-15 had 22,137 violations after round 5, where top-route-8 had
-  13,140 after round 4, and 98% of them lie in the crossbar's bands of
-  10.8 um beside the slices' pins, densest in the west half (37% of
-  slice 0's band is cells). Taller or emptier bands have not been tried.
+- Detailed routing of the top peaks at about 36 GB on 12 threads
+  (top-route-17), so nothing that needs much memory may run beside it.
+  With the crossbar bands at an even pitch and 13.5 um deep, top-route-17
+  had 6,673 violations after round 5 (top-route-15, 10.8 um bands:
+  22,137) and 1,702 after round 10, 99.8% of them in the bands. The host
+  band is the worst: over x 143 to 193 um its cells cover 38 to 51%, and
+  more than half of that area is cells that the placer put there and the
+  band then took in (repair buffers, output port 6's registers). Keeping
+  those out of the bands has not been tried.
+- A one-off trial gave the slice 22 fF on ``link_up`` alone
+  (slice-trial-11): its repair kept the same driver and the arc at 23 fF
+  came out 9.8 ps slower, so it was not taken further.
 - A global route without the 30 ps setup margin stopped on GRT-0229 (an
   edge usage of 65534, an underflow in the router's incremental mode),
   so the margin's effect was not measured.
