@@ -122,6 +122,18 @@ if {$top_mode eq "flow"} {
   set_multicycle_path -hold 4 -from $mode_inputs
 }
 
+# Fanout for the flow's repair
+# The host port's entry write enables came out of placement as one buffer
+# per enable driving 62 loads. Routed, each net ran as a chain through its
+# loads, 3.0 kOhm from the driver to the far end, which cost 75 ps of wire
+# and a 227 ps slew at SS (top-route-17: setup -43.7 ps at sign-off, every
+# miss on host_in_valid into the entries). The flow's repair splits any net
+# of more than 32 loads into local buffered groups. Sign-off checks no
+# fanout.
+if {$top_mode eq "flow"} {
+  set_max_fanout 32 [current_design]
+}
+
 # hclk ports: AHB-Lite
 set bus_outside [at_mean_arrival hclk]
 set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]

@@ -788,6 +788,17 @@ lay in the bands, and in slice 0's band 80% of them lay in the 3 um
 columns where cells covered over half the area. With the even pitch and
 the deeper band, the share of 3 x 5 um windows in a band over half
 covered fell from 9 to 23% to 3 to 7% at placement (run top-route-17).
+Global placement counts a fixed cell's area at its target density, so it
+still filled each band with other cells up to that density, and the
+legalizer then took them into the band's region: in run top-route-17 the
+cells that were not a band's own (registers that feed it, repair buffers,
+output port registers) covered more of most bands than the band's own
+gates, 276 um2 against 189 um2 in slice 0's band. A placement blockage
+over each band during global placement, and regions that take no other
+cell afterwards, leave each band to its own gates, source inverters and
+select copies: in run top-route-18 the bands were 12 to 13% covered at
+placement against 18 to 32%, and the 3 x 5 um windows over half covered
+fell to 1.1 to 1.9%.
 Left to the placer, the seven multiplexers gather in the middle of the
 spine, where every input bus runs in and every output bus back out. The
 host's multiplexer feeds the host port's egress registers in the west
@@ -806,7 +817,7 @@ SS, 837 ps from the register to the slice pin). The select's last stage
 therefore has nine copies a bit, one for each 32-bit segment of the flit
 and one for valid, head and tail, so each copy drives 32 terms over about
 14 um. Synthesis keeps the copies apart, and the flow places each data
-copy among its loads in the band, where it joins the band's region. The
+copy among its loads in the band, where it is one of the band's own cells. The
 path into the copies, from the select's second stage beside the arbiter,
 has the whole cycle for the distance. This adds 392 flops to the top.
 
@@ -886,6 +897,15 @@ placement and again at global route. Global
 route estimates the wires with the extracted capacitance per um of each
 layer, 17 to 29% above the platform's values, so that its repair sees the
 loads that sign-off will see.
+
+The flow's repair splits every net of more than 32 loads into local groups,
+each behind a buffer of its own (the constraints' flow mode sets the fanout
+limit; sign-off has none). The host port's entry write enables had come out
+of placement with one buffer driving up to 62 loads. Routed, such a net ran
+as a chain through its loads, 3.0 kOhm from its driver to the far end, and
+its wire alone took 75 ps and left a 227 ps slew at SS on the worst setup
+paths of run top-route-17 (-43.7 ps at sign-off). With the limit, global
+route read -27.9 ps on the same class against -45.2 ps (run top-route-18).
 
 Global routing runs resistance-aware on the tenth of the nets with the
 least slack, which moves their long wires to the upper layers where

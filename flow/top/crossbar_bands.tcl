@@ -474,6 +474,28 @@ proc slice_reset_preplace {} {
   puts "Slice reset registers: $placed placed at their slices' rst_n pins"
 }
 
+# Band blockages for global placement
+# Global placement counts a fixed cell's area at the target density, so a
+# band whose own cells cover 12% of it still took other cells up to the
+# density: in top-route-17's placement, cells that are not the band's own
+# (registers that feed the band, repair buffers, output port registers)
+# covered more of each band than its own, up to 276 um2 against 189 um2 in
+# slice 0's band, and more than half of the host band's hot spot at x 143
+# to 193 um, where detailed routing's last markers lay. A hard placement
+# blockage over each band keeps global placement's other cells out; the
+# band's own cells are fixed by then. crossbar_regions takes the blockages
+# off before the first legalization, and the regions keep the other cells
+# out from then on.
+proc crossbar_blockages {} {
+  set block [ord::get_db_block]
+  set made 0
+  foreach band [crossbar_bands] {
+    odb::dbBlockage_create $block {*}[lindex $band 1]
+    incr made
+  }
+  puts "Crossbar bands: $made placement blockages for global placement"
+}
+
 proc crossbar_regions {} {
   set block [ord::get_db_block]
   set groups {}
@@ -484,6 +506,16 @@ proc crossbar_regions {} {
     $region setRegionType INCLUSIVE
     lappend groups [odb::dbGroup_create $region crossbar_$name]
   }
+  set boxes [lmap band [crossbar_bands] {lindex $band 1}]
+  set removed 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $boxes} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+    }
+  }
+  puts "Crossbar regions: $removed band blockages removed"
   set members 0
   foreach inst [$block getInsts] {
     set property [odb::dbIntProperty_find $inst crossbar_band]

@@ -1,9 +1,12 @@
 # Region members added after global placement
 # The legalizer keeps every cell that is not a member out of a region, so
 # port buffers and repair buffers that the resizer put inside the west
-# column or a crossbar band would have to leave it. They join the region's
-# group instead. Clock tree cells stay out of the crossbar bands, whose only
-# registers are the select copies placed there before.
+# column would have to leave it. They join the region's group instead.
+# A crossbar band takes no new members: it holds its multiplexer, its
+# source inverters and its select copies, and every other cell that a step
+# puts there is legalized out of it. Adopted, such cells covered more of
+# the bands than the bands' own cells in top-route-17 (see the band
+# blockages in crossbar_bands.tcl).
 set block [ord::get_db_block]
 if {[$block findRegion west_column] eq "NULL"} {
   utl::error FLW 960 "west_column region not found"
@@ -79,12 +82,11 @@ foreach region [$block getRegions] {
   set group [$block findGroup [$region getName]]
   if {$group eq "NULL"} continue
   set box [lindex [$region getBoundaries] 0]
-  set banded [string match crossbar_* [$region getName]]
+  if {[string match crossbar_* [$region getName]]} continue
   set adopted 0
   foreach inst [$block getInsts] {
     if {![string match CORE* [[$inst getMaster] getType]] || [$inst isFixed]
         || [$inst getGroup] ne "NULL"} continue
-    if {$banded && [string match clk* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
