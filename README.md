@@ -91,7 +91,7 @@ targets:
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | both Murphi models (outside CI) |
 | `make slice-place`, `make top-place` | each level through detailed placement |
-| `make top-eco` | setup repair by sizing on the routed top, with the touched nets routed again (not part of the chain to GDS; tried on the slice only since its last fix) |
+| `make top-eco` | the timing ECO on the routed top, which `make top-final` and `make signoff` run between detailed routing and the final views: extraction in a session of its own, setup repair by sizing and hold delay cells on the extracted wires, the touched nets routed again (flow/top/eco_extract.tcl, eco.tcl, eco_route.tcl; top-route-18) |
 | `make top-route-resume` | detailed routing taken up again on the routed top for `TOP_RESUME_ROUNDS` more passes, then filled (for a route ended at `DETAILED_ROUTE_END_ITERATION`; top-route-17) |
 | `make signoff` | both levels to GDS, a full sign-off run of each, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make handoff` | the hand-off views of both levels and their manifest, into build/handoff (doc/integration.rst); tried on top-route-5 and slice-signoff-6 |
