@@ -915,6 +915,18 @@ kept the six slice clock pins within 11 ps of each other where the
 default layer assignment spread them over 64 ps, and left the setup
 repair a start of -48.2 ps instead of -146.2 ps.
 
+After detailed routing the flow runs a timing ECO on the routed database,
+before the final views: the wires are extracted in a session of their own,
+since the extraction rewrites the wires that it measures and a database
+written after it carried millions of routing markers (runs top-route-3 and
+top-route-18); setup is then repaired by sizing and threshold swaps alone,
+each hold endpoint under 5 ps gets a delay cell, the changed cells are
+legalized, and only the nets of new, resized or moved cells are routed
+again. A threshold swap keeps a cell's size and pins, so its wires stay. In
+run top-route-18 the ECO took setup from -22.4 ps to +0.6 ps on its
+extraction, put in 37 delay cells, and its detailed route left no
+violation.
+
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 

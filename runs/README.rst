@@ -581,6 +581,50 @@ the cause and the fix.
      - 174 (drc not run), 27 shorts in lvs
      - 5,407.9 um2 cells, die 100,930 um2
      - top-route-17.rst
+   * - top-route-18
+     - top
+     - from synthesis (the constraints changed, the netlist did not) to global route on 8 threads, judged; detailed route on 12 threads to end round 20
+     - 4b60da3, slice of slice-signoff-9
+     - -27.9 at global route (-1.5 after the tree)
+     - -872 at global route
+     - +12.3 at global route
+     - 0 (1,799,258 um)
+     - 9 after round 20, none in a band
+     - -
+     - top-route-18.rst
+   * - top-eco-18
+     - top
+     - timing ECO on top-route-18's routed database (three sessions), detailed route of the ECO on 12 threads
+     - 92d8085 (make top-eco)
+     - -22.4 before, +0.6 after sizing (ECO's extraction, flow mode)
+     - -120 before
+     - -12.8 before; 37 delay cells
+     - 149 in its incremental route, left to the detailed route
+     - 0 after 26 passes
+     - -
+     - top-route-18.rst
+   * - top-signoff-18
+     - top
+     - top-final on the ECO's database, then the whole sign-off run, recorded
+     - 92d8085, signoff run -j 12 --record
+     - +0.6 (SS, every mode)
+     - 0
+     - -2.5 (FF, 17 endpoints, host_in_data into the host entries)
+     - -
+     - routing, lvs and drc pass; 14 / 7 / 3 pins over the slew limit
+     - 5,511.8 um2 cells, die 100,930 um2, IR 1.22% / 1.21%
+     - top-route-18.rst, runs/signoff.csv
+   * - top-flat-18
+     - both
+     - scripts/flat_timing.tcl in every mode and corner on top-signoff-18
+     - 92d8085
+     - -26.1 (slow, top to slice)
+     - -372
+     - -42.6 (slow), -26.9 (fast), host_in_data into the host entries
+     - -
+     - -
+     - -
+     - top-route-18.rst
    * - slice-trial-11
      - slice
      - build to abstract; sign-off stopped after its first checks; not adopted
@@ -652,5 +696,5 @@ The cell count that fixed the planned size is in cell-count.rst. The
 routed slice is in gwf_slice_layout.png. The placed top of top-place-7, with
 its crossbar bands in red, is in gwf_top_placement.png (drawn by
 flow/top/placement_image.py from the clock-tree database's DEF), and the
-routed top of top-route-17 (174 violations left) in gwf_top_layout.png
+routed top of top-route-18 (no violation left) in gwf_top_layout.png
 (flow/top/layout_image.py on its GDS).

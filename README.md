@@ -10,43 +10,45 @@ level (`gwf_top`) that holds the 7x7 crossbar, the arbiters, the credit
 counters, the AHB-Lite register port and the March C- BIST controller of
 all 42 SRAMs.
 
-![Routed top level of top-route-17, 174 routing violations left: M4 green, M6 blue, M7 orange](runs/gwf_top_layout.png)
+![Routed top level of top-route-18, no routing violation: M4 green, M6 blue, M7 orange](runs/gwf_top_layout.png)
 
 The port slice is signed off: its whole sign-off run reads SIGNOFF PASS
 (run slice-signoff-9, commit ef7e475). The top is not signed off. Its
-latest routed top, run top-route-17 (commits e8f94fa and fdfeceb, slice of
-slice-signoff-9), was detail-routed to 174 violations and taken through
-the sign-off command without drc and the RTL-level checks: setup -43.7 ps
-at SS (109 endpoints, TNS -1.59 ns, all of them host port entry registers
-from ``host_in_valid``), hold -16.9 ps at FF (220 endpoints in shift),
-48 pins over the slew limit at SS, VSS drop 1.77% against 1.75% and 27
-shorts (runs/top-route-17.rst). Top-route-5, on an earlier slice, is
-the last top that ran every check. The design is therefore not signed off.
-The table below gives each target against the latest measured figure, with
-the run and the commit that produced it; signoff/pending lists every open
-item with its figure.
+latest routed top, run top-route-18 (flow of commits 4b60da3 and 92d8085,
+slice of slice-signoff-9), was routed without violations, timing ECO
+included, and one whole sign-off run with every check reads SIGNOFF FAIL
+with 24 checks passed (runs/top-route-18.rst). Setup passes in every mode
+and corner (+0.6 ps at SS), and routing, lvs, drc and IR drop pass. What
+fails on the design is hold at FF by 2.5 ps (17 host port entry registers
+from ``host_in_data``) and 14 pins over the slew limit at SS; the other
+failed items were pending rows with no miss left under them, which are
+removed. Flat timing still fails: setup -26.1 ps top to slice at slow and
+hold -42.6 ps on the same host entry class. The design is therefore not
+signed off. The table below gives each target against the latest measured
+figure, with the run and the commit that produced it; signoff/pending
+lists every open item with its figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +14.5 ps, hold +1.0 ps in func, bist and shift; SIGNOFF PASS, 28 checks | slice-signoff-9, ef7e475 |
 | core clock, slice placed | within 48 ps before the tree | setup +23.8 ps at SS | slice-ci, 9f8546a |
-| core clock, top | as above | routed with 174 violations left, sign-off parasitics: setup -43.7 ps in func and bist at SS (109 of 11,556 endpoints, TNS -1.59 ns, all host port entry registers from host_in_valid), +41.9 ps at TT, +81.3 ps at FF; hold -13.4 ps at FF in func and bist (184 endpoints), -16.9 ps in shift (220), -6.2 ps at TT (20), -1.2 ps at SS (3); see signoff/pending. Global route read -45.2 ps (TNS -7.9 ns), hold +3.1 ps, no overflow. Top-route-5 (earlier slice, every check run): setup -122.5 ps, hold -32.9 ps | top-route-17: e8f94fa, route resumed with fdfeceb; top-route-5: RTL e2c6c2e, flow 85ef5ac |
+| core clock, top | as above | routed without violations, ECO included, sign-off parasitics: setup +0.6 ps at SS (every mode), +110.2 ps at TT, +165.1 ps at FF; hold -2.5 ps at FF in every mode (17 of 11,551 endpoints, host_in_data into the host port entry registers), +1.1 ps at TT, +6.8 ps at SS; see signoff/pending. Global route read -27.9 ps (TNS -0.87 ns), hold +12.3 ps, no overflow; top-route-17: setup -43.7 ps, hold -16.9 ps | top-route-18: 4b60da3, ECO 92d8085 |
 | sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille | bench `+test=workload`, CI run at 9f8546a |
 | latency at an idle input | at most 15 cycles | 12 cycles | bench `+test=latency`, 9f8546a |
 | congestion estimate used 6 cycles after arrival | every decision | all checks pass | bench `+test=congestion`, 9f8546a |
 | BIST of 42 SRAMs | under 4,000 cycles, one flag per SRAM | 2,568 cycles; a stuck bit flags its SRAM alone (route table, history, buffer) | bench `+test=bist` runs, 9f8546a |
 | slice utilization from the scan-inserted netlist | 56% | 56.4% | scripts/check_floorplan.tcl in CI, 9f8546a |
-| outline and channels | 2:1, channels at most 12 um, die at most 101,950 um2 | 449.28 x 224.64 um (100,926 um2) with an 81 um spine, widest channel 9.99 um | scripts/check_channels.tcl and the goals of the sign-off run, top-route-5 |
-| SLVT share | at most 25% | slice 0%, top 5.21%, assembled 1.32% | scripts/check_vt_share.py on the final netlists, top-route-5 |
-| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS (slice-signoff-9); top 1.29% on VDD, 1.77% on VSS, over the top's 1.75% (top-route-17; top-route-5: 1.50% and 1.59%); sum 2.23% and 2.22% (scripts/check_ir_sum.py on top-route-5 and slice-signoff-6, not run on top-route-17) | top-route-17, top-route-5, slice-signoff-6, slice-signoff-9 |
-| scan | 32 chains of at most 1,100 flops within 5% | 721 to 722 flops, 0.14% apart; shift simulation of 32 chains passes (786 cycles); the select copies add 392 top flops, about 12 a chain, not yet in a routed netlist | scripts/scan_table.py and scripts/scan_shift.sh on top-route-5 |
+| outline and channels | 2:1, channels at most 12 um, die at most 101,950 um2 | 449.28 x 224.64 um (100,926 um2) with an 81 um spine, widest channel 9.99 um | scripts/check_channels.tcl and the goals of the sign-off run, top-route-18 |
+| SLVT share | at most 25% | slice 0%, top 3.19%, assembled 0.83% | scripts/check_vt_share.py on the final netlists, top-route-18 |
+| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS (slice-signoff-9); top 1.22% on VDD, 1.21% on VSS (top-route-18; top-route-17: 1.29% and 1.77%); sum 1.95% and 1.84% (scripts/check_ir_sum.py on top-route-18 and slice-signoff-9) | top-route-18, slice-signoff-9 |
+| scan | 32 chains of at most 1,100 flops within 5% | 733 to 734 flops, 0.14% apart, the select copies included; shift simulation of 32 chains passes (798 cycles) | scripts/scan_table.py and scripts/scan_shift.sh on top-route-18 |
 | SRAM setup margin with BIST multiplexers | at least 48 ps | 121.3 ps, on the route table address (35.3 ps on slice-signoff-6) | scripts/check_sram_margin.tcl on the slice of slice-signoff-9, ef7e475 |
 | slice routing layers | M1 to M5 | met (routing check) | slice-signoff-9, ef7e475 |
 | slice DRC and LVS | no error class beyond a stock block's | pass | slice-signoff-9, ef7e475 |
-| top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | top-route-17: routing fails with 174 violations (140 in the host's crossbar band) and lvs with 27 shorts, drc not run; routing, lvs and drc passed on top-route-5 (0 routing violations after 28 rounds; the deck on 207 of 1,035 windows, 140,654 markers in 20 rules that stock blocks break too) | top-route-17, top-route-5 |
+| top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | pass: no routing violation after the ECO's route, lvs without short or open, the deck on 207 of 1,035 windows with 116,152 markers in 19 rules that stock blocks break too | top-route-18 |
 | coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control; top 100% lines and branches (1,092 and 423), 29 of 30, 20 of 20 control | slice-signoff-9; top: `make bench-top coverage-top mutants-top` on 1cf5423 |
 | control outputs known after reset | none unknown | pass | scripts/xcheck.sh in CI, efefb92 (it failed to compile the crossbar at d23c9fc) |
-| flat timing across both levels | every mode closes | fails: func and bist setup -155.6 ps (slow), hold -39.9 ps (fast) and -37.8 ps (slow), inside the top; shift hold the same | scripts/flat_timing.tcl, top-route-5 |
+| flat timing across both levels | every mode closes | fails: func and bist setup -26.1 ps at slow, top to slice only (output port 4's select into slice 4, the slices' grant copy into slice 1); hold -42.6 ps (slow) and -26.9 ps (fast) in every mode on host_in_data into the host port entry registers only, where the flat run clocks the input budgets' reference earlier than sign-off; every other class passes | scripts/flat_timing.tcl, top-route-18 |
 
 ## Documents
 
@@ -104,55 +106,49 @@ content of their inputs changes. build/ is not part of the repository.
 Every failing sign-off item stands in signoff/pending with its figure.
 Beyond those:
 
-- No top on a signed-off slice has been routed without violations.
-  top-route-17's detailed route was ended at round 10 (1,702 violations)
-  and taken up again for 15 passes with `make top-route-resume`, which left
-  174, 140 of them in the host's crossbar band; the count was still falling
-  by a fifth a pass. top-route-8 was stopped after 20 rounds (5 h 18 min)
-  with 229 violations (runs/top-route-9.rst).
-- The top's setup misses at sign-off (top-route-17, -43.7 ps) are all
-  host port entry registers from ``host_in_valid``, whose write enable
-  reaches the 256 registers of each entry down the whole west column
-  through one BUFx24 that drives 62 loads. The repair at global route had
-  that class at -5.1 ps; its changed nets, judged on placement estimates,
-  cost about 40 ps once routed. One more full repair pass after the
-  routes made 716 new hold misses and -60.2 ps, so it is not in the flow;
-  a pass that only sizes cells has not been run. The slices' ``link_up``
-  paths, -14.5 ps at top-route-15's global route, no longer fail. The
-  slices' requests run about 200 um to the arbiters and through about 15
-  gates of arbitration; a box that kept the arbiters' registers in the
-  middle of the spine made global routing overflow (top-route-10), so it
-  is off.
-- Hold at FF misses by up to 16.9 ps (220 endpoints in shift: slice 5's
-  ``ctrl_estimate`` into the update broadcast, AHB request words into the
-  configuration registers), 48 pins are over the slew limit at SS, and the
-  top's VSS drop reads 1.77% against 1.75%, at a clock leaf buffer just
-  south of slice 0's band (top-route-17).
+- The top of top-route-18 misses hold at FF by 2.5 ps on 17 host port
+  entry registers from ``host_in_data``, whose paths have no delay cell:
+  the ECO put delay cells on the 37 endpoints that its own extraction
+  read under 5 ps, and none on these. 14 pins stay over the slew limit at
+  SS (worst 366.3 ps); the ECO repairs no slew.
+- Flat timing fails at slow by 26.1 ps top to slice, on output port 4's
+  select into slice 4 and on the slices' grant copy into slice 1, which
+  the slice's timing view passes; and on ``host_in_data`` hold into the
+  host entries, where the flat run clocks the input budgets' reference
+  49.5 ps earlier than sign-off at slow. Which reference is right for the
+  host port is not settled.
+- The crossbar bands now hold only their own cells (a placement blockage
+  over each band in global placement, and regions that take no other
+  cell): at placement they are 12 to 13% covered against 18 to 32% in
+  top-route-17, and detailed routing went to 9 violations in 21 rounds
+  (1 h 9 min) where top-route-17 needed 25 rounds and a resumed route to
+  reach 174. The last markers and the global route's last overflow sat
+  at x 219 to 230 um in the middle of the spine, where the layout picture
+  shows the densest M7; that spot was not read further.
+- The flow's repair splits nets of more than 32 loads (the constraints'
+  flow mode only). The host entries' write enable, one BUFx24 driving 62
+  loads in top-route-17 (-43.7 ps at sign-off), no longer fails.
 - Giving the slice's requests and ``link_up`` 22% of the cycle instead of
   25% and 35% made their clock-to-pin arcs about 41 ps faster, but the
   slice then missed setup by 1.0 ps on ``grant_valid`` into a request
   register (slice-signoff-10), so the slice keeps its earlier shares.
 - Detailed routing of the top peaks at about 36 GB on 12 threads
-  (top-route-17), so nothing that needs much memory may run beside it.
-  With the crossbar bands at an even pitch and 13.5 um deep, top-route-17
-  had 6,673 violations after round 5 (top-route-15, 10.8 um bands:
-  22,137) and 1,702 after round 10, 99.8% of them in the bands. The host
-  band is the worst: over x 143 to 193 um its cells cover 38 to 51%, and
-  more than half of that area is cells that the placer put there and the
-  band then took in (repair buffers, output port 6's registers). Keeping
-  those out of the bands has not been tried.
+  (top-route-17, top-route-18), so nothing that needs much memory may run
+  beside it.
 - A one-off trial gave the slice 22 fF on ``link_up`` alone
   (slice-trial-11): its repair kept the same driver and the arc at 23 fF
   came out 9.8 ps slower, so it was not taken further.
 - A global route without the 30 ps setup margin stopped on GRT-0229 (an
   edge usage of 65534, an underflow in the router's incremental mode),
   so the margin's effect was not measured.
-- The setup ECO (flow/top/eco.tcl, `make top-eco`) ran on top-route-3's
-  routed database. Sizing on the extracted wires took the worst slack
-  from -174.1 ps to -46.8 ps, but its incremental global route took 47
-  minutes on one thread and its detailed route passed 21.8 GB in its first
-  pass, so it costs about a full route and is not in the chain to GDS. No
-  figure here rests on it.
+- The timing ECO (`make top-eco`) runs in the chain since top-route-18:
+  on that run it took setup from -22.4 ps to +0.6 ps by sizing on the
+  extracted wires, put in 37 hold delay cells, and its detailed route took
+  the 9 markers of the full route to none in 55 minutes (35.7 GB). Its
+  million markers of top-route-3 came from an extraction in the same
+  session, which rewrites the wires it measures (the OpenROAD issue
+  "extract_parasitics corrupts the routing it measures"), so the
+  extraction now runs in a session of its own.
 - Synthesis re-encodes the AHB slave's and the BIST controller's state
   machines; sign-off lists those registers as retimed.
 - The die grew to 449.28 x 224.64 um to keep 2:1 with the 81 um spine, so
