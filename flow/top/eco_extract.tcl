@@ -2,7 +2,7 @@
 # Run through ORFS (make ... run RUN_SCRIPT=...) on 5_route.odb in the
 # results folder; writes 5_4_eco_before.spef and leaves the database as it
 # was. The extraction orders each net's wires again, and that rewrite does
-# not keep their geometry (OpenROAD issue 11471, "extract_parasitics
+# not keep their geometry (the OpenROAD issue "extract_parasitics
 # corrupts the routing it measures"): on top-route-18 the ECO's detailed
 # route, run on a database written after an extraction in the same
 # session, went from no violations at 10% of its first pass to 2,948,242
