@@ -9,7 +9,7 @@ and registers are in the interface document, and the rules behind them in
 the specification.
 
 The block is not signed off yet. The views and figures here come from run
-top-route-5 for the top and run slice-signoff-6 for the slice. The next
+top-route-18 for the top and run slice-signoff-9 for the slice. The next
 clean ``make signoff`` renews every view, because its last step is ``make
 handoff``.
 
@@ -79,8 +79,9 @@ only the flow uses (the top's mode ``flow``, and the slice's extra SRAM
 setup uncertainty) are not in these files. The slice has no mode pins, so
 its func and bist files are the same. Times are in ps and loads in fF,
 and each file says so in its first line. Read back on the top's final
-layout with its SS parasitics, the top's func file gives a worst setup
-slack of -122.5 ps, the figure of the top's sign-off run.
+layout with its SS parasitics (run top-route-18), the top's func file
+gives a worst setup slack of +0.57 ps, the figure of the top's sign-off
+run.
 
 ``manifest.csv`` has one row a file, with its sha256 and size, the input
 files it was made from, the stage key of the build that made them and the

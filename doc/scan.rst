@@ -108,10 +108,11 @@ list with two flops swapped, a slice flop whose scan input was moved to
 its data input, a lockup latch moved onto ``clk`` and a flop whose scan
 enable was moved to a data net.
 
-The table comes from top-route-5. The RTL since that run has nine copies
-of each output port's 7-bit crossbar select register instead of one, which
-adds 392 top flops, so the chains grow by about 12 flops and the table is
-renewed from the next layout run with
+The table comes from top-route-18, whose RTL holds the nine copies of
+each output port's crossbar select register (the top's scan flops went from
+3,120 in top-route-5 to 3,518, and the chains from 721 and 722 flops to
+733 and 734).
+It is renewed after every layout run with
 
 ::
 

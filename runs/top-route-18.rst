@@ -278,7 +278,12 @@ check_ir_sum.py passes (1.951% on VDD, 1.841% on VSS, against 2.5%),
 check_sram_margin.tcl passes (121.3 ps), scan_shift.sh passes (32 chains
 of 733 to 734 flops, 798 shift cycles). xcheck.sh and check_floorplan.tcl
 were not run here: they read the RTL and the slice, which are those of
-CI. The hand-off views were not built.
+CI. ``make handoff`` then built the 23 hand-off views of both levels and
+their manifest (build/handoff) from this top and the slice of
+slice-signoff-9. Read back on the final layout with the SS parasitics
+(probe), the top's hand-off func SDC gives a worst setup slack of
++0.57 ps, the sign-off figure. doc/scan_chains.rst was generated again
+from this top (scripts/scan_table.py, 733 to 734 flops, one lockup latch).
 
 Flat timing
 -----------

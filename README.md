@@ -96,7 +96,7 @@ targets:
 | `make top-eco` | the timing ECO on the routed top, which `make top-final` and `make signoff` run between detailed routing and the final views: extraction in a session of its own, setup repair by sizing and hold delay cells on the extracted wires, the touched nets routed again (flow/top/eco_extract.tcl, eco.tcl, eco_route.tcl; top-route-18) |
 | `make top-route-resume` | detailed routing taken up again on the routed top for `TOP_RESUME_ROUNDS` more passes, then filled (for a route ended at `DETAILED_ROUTE_END_ITERATION`; top-route-17) |
 | `make signoff` | both levels to GDS, a full sign-off run of each, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
-| `make handoff` | the hand-off views of both levels and their manifest, into build/handoff (doc/integration.rst); tried on top-route-5 and slice-signoff-6 |
+| `make handoff` | the hand-off views of both levels and their manifest, into build/handoff (doc/integration.rst); last run on top-route-18 and slice-signoff-9 |
 
 Stages keep their databases under build/ and run again only when the
 content of their inputs changes. build/ is not part of the repository.
@@ -183,9 +183,10 @@ Beyond those:
   placement, so it gave no verdict, and release 1.0 is not cut. The slice of
   slice-signoff-8 was built from an empty folder; the top runs since were
   started stage by stage.
-- `make handoff` was tried on top-route-5 and slice-signoff-6 only, and
-  the hand-off SDC of the slice comes from the present constraints, which
-  differ from those that slice-signoff-6 read.
+- `make handoff` ran on top-route-18 and the slice of slice-signoff-9:
+  23 views and their manifest in build/handoff. Its manifest marks the
+  commit dirty, because document edits were not yet committed when it
+  ran; none of its inputs had changed.
 
 ## RTL freeze
 
