@@ -35,28 +35,24 @@ signoff:
 	@( $(call signoff_shell,slice-signoff,$(call signoff_verdict,slice-signoff)) ) & \
 	( $(call signoff_shell,top-final,$(MAKE) --no-print-directory top-final) ) & \
 	wait
-	$(call signoff_step,top-signoff,$(call signoff_verdict,top-signoff))
-
-# Flat timing, one session a mode and corner
-	$(call signoff_step,flat-func-slow,$(call flat_timing,func,slow))
-	$(call signoff_step,flat-func-fast,$(call flat_timing,func,fast))
-	$(call signoff_step,flat-bist-slow,$(call flat_timing,bist,slow))
-	$(call signoff_step,flat-bist-fast,$(call flat_timing,bist,fast))
-	$(call signoff_step,flat-shift-slow,$(call flat_timing,shift,slow))
-	$(call signoff_step,flat-shift-fast,$(call flat_timing,shift,fast))
-
-# Targets that the command does not measure
-	$(call signoff_step,sram-margin,$(SIGNOFF_STA) scripts/check_sram_margin.tcl)
-	$(call signoff_step,vt-share,python3 scripts/check_vt_share.py)
-	$(call signoff_step,ir-sum,python3 scripts/check_ir_sum.py)
-	$(call signoff_step,channels,CHANNELS_DB=build/gwf_top/final.odb $(SIGNOFF_OPENROAD) scripts/check_channels.tcl)
-	$(call signoff_step,slice-floorplan,SLICE_FLOORPLAN_DB=build/gwf_slice/floorplan.odb \
-	  SLICE_PLACED_DB=build/gwf_slice/placed.odb $(SIGNOFF_OPENROAD) scripts/check_floorplan.tcl)
-	$(call signoff_step,scan-shift,scripts/scan_shift.sh)
-	$(call signoff_step,xcheck,scripts/xcheck.sh)
-
-# Hand-off views, from the best databases even when a check above failed
-	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
+# The top's sign-off run goes side by side with the checks that read only
+# the built layouts and netlists. Flat timing, the IR sum and the hand-off
+# views read the run's parasitics or report, so they follow it: flat timing
+# one session a mode and corner, the slow and the fast corner side by side.
+	@( $(call signoff_shell,top-signoff,$(call signoff_verdict,top-signoff)) ) & \
+	( $(call signoff_shell,sram-margin,$(SIGNOFF_STA) scripts/check_sram_margin.tcl); \
+	  $(call signoff_shell,vt-share,python3 scripts/check_vt_share.py); \
+	  $(call signoff_shell,channels,CHANNELS_DB=build/gwf_top/final.odb $(SIGNOFF_OPENROAD) scripts/check_channels.tcl); \
+	  $(call signoff_shell,slice-floorplan,SLICE_FLOORPLAN_DB=build/gwf_slice/floorplan.odb \
+	    SLICE_PLACED_DB=build/gwf_slice/placed.odb $(SIGNOFF_OPENROAD) scripts/check_floorplan.tcl); \
+	  $(call signoff_shell,scan-shift,scripts/scan_shift.sh); \
+	  $(call signoff_shell,xcheck,scripts/xcheck.sh) ) & \
+	wait
+	@( $(foreach mode,func bist shift,$(call signoff_shell,flat-$(mode)-slow,$(call flat_timing,$(mode),slow));) ) & \
+	( $(foreach mode,func bist shift,$(call signoff_shell,flat-$(mode)-fast,$(call flat_timing,$(mode),fast));) ) & \
+	( $(call signoff_shell,ir-sum,python3 scripts/check_ir_sum.py); \
+	  $(call signoff_shell,handoff,$(MAKE) --no-print-directory handoff) ) & \
+	wait
 
 	@if [ -s $(SIGNOFF_RECORD)/failed ]; then \
 	  echo "make signoff FAIL: $$(tr '\n' ' ' < $(SIGNOFF_RECORD)/failed)"; exit 1; \

@@ -6,7 +6,21 @@
 # are legalized, and only the nets of new, resized or moved cells are
 # routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# The constraints are read from the project's SDC, not from 5_route.sdc.
+# The flow's written SDC keeps the input budgets' reference register that
+# at_mean_arrival chose after the tree, and on the routed top that register
+# no longer sits at the mean: on top-route-18, host_in_data's reference was
+# clocked later than the routed mean, so this ECO read 37 hold endpoints
+# under 5 ps where the same layout, timed against the mean again, had 144.
+# Read here, the reference is chosen on the routed layout, as in sign-off.
+set sdc_wrapper $::env(RESULTS_DIR)/5_4_eco_input.sdc
+set stream [open $sdc_wrapper w]
+puts $stream "# Written by flow/top/eco.tcl: the project's constraints on the routed top"
+puts $stream "set ::clock_tree_built 1"
+puts $stream "source $::env(TOP_SDC)"
+close $stream
+load_design 5_route.odb [file tail $sdc_wrapper]
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Parasitics of the routed wires, extracted in a session of their own
@@ -18,10 +32,14 @@ if {![file exists $spef]} {
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-puts "ECO: timing before the repair"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
+proc eco_report {stage} {
+  puts "ECO: timing $stage"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+eco_report "before the repair"
 
 # Cells before the repair
 # A pin swap keeps a cell's master and place but moves its nets between
@@ -53,22 +71,96 @@ source $::env(TOP_FLOW_DIR)/pre_global_route.tcl
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap,vt_swap" \
   -max_iterations $::env(TOP_ECO_ROUNDS)
-# Hold: one delay cell for each endpoint under 5 ps at either corner, on
-# the extracted wires. The mend's own rounds estimate the parasitics again
-# from placement between rounds, which would drop the extracted wires, so
-# the ECO takes one round of it.
+
+# Slew: drivers sized up, on the extracted wires, until every pin is under
+# the Liberty limit less 20 ps. Sign-off read 14 pins over the 320 ps
+# limit at SS on top-route-18 (worst 366.3 ps), which the setup repair left.
+source $::env(TOP_FLOW_DIR)/eco_slew.tcl
+eco_slew_upsize 20 4
+
+# Hold: one delay cell for each endpoint under 10 ps at either corner,
+# on the extracted wires, after the sizing above. The mend's own rounds
+# estimate the parasitics again from placement between rounds, which would
+# drop the extracted wires, so the ECO takes one round of it. The cell goes
+# on the pin nearest the path's start whose setup slack covers it, so that
+# one cell serves every endpoint behind that pin: each host_in_data bit
+# feeds the same bit of four entry registers through one input buffer.
 source $::env(TOP_FLOW_DIR)/hold_mend.tcl
 unset_dont_use [hold_mend_delay_cells]
-set misses [hold_mend_misses 5]
-set delay_cells [hold_mend_insert $misses 0 _eco 5]
+
+# Input ports first: each port whose hold slack is under 35 ps gets a delay
+# cell between it and all its loads, sized by the miss, in up to two
+# rounds. The ports' minimum input delay of 0 counts from the mean clock
+# arrival of the layout's registers. Sign-off takes the mean over the top's
+# own registers; timed flat with the slices' registers counted too, the mean
+# came 49.5 ps earlier at slow and 24.4 ps earlier at fast (top-route-18),
+# and host_in_data into the host port's entries missed hold there by
+# 42.6 ps and 26.9 ps. The 35 ps at either corner here covers the fast
+# offset with 10 ps to spare; a delay cell is about 1.8 times slower at SS,
+# which covers the slow one. A cell goes only where the setup slack covers
+# twice the miss and 30 ps more; a port whose setup is too short for that
+# (host_in_valid, with its write enables) is left, and named. Cells put
+# deeper in, on the loads whose own setup allowed them, read 12.9 ps less
+# setup in this ECO's own timing on a trial on top-route-18, so the ECO
+# puts none there.
+proc eco_hold_cell {pins miss name} {
+  set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  set cell [lindex $delay_cells [expr {min(3, int(($miss + 5) / 12))}]]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pins \
+    -buffer_name $name -net_name ${name}_net
+}
+
+proc eco_port_hold {margin round} {
+  set count 0
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in {clk hclk}} continue
+    set slack [get_property $port slack_min]
+    if {![string is double -strict $slack] || $slack >= $margin} continue
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    if {$net eq "NULL"} continue
+    set miss [expr {$margin - $slack}]
+    set setup [get_property $port slack_max]
+    if {![string is double -strict $setup] || $setup < 2 * $miss + 30} {
+      puts [format "ECO port hold: %s at %.1f ps, setup %s ps, left" $name $slack $setup]
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {![llength $loads]} continue
+    eco_hold_cell $loads $miss eco_port_hold_${round}_$count
+    incr count
+  }
+  puts "ECO port hold round $round: $count delay cells for the ports under $margin ps"
+  return $count
+}
+foreach round {0 1} {
+  if {![eco_port_hold 35 $round]} break
+}
+
+set hold_margin 10
+set misses {}
+foreach {pin slack pins} [hold_mend_misses $hold_margin] {
+  lappend misses $pin $slack [lreverse $pins]
+}
+set delay_cells [hold_mend_insert $misses 0 _eco $hold_margin]
 set_dont_use [hold_mend_delay_cells]
-puts "ECO: [expr {[llength $misses] / 3}] hold endpoints under 5 ps, $delay_cells delay cells"
+puts "ECO: [expr {[llength $misses] / 3}] hold endpoints under $hold_margin ps, $delay_cells delay cells"
+
+# Setup once more, by sizing alone, for what the cells above took
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap,vt_swap" \
+  -max_iterations $::env(TOP_ECO_ROUNDS)
 source $::env(TOP_FLOW_DIR)/region_adopt.tcl
 if {[catch {detailed_placement}]} {
   utl::warn FLW 976 "legalizing again with a reach of 2000 sites and 600 rows"
   detailed_placement -max_displacement {2000 600}
 }
 check_placement -verbose
+eco_report "after the repair"
 
 # Nets routed again
 set touched {}

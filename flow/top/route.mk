@@ -27,3 +27,10 @@ export TOP_GRT_SETUP_MARGIN ?= 30
 export ENABLE_RESISTANCE_AWARE = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -critical_nets_percentage 10
+
+# Detailed routing ends after round 20 (0 to 20). On top-route-18 it went
+# from 35,576 violations to 9 in those 21 rounds (1 h 9 min on 12 threads),
+# the 9 in one spot in the middle of the spine; the timing ECO's detailed
+# route then took them to 0 with its own changes. Rounds past 20 (the
+# router's default is 64) were not tried on this top.
+export DETAILED_ROUTE_END_ITERATION ?= 20
