@@ -155,21 +155,57 @@ puts "ECO: [expr {[llength $misses] / 3}] hold endpoints under $hold_margin ps, 
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap,vt_swap" \
   -max_iterations $::env(TOP_ECO_ROUNDS)
 source $::env(TOP_FLOW_DIR)/region_adopt.tcl
+# Only new and resized cells move in the legalization: every other placed
+# cell is locked for it. In release-1.0 the legalization moved input365 one
+# row up to make room for the port delay cells beside it, and its output
+# net, routed again, ran 143 um beside the clock trunk to the slices (see
+# the nets routed again below).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [lindex [cell_state $inst] 0]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 if {[catch {detailed_placement}]} {
   utl::warn FLW 976 "legalizing again with a reach of 2000 sites and 600 rows"
   detailed_placement -max_displacement {2000 600}
 }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: [llength $locked] cells held in place during the legalization"
 check_placement -verbose
 eco_report "after the repair"
 
 # Nets routed again
+# A new, resized or moved cell has all its nets routed again. A cell that
+# kept its master and place but has another net on a pin (an input buffer
+# behind a port's new delay cell, a pin swap) has only that pin's net
+# routed again. In release-1.0 the output net of input365, which the
+# legalization had moved one row, was routed anew beside the clock trunk
+# to the slices and put 10 fF more on it: slice 0's clock came 23.6 ps
+# later, and setup missed by 20.9 ps at SS from slice 0 into the output
+# ports' credit counters.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+  set now [cell_state $inst]
+  if {[dict exists $before $name]} {
+    set old [dict get $before $name]
+    if {$old eq $now} continue
+    set in_place [expr {[lrange $old 0 3] eq [lrange $now 0 3]}]
+  } else {
+    set old {}
+    set in_place 0
+  }
+  set field 4
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set same_pin_net [expr {$in_place && [lindex $old $field] eq [lindex $now $field]}]
+    incr field
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $same_pin_net} continue
     dict set touched [$net getName] $net
   }
 }
