@@ -34,7 +34,7 @@ Findings on the plan
      - ``scan_en`` was held at one value in every mode, which sign-off fails for an inserted enable. With the test enable held at 1, no edge passes the clock gates in the timer, so gated registers went untimed in shift.
      - serious
      - ``scan_en`` is free in the shift mode, so shift and capture are both timed and repaired.
-     - ``signoff run --early`` on both levels in CI, shift mode included (run ci-parallel-1). At sign-off slice-signoff-9 meets setup and hold in shift, and top-route-18 meets setup in shift and misses hold at FF by 2.5 ps, as in the other modes (signoff/pending)
+     - ``signoff run --early`` on both levels in CI, shift mode included (run ci-parallel-1). At sign-off the slice meets setup and hold in shift (slice-signoff-9, release-1.0), and the top of release-1.0 meets setup (+862.2 ps) and hold (+3.0 ps at FF) in shift
    * - R4
      - The credit loop is 16 cycles. Five VCs leave 12 flits per VC (0.75 flit per cycle) and six leave 10 (0.63), and a single VC is the normal case because the route fixes the output VC.
      - serious
@@ -79,7 +79,7 @@ Findings on the plan
      - With one feed point per bump on a 50 um pitch, the top's drop read 2.7% at 1.6 W/mm2, and the slices' SRAM power alone nearly spends the top's 1.75%.
      - serious
      - Sign-off feeds each 16 um pad at several points, and the split of 0.75% and 1.75% is confirmed from the power estimate after placement.
-     - top-route-18: top ``ir`` check 1.22% on VDD and 1.21% on VSS against 1.75%, and scripts/check_ir_sum.py 1.95% against 2.5% with the slice's 0.73% (slice-signoff-9)
+     - release-1.0: top ``ir`` check 1.22% on VDD and 1.21% on VSS against 1.75%, and scripts/check_ir_sum.py 1.95% against 2.5% with the slice's 0.73%
    * - R13
      - Heads on different VCs can arrive on consecutive cycles while decisions start at most every two cycles.
      - minor
@@ -119,7 +119,7 @@ Findings on the plan
      - About 1,830 crossbar wires cross every vertical cut of the spine, which is about all of its M4 and M6 tracks at 50 um.
      - minor
      - M6 over the slice rows is kept for crossbar signals, supply joins use M7 straps with short M6 stubs, and the spine's height comes from the global route.
-     - The top's global route overflowed by 6,427 with the 50 um spine (top-place-2) and not at all with the 81 um spine from top-place-6 on. top-route-18 routed with no overflow and, after its ECO, no routing violations
+     - The top's global route overflowed by 6,427 with the 50 um spine (top-place-2) and not at all with the 81 um spine from top-place-6 on. top-route-18 and release-1.0 routed with no overflow and, after their ECO, no routing violations
 
 Further cases
 -------------

@@ -8,10 +8,11 @@ link partners, the host engine and an AHB-Lite master. Ports, flit formats
 and registers are in the interface document, and the rules behind them in
 the specification.
 
-The block is not signed off yet. The views and figures here come from run
-top-route-18 for the top and run slice-signoff-9 for the slice. The next
-clean ``make signoff`` renews every view, because its last step is ``make
-handoff``.
+The block is not signed off: release 1.0 misses setup at SS by 20.9 ps at
+the top (README, Release 1.0). Its views were built by the last step of
+the clean ``make signoff`` of run release-1.0 (commit e906b84); the
+figures below name their run. A later ``make signoff`` renews every view,
+because its last step is ``make handoff``.
 
 Hand-off views
 --------------

@@ -916,16 +916,59 @@ default layer assignment spread them over 64 ps, and left the setup
 repair a start of -48.2 ps instead of -146.2 ps.
 
 After detailed routing the flow runs a timing ECO on the routed database,
-before the final views: the wires are extracted in a session of their own,
+before the final views. The wires are extracted in a session of their own,
 since the extraction rewrites the wires that it measures and a database
 written after it carried millions of routing markers (runs top-route-3 and
-top-route-18); setup is then repaired by sizing and threshold swaps alone,
-each hold endpoint under 5 ps gets a delay cell, the changed cells are
-legalized, and only the nets of new, resized or moved cells are routed
-again. A threshold swap keeps a cell's size and pins, so its wires stay. In
-run top-route-18 the ECO took setup from -22.4 ps to +0.6 ps on its
-extraction, put in 37 delay cells, and its detailed route left no
-violation.
+top-route-18). The repair session then reads the project's constraints
+again rather than the flow's written SDC: that file keeps the input
+budgets' reference register that at_mean_arrival chose after the tree,
+and on the routed top that register no longer sits at the mean, so the
+ECO of run top-route-18 read 37 hold endpoints under 5 ps where sign-off,
+timing against the routed mean, had 144 before the repair. The ECO then
+works in this order:
+
+- setup by sizing and threshold swaps alone, to no negative slack;
+- slew: every pin over 300 ps (the Liberty limit of 320 ps less 20 ps) has
+  its driver sized up to the next master of the same function and
+  threshold voltage, in up to four rounds; a pin driven by a slice or a
+  port, which sizing can't help, gets a BUFx4 halfway along the straight
+  line from its driver;
+- hold at the input ports: each port under 35 ps of hold at either corner
+  gets a delay cell between it and all its loads, sized by the miss, in up
+  to two rounds, wherever its setup slack covers twice the miss and 30 ps
+  more. The ports' minimum input delay of 0 counts from the mean clock
+  arrival of the registers. Sign-off takes that mean over the top's own
+  registers; flat timing, which sees the slices' registers too, found it
+  49.5 ps earlier at slow and 24.4 ps earlier at fast (run top-route-18).
+  The 35 ps cover the fast offset with about 10 ps to spare, and a delay
+  cell is about 1.8 times slower at SS than at FF, which covers the slow
+  one. A port whose setup is too short is left and named;
+- hold elsewhere: each endpoint under 10 ps gets a delay cell on the pin
+  nearest the start of its path whose setup slack covers it, so that one
+  cell serves every endpoint behind that pin;
+- setup once more by sizing, for what the cells took.
+
+The new and resized cells are legalized with every other cell locked in
+place, and only the nets of new, resized or moved cells are routed again,
+together with any net that changed on a pin of a cell that kept its master
+and place. A threshold swap keeps a cell's size and pins, so its wires
+stay. Both rules come from run release-1.0, whose ECO still legalized with
+every cell free and routed every net of a changed cell again: the
+legalization moved the input buffer input365 one row to make room for the
+port delay cells, its 143 um output net was routed anew beside the clock
+trunk to the slices and put 10 fF more on it, slice 0's clock pin came
+23.6 ps later, and setup missed at SS by 20.9 ps on 108 endpoints launched
+from the slices. With the lock, the same ECO on the same routed database
+legalized with a largest move of 7.3 um and has 907 nets to route again
+instead of 1,506 (run top-eco-20, not routed yet). On top-route-18's routed database (run
+top-eco-19) the ECO took setup from -22.4 ps to +0.6 ps and hold from
+-13.4 ps to +7.3 ps in its own timing before its route, with no pin over
+the slew limit: 35 drivers sized up (5 of them in three more rounds),
+3 split buffers, 439 delay cells at 333 input ports and 17 elsewhere, and
+1,506 nets routed again.
+``host_in_valid``, ``host_in_head``, ``host_in_tail`` and
+``host_in_data[18]`` kept under 35 ps, since their setup slack is shorter
+than their cells would take.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -1039,6 +1082,20 @@ of setup (global route of top-route-11). With the top's clock lead of
 30 ps at SS (about 20 ps at FF) the slices' registers come that much
 earlier against the top's, so the slice takes its link inputs as arriving
 up to 30 ps before its mean register clock.
+
+The slice's timing views give each input a scalar setup and hold check,
+written by write_timing_model with no transition on the inputs. The top
+drives some of the crossbar inputs slowly: on the worst flat setup path of
+top-route-18, an OR3x1 gives slice 4's ``xbar_in_data[95]`` a 216 ps slew,
+and the slice's input buffer behind the pin is about 26 ps slower at that
+slew than at 5 ps. A view written from the same layout with 150 ps on every
+input but clk moves that pin's setup from -100.8 ps to -77.3 ps and its hold
+from 131.6 ps to 108.1 ps (probe, run top-eco-19). Sign-off, which reads the
+view, passed the path at +10.1 ps where flat timing read -26.1 ps, and the
+input slew is most of the difference. The remedy, not built yet, is to
+write the views at the slew that the top delivers at the slice's pins, with
+that slew made a limit of the top's flow, and to close the top against
+them.
 
 The slice's outputs are loaded as the top loads them. The top's first
 repeater of a crossbar output bit sat behind 15.5 fF of wire in

@@ -625,6 +625,39 @@ the cause and the fix.
      - -
      - -
      - top-route-18.rst
+   * - top-eco-19
+     - top
+     - timing ECO of 991684f on top-route-18's routed database; its detailed route was killed by the out-of-memory killer in its fourth pass
+     - 991684f (make top-eco)
+     - -22.4 before, +0.6 after (ECO's extraction, project constraints in flow mode)
+     - -32 before, 0 after
+     - -13.4 before, +7.3 after; 456 delay cells
+     - 0 in its incremental route
+     - 2,893, 148, 60 after its first three passes
+     - -
+     - top-eco-19.rst
+   * - release-1.0
+     - both
+     - make signoff from a fresh clone, build/ empty, 4 h 36 min; the slice's --release run beside it
+     - e906b84 (flow of 991684f), TOP_CORES=12 SLICE_CORES=6 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+     - -20.9 at sign-off (SS, func and bist, 108 endpoints launched from the slices); +0.6 in the ECO's own timing
+     - -730
+     - +3.0 (FF, every mode)
+     - 0 at global route (1,799,258 um)
+     - 9 after round 20; 0 after the ECO's route
+     - 5,545.1 um2 cells, die 100,926 um2, IR 1.22% / 1.21%; slice SIGNOFF PASS; top SIGNOFF FAIL on setup alone
+     - release-1.0.rst, runs/signoff.csv
+   * - top-eco-20
+     - top
+     - timing ECO with the unchanged cells locked in its legalization, on release-1.0's routed database, to its incremental global route; not routed
+     - e6e08a7's ECO on the flow of 991684f (scratch results folder)
+     - -22.4 before, +0.6 after (ECO's own timing)
+     - 0 after
+     - +7.3 after
+     - 0 in its incremental route
+     - -
+     - -
+     - release-1.0.rst
    * - slice-trial-11
      - slice
      - build to abstract; sign-off stopped after its first checks; not adopted

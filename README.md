@@ -10,45 +10,82 @@ level (`gwf_top`) that holds the 7x7 crossbar, the arbiters, the credit
 counters, the AHB-Lite register port and the March C- BIST controller of
 all 42 SRAMs.
 
-![Routed top level of top-route-18, no routing violation: M4 green, M6 blue, M7 orange](runs/gwf_top_layout.png)
+![Routed top level of release-1.0, no routing violation: M4 green, M6 blue, M7 orange](runs/gwf_top_layout.png)
 
-The port slice is signed off: its whole sign-off run reads SIGNOFF PASS
-(run slice-signoff-9, commit ef7e475). The top is not signed off. Its
-latest routed top, run top-route-18 (flow of commits 4b60da3 and 92d8085,
-slice of slice-signoff-9), was routed without violations, timing ECO
-included, and one whole sign-off run with every check reads SIGNOFF FAIL
-with 24 checks passed (runs/top-route-18.rst). Setup passes in every mode
-and corner (+0.6 ps at SS), and routing, lvs, drc and IR drop pass. What
-fails on the design is hold at FF by 2.5 ps (17 host port entry registers
-from ``host_in_data``) and 14 pins over the slew limit at SS; the other
-failed items were pending rows with no miss left under them, which are
-removed. Flat timing still fails: setup -26.1 ps top to slice at slow and
-hold -42.6 ps on the same host entry class. The design is therefore not
-signed off. The table below gives each target against the latest measured
-figure, with the run and the commit that produced it; signoff/pending
-lists every open item with its figure.
+Release 1.0 is commit e906b84 (the flow of 991684f), built once from a
+clean checkout by `make signoff` (run release-1.0, runs/release-1.0.rst).
+The port slice is signed off: its sign-off reads SIGNOFF PASS, and so does
+its `--release` run. The top is not signed off. Its whole sign-off run
+reads SIGNOFF FAIL on one class: setup at SS misses by 20.9 ps on 108
+endpoints launched from the slices, because the timing ECO's legalization
+moved an input buffer whose net, routed again, now runs beside the clock
+trunk to the slices and makes their clock 23.6 ps later. Hold passes at
+every corner (+3.0 ps at FF), no pin is over the slew limit, and
+routing, lvs, drc and IR drop pass: 28 checks pass, slack alone fails.
+Flat timing fails in func and bist at slow by 18.7 ps, on the same class
+from the slices into the top and on the crossbar into slice 4 (-5.5 ps),
+and on hold by 9.5 ps from ``host_in_head``, which the ECO left for its
+setup. The ECO now locks every cell but the new and
+resized ones in its legalization (commit e6e08a7, run only to its
+incremental route, top-eco-20). The table below gives each target against
+the latest measured figure, with the run and the commit that produced it;
+signoff/pending lists every open item with its figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +14.5 ps, hold +1.0 ps in func, bist and shift; SIGNOFF PASS, 28 checks | slice-signoff-9, ef7e475 |
+| core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +14.5 ps, hold +1.0 ps in func, bist and shift; SIGNOFF PASS, 28 checks (the `--release` run: 29 with the record) | release-1.0, e906b84 (slice-signoff-9 gave the same figures) |
 | core clock, slice placed | within 48 ps before the tree | setup +23.8 ps at SS | slice-ci, 9f8546a |
-| core clock, top | as above | routed without violations, ECO included, sign-off parasitics: setup +0.6 ps at SS (every mode), +110.2 ps at TT, +165.1 ps at FF; hold -2.5 ps at FF in every mode (17 of 11,551 endpoints, host_in_data into the host port entry registers), +1.1 ps at TT, +6.8 ps at SS; see signoff/pending. Global route read -27.9 ps (TNS -0.87 ns), hold +12.3 ps, no overflow; top-route-17: setup -43.7 ps, hold -16.9 ps | top-route-18: 4b60da3, ECO 92d8085 |
+| core clock, top | as above | routed without violations, ECO included, sign-off parasitics: setup -20.9 ps at SS in func and bist (108 of 11,556 endpoints, 0.73 ns in all, launched from the slices; see signoff/pending), +111.4 ps at TT, +165.6 ps at FF, shift +862.2 ps at SS; hold +20.7 ps at SS, +12.3 ps at TT, +3.0 ps at FF in every mode. Global route read -27.9 ps (TNS -0.87 ns), hold +12.3 ps, no overflow. top-route-18 (ECO of 92d8085): setup +0.6 ps, hold -2.5 ps at FF | release-1.0: e906b84 (flow of 991684f) |
 | sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille | bench `+test=workload`, CI run at 9f8546a |
 | latency at an idle input | at most 15 cycles | 12 cycles | bench `+test=latency`, 9f8546a |
 | congestion estimate used 6 cycles after arrival | every decision | all checks pass | bench `+test=congestion`, 9f8546a |
 | BIST of 42 SRAMs | under 4,000 cycles, one flag per SRAM | 2,568 cycles; a stuck bit flags its SRAM alone (route table, history, buffer) | bench `+test=bist` runs, 9f8546a |
 | slice utilization from the scan-inserted netlist | 56% | 56.4% | scripts/check_floorplan.tcl in CI, 9f8546a |
-| outline and channels | 2:1, channels at most 12 um, die at most 101,950 um2 | 449.28 x 224.64 um (100,926 um2) with an 81 um spine, widest channel 9.99 um | scripts/check_channels.tcl and the goals of the sign-off run, top-route-18 |
-| SLVT share | at most 25% | slice 0%, top 3.19%, assembled 0.83% | scripts/check_vt_share.py on the final netlists, top-route-18 |
-| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS (slice-signoff-9); top 1.22% on VDD, 1.21% on VSS (top-route-18; top-route-17: 1.29% and 1.77%); sum 1.95% and 1.84% (scripts/check_ir_sum.py on top-route-18 and slice-signoff-9) | top-route-18, slice-signoff-9 |
-| scan | 32 chains of at most 1,100 flops within 5% | 733 to 734 flops, 0.14% apart, the select copies included; shift simulation of 32 chains passes (798 cycles) | scripts/scan_table.py and scripts/scan_shift.sh on top-route-18 |
-| SRAM setup margin with BIST multiplexers | at least 48 ps | 121.3 ps, on the route table address (35.3 ps on slice-signoff-6) | scripts/check_sram_margin.tcl on the slice of slice-signoff-9, ef7e475 |
+| outline and channels | 2:1, channels at most 12 um, die at most 101,950 um2 | 449.28 x 224.64 um (100,926 um2) with an 81 um spine, widest channel 9.99 um | scripts/check_channels.tcl and the goals of the sign-off run, release-1.0 |
+| SLVT share | at most 25% | slice 0%, top 3.16%, assembled 0.83% | scripts/check_vt_share.py on the final netlists, release-1.0 |
+| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.73% on VDD, 0.63% on VSS; top 1.22% on VDD, 1.21% on VSS; sum 1.95% and 1.84% (scripts/check_ir_sum.py) | release-1.0 (the same figures as top-route-18 and slice-signoff-9) |
+| scan | 32 chains of at most 1,100 flops within 5% | 733 to 734 flops, 0.14% apart, the select copies included (scripts/scan_table.py on top-route-18); shift simulation of 32 chains passes (798 cycles) | scripts/scan_shift.sh in release-1.0 |
+| SRAM setup margin with BIST multiplexers | at least 48 ps | 121.3 ps, on the route table address (35.3 ps on slice-signoff-6) | scripts/check_sram_margin.tcl in release-1.0, e906b84 |
 | slice routing layers | M1 to M5 | met (routing check) | slice-signoff-9, ef7e475 |
 | slice DRC and LVS | no error class beyond a stock block's | pass | slice-signoff-9, ef7e475 |
-| top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | pass: no routing violation after the ECO's route, lvs without short or open, the deck on 207 of 1,035 windows with 116,152 markers in 19 rules that stock blocks break too | top-route-18 |
+| top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | pass: no routing violation after the ECO's route, lvs without short or open, the deck on 207 of 1,035 windows with 116,219 markers in 19 rules that stock blocks break too | release-1.0 |
 | coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control; top 100% lines and branches (1,092 and 423), 29 of 30, 20 of 20 control | slice-signoff-9; top: `make bench-top coverage-top mutants-top` on 1cf5423 |
 | control outputs known after reset | none unknown | pass | scripts/xcheck.sh in CI, efefb92 (it failed to compile the crossbar at d23c9fc) |
-| flat timing across both levels | every mode closes | fails: func and bist setup -26.1 ps at slow, top to slice only (output port 4's select into slice 4, the slices' grant copy into slice 1); hold -42.6 ps (slow) and -26.9 ps (fast) in every mode on host_in_data into the host port entry registers only, where the flat run clocks the input budgets' reference earlier than sign-off; every other class passes | scripts/flat_timing.tcl, top-route-18 |
+| flat timing across both levels | every mode closes | fails in func and bist: setup -18.7 ps at slow from the slices into the top (the late slice clock of release-1.0) and -5.5 ps on the crossbar into slice 4; hold -9.5 ps (slow) and -6.2 ps (fast) from ``host_in_head`` into the host port entries; in shift only the same hold misses; every other class passes | scripts/flat_timing.tcl, release-1.0 |
+
+## Release 1.0
+
+Release 1.0 is commit e906b84: the flow of 991684f, whose only later
+change is signoff/pending. From a fresh clone with build/ linked to an
+empty folder, `make TOP_CORES=12 SLICE_CORES=6 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record signoff` ran once from start to end (run
+release-1.0, 4 h 36 min), with the slice's `--release` run beside its top
+stages (runs/release-1.0.rst). CI passed at e906b84 (8 of 8 parts, 756 s).
+
+- Signed off: `gwf_slice`, SIGNOFF PASS in its sign-off run and in its
+  `--release` run (setup +14.5 ps, hold +1.0 ps).
+- Not signed off: `gwf_top`, SIGNOFF FAIL with 28 checks passed; setup at
+  SS misses by 20.9 ps on 108 endpoints launched from the slices, from a
+  clock trunk slowed by one net that the timing ECO routed again beside
+  it. Hold, slew, routing, lvs, drc and IR drop pass. The top's
+  `--release` run was not made: it must follow the record, and it can
+  only fail while setup fails.
+- signoff/pending holds the top's setup (that cause, and the ECO fix
+  of e6e08a7, not yet run to sign-off) and flat timing
+  (setup -18.7 ps from the slices into the top and -5.5 ps into slice 4,
+  where the slice's views are written with no input slew; hold -9.5 ps
+  from ``host_in_head``, whose setup leaves no room for a delay cell).
+- `make handoff`, the last step of the run, built the hand-off views
+  under build/handoff (doc/integration.rst): for `gwf_slice` its abstract
+  LEF, Liberty at slow, typical and fast, GDS, netlist, SPEF at each
+  corner and SDC for func, bist and shift; for `gwf_top` the GDS with the
+  six slices merged in, its own LEF, Liberty at slow and fast, netlist,
+  SPEF at each corner and SDC for each mode; and a manifest with each
+  file's checksum, run and commit, which marks the figures that rest on
+  the typical-only SRAM models.
+  In release-1.0 it built 23 views and the manifest; the manifest marks
+  the commit dirty, because the run's own `--record` had rewritten
+  runs/signoff.csv by then.
 
 ## Documents
 
@@ -93,9 +130,9 @@ targets:
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | both Murphi models (outside CI) |
 | `make slice-place`, `make top-place` | each level through detailed placement |
-| `make top-eco` | the timing ECO on the routed top, which `make top-final` and `make signoff` run between detailed routing and the final views: extraction in a session of its own, setup repair by sizing and hold delay cells on the extracted wires, the touched nets routed again (flow/top/eco_extract.tcl, eco.tcl, eco_route.tcl; top-route-18) |
+| `make top-eco` | the timing ECO on the routed top, which `make top-final` and `make signoff` run between detailed routing and the final views: extraction in a session of its own, then on the extracted wires, with the project's constraints read again, setup repair by sizing, slew repair by sizing and split buffers, hold delay cells at the input ports (35 ps) and elsewhere (10 ps), and setup by sizing again; the touched nets are routed again (flow/top/eco_extract.tcl, eco.tcl, eco_slew.tcl, eco_route.tcl; top-eco-19, release-1.0) |
 | `make top-route-resume` | detailed routing taken up again on the routed top for `TOP_RESUME_ROUNDS` more passes, then filled (for a route ended at `DETAILED_ROUTE_END_ITERATION`; top-route-17) |
-| `make signoff` | both levels to GDS, a full sign-off run of each, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | both levels to GDS, a full sign-off run of each, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv); the slice's sign-off runs beside the top's build, the top's sign-off beside the checks that read only the layouts, and flat timing at slow beside fast |
 | `make handoff` | the hand-off views of both levels and their manifest, into build/handoff (doc/integration.rst); last run on top-route-18 and slice-signoff-9 |
 
 Stages keep their databases under build/ and run again only when the
@@ -106,17 +143,33 @@ content of their inputs changes. build/ is not part of the repository.
 Every failing sign-off item stands in signoff/pending with its figure.
 Beyond those:
 
-- The top of top-route-18 misses hold at FF by 2.5 ps on 17 host port
-  entry registers from ``host_in_data``, whose paths have no delay cell:
-  the ECO put delay cells on the 37 endpoints that its own extraction
-  read under 5 ps, and none on these. 14 pins stay over the slew limit at
-  SS (worst 366.3 ps); the ECO repairs no slew.
-- Flat timing fails at slow by 26.1 ps top to slice, on output port 4's
-  select into slice 4 and on the slices' grant copy into slice 1, which
-  the slice's timing view passes; and on ``host_in_data`` hold into the
-  host entries, where the flat run clocks the input budgets' reference
-  49.5 ps earlier than sign-off at slow. Which reference is right for the
-  host port is not settled.
+- The top misses setup at SS by 20.9 ps on 108 endpoints launched from
+  the slices (release-1.0). The timing ECO legalized its new cells with
+  every other cell free, moved the input buffer input365 one row, and
+  routed every net of each changed cell again; input365's 143 um output
+  net, routed anew beside the clock trunk to the slices, put 10 fF more on
+  the trunk, and slice 0's clock pin came 23.6 ps later. Commit e6e08a7
+  locks every cell but the new and resized ones in the ECO's
+  legalization and routes again only the nets that changed: on the same
+  routed database its ECO legalized with a largest move of 7.3 um and has
+  907 nets to route instead of 1,506 (top-eco-20). Its route, final views
+  and sign-off have not been run.
+- Flat timing (release-1.0) fails in func and bist: setup -18.7 ps at
+  slow from the slices into the top (the late slice clock above) and
+  -5.5 ps on the crossbar into slice 4 (-26.1 ps in top-route-18); hold
+  -9.5 ps at slow and -6.2 ps at fast from ``host_in_head`` into the host
+  port's entries (-42.6 ps and -26.9 ps on ``host_in_data`` in
+  top-route-18). The setup class top to slice is the slice's
+  timing view, whose checks are scalars written with no input transition:
+  the top drives some crossbar inputs at over 200 ps, and a view written
+  at 150 ps moves the worst pin's setup by 23.5 ps (specification, Slice
+  port budgets; runs/top-eco-19.rst). The remedy, views at the slew that
+  the top delivers and the top closed against them, is not built. The
+  input ports' hold in flat timing counts from a mean clock arrival 24.4 ps
+  (fast) to 49.5 ps (slow) earlier than sign-off's, since the slices'
+  registers count there; the ECO gives the input ports 35 ps of hold where
+  their setup allows it, and ``host_in_valid``, ``host_in_head``,
+  ``host_in_tail`` and ``host_in_data[18]`` are left for their setup.
 - The crossbar bands now hold only their own cells (a placement blockage
   over each band in global placement, and regions that take no other
   cell): at placement they are 12 to 13% covered against 18 to 32% in
@@ -132,23 +185,29 @@ Beyond those:
   25% and 35% made their clock-to-pin arcs about 41 ps faster, but the
   slice then missed setup by 1.0 ps on ``grant_valid`` into a request
   register (slice-signoff-10), so the slice keeps its earlier shares.
-- Detailed routing of the top peaks at about 36 GB on 12 threads
-  (top-route-17, top-route-18), so nothing that needs much memory may run
-  beside it.
+- Detailed routing of the top peaks at about 37 GB on 12 threads
+  (top-route-17, top-route-18, release-1.0), so nothing that needs much
+  memory may run beside it. The ECO's route of 1,506 nets in the trial
+  top-eco-19 reached 40.8 GB beside a slice build and was killed by the
+  kernel's out-of-memory killer; alone, in release-1.0, it finished.
 - A one-off trial gave the slice 22 fF on ``link_up`` alone
   (slice-trial-11): its repair kept the same driver and the arc at 23 fF
   came out 9.8 ps slower, so it was not taken further.
 - A global route without the 30 ps setup margin stopped on GRT-0229 (an
   edge usage of 65534, an underflow in the router's incremental mode),
   so the margin's effect was not measured.
-- The timing ECO (`make top-eco`) runs in the chain since top-route-18:
-  on that run it took setup from -22.4 ps to +0.6 ps by sizing on the
-  extracted wires, put in 37 hold delay cells, and its detailed route took
-  the 9 markers of the full route to none in 55 minutes (35.7 GB). Its
-  million markers of top-route-3 came from an extraction in the same
-  session, which rewrites the wires it measures (the OpenROAD issue
-  "extract_parasitics corrupts the routing it measures"), so the
-  extraction now runs in a session of its own.
+- The timing ECO (`make top-eco`) runs in the chain. It reads the
+  project's constraints again on the routed layout, since the flow's
+  written SDC keeps an input budget reference chosen after the tree (the
+  ECO of top-route-18 read 37 hold endpoints under 5 ps where there were
+  144), then repairs setup, slew and hold as the specification describes
+  (specification, Repeaters and layers). In release-1.0 it took setup from -22.4 ps to
+  +0.6 ps and hold from -13.4 ps to +7.3 ps in its own timing, left no pin
+  over the slew limit, and its detailed route of 1,506 nets ended with no
+  violation in 34 minutes. Its million markers of top-route-3 came from an
+  extraction in the same session, which rewrites the wires it measures
+  (the OpenROAD issue "extract_parasitics corrupts the routing it
+  measures"), so the extraction runs in a session of its own.
 - Synthesis re-encodes the AHB slave's and the BIST controller's state
   machines; sign-off lists those registers as retimed.
 - The die grew to 449.28 x 224.64 um to keep 2:1 with the 81 um spine, so
@@ -176,17 +235,9 @@ Beyond those:
 - With ``test_mode`` high and ``rst_n`` low the AHB port answers ERROR,
   because the AHB side's copy of the core reset state is not forced by
   ``test_mode``; the specification states this.
-- `make signoff` ran end to end once (top-route-3, 3 h 6 min) and reads
-  FAIL on the top's sign-off and flat timing. A rebuild from a clean
-  checkout of a6a9c29 was started once and stopped after its slice stage
-  (33 min, the same figures as slice-signoff-8) for top-route-7's
-  placement, so it gave no verdict, and release 1.0 is not cut. The slice of
-  slice-signoff-8 was built from an empty folder; the top runs since were
-  started stage by stage.
-- `make handoff` ran on top-route-18 and the slice of slice-signoff-9:
-  23 views and their manifest in build/handoff. Its manifest marks the
-  commit dirty, because document edits were not yet committed when it
-  ran; none of its inputs had changed.
+- `make signoff` from a clean checkout ran once end to end for release
+  1.0 (release-1.0, 4 h 36 min). The slice signs off; the top fails setup as
+  above, and flat timing fails. The top's `--release` run was not made.
 
 ## RTL freeze
 
