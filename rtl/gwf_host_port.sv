@@ -2,7 +2,9 @@
 // VC from the head. The request shows the oldest flit not known to be granted, or its successor
 // when the previous cycle's request was granted, so the host input needs no dependent request
 // and sustains a flit per cycle. An entry is freed when it loads the crossbar source register,
-// two cycles after its grant is seen. Egress has the slice's C10 and C11 registers.
+// two cycles after its grant is seen. Bodies and tails that arrive with no host packet open are
+// taken and discarded. Egress has the slice's C10 and C11 registers, and comes up again only
+// after host_out_ready has been low since it last went down.
 module gwf_host_port
   import gwf_pkg::*;
 (
@@ -70,8 +72,11 @@ module gwf_host_port
   logic [INDEX_W:0]             ungranted;
   logic [PORT_W-1:0]            packet_port;
   logic [VC_W-1:0]              packet_vc;
+  logic                         packet_open;
   logic                         pop;
   logic                         push;
+  logic                         store;
+  logic                         egress_armed;
   logic [INDEX_W:0]             next_held;
   entry_t                       pushed;
   entry_t                       oldest;
@@ -87,6 +92,7 @@ module gwf_host_port
   logic                         out_clock;
 
   assign push = in_valid & in_ready;
+  assign store = push & (in_head | packet_open);
 
   // route fields of the pushed flit
   always_comb begin
@@ -105,7 +111,9 @@ module gwf_host_port
   // Entries load through an enable rather than a clock gate. The enable
   // follows host_in_valid, which arrives 528 ps into the cycle, and a gate's
   // CLK pin runs about 200 ps ahead of its registers, so the gate's enable
-  // check failed by 80 ps after the clock tree.
+  // check failed by 80 ps after the clock tree. Every accepted flit is
+  // written into the free entry at write_index, and a discarded one is just
+  // not counted, which keeps host_in_head off the wide load enable.
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
     logic [FLIT_W-1:0] stored_data;
     entry_t            stored;
@@ -121,14 +129,20 @@ module gwf_host_port
     assign entry[e] = stored;
   end
 
-  // A control flit may sit inside a host packet, so only data heads set the packet route.
+  // A control flit may sit inside a host packet, so only data heads open a packet and set its
+  // route. A core reset in mid-packet leaves the packet's other flits with no head, and they
+  // are dropped here rather than requested on a route that the host input does not own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_port <= '0;
       packet_vc <= '0;
+      packet_open <= 1'b0;
     end else if (push & in_head & ~pushed.control) begin
       packet_port <= pushed.port;
       packet_vc <= pushed.vc;
+      packet_open <= ~in_tail;
+    end else if (push & ~in_head & in_tail) begin
+      packet_open <= 1'b0;
     end
   end
 
@@ -153,7 +167,7 @@ module gwf_host_port
     end
   end
 
-  assign next_held = held + (INDEX_W+1)'(push) - (INDEX_W+1)'(pop);
+  assign next_held = held + (INDEX_W+1)'(store) - (INDEX_W+1)'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,11 +178,11 @@ module gwf_host_port
       ungranted <= '0;
       in_ready <= 1'b0;
     end else begin
-      write_index <= write_index + INDEX_W'(push);
+      write_index <= write_index + INDEX_W'(store);
       request_index <= request_index + INDEX_W'(grant_valid);
       pop_index <= pop_index + INDEX_W'(pop);
       held <= next_held;
-      ungranted <= ungranted + (INDEX_W+1)'(push) - (INDEX_W+1)'(grant_valid);
+      ungranted <= ungranted + (INDEX_W+1)'(store) - (INDEX_W+1)'(grant_valid);
       in_ready <= next_held < (INDEX_W+1)'(DEPTH);
     end
   end
@@ -197,6 +211,18 @@ module gwf_host_port
     source_data <= entry_data[pop_index];
   end
 
+  // Egress loads 16 credits per VC when it comes up, which is right only if the host engine
+  // has emptied its entries since egress last went down. The host engine shows that by
+  // dropping host_out_ready, so egress comes up only after a low ready since it went down.
+  // A core reset counts as going down in each of its cycles.
+  always_ff @(posedge clk) begin
+    if (!out_ready) begin
+      egress_armed <= 1'b1;
+    end else if (!rst_n || (up & ~out_enable)) begin
+      egress_armed <= 1'b0;
+    end
+  end
+
   // egress link state and credits, registered like a slice's
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,7 +230,7 @@ module gwf_host_port
       credit_valid <= 1'b0;
       credit_vc <= '0;
     end else begin
-      up <= out_ready & out_enable;
+      up <= out_ready & out_enable & egress_armed;
       credit_valid <= out_credit_valid;
       credit_vc <= out_credit_vc;
     end

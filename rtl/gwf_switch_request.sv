@@ -1,12 +1,14 @@
 // Switch requests and grants of a slice (C6 to C8).
 // One request per cycle is chosen round robin among VCs whose next flit is in the buffer and
-// whose packet is decided. The grant comes a cycle after the top sees the request, so the choice
+// whose packet is decided. A VC whose request was refused waits behind the other VCs until it
+// is granted, and gets one retry in every 32 cycles while they keep the input busy. The grant comes a cycle after the top sees the request, so the choice
 // assumes the effective request will be granted, and a request on the same VC as the visible one
 // is marked dependent. When the request before a dependent one is refused, the top arbitrates it
 // again in its place, so we keep it pending and hand the dependent flit back to its VC. Any other
 // refused request rolls its VC back to the refused flit. After a tail the next packet's decision
 // is taken from packet entry 1, before the pop reaches the queue.
-// Credits of discarded flits are owed per VC and share the credit port with the grants.
+// Credits of discarded flits are owed per VC, leave round robin over the VCs, and share the
+// credit port with the grants.
 module gwf_switch_request
   import gwf_pkg::*;
 (
@@ -86,11 +88,21 @@ module gwf_switch_request
   logic                          select_valid;
   logic [VC_W-1:0]               select;
 
+  // refused VCs and their retry
+  logic [NUM_VC-1:0]             waiting;
+  logic [NUM_VC-1:0]             preferred;
+  logic [NUM_VC-1:0]             candidates;
+  logic [4:0]                    retry_count;
+  logic                          retry;
+  logic [VC_W-1:0]               last_retry;
+  logic [VC_W-1:0]               rotate_base;
+
   // owed credits, at most the 16 of a VC's depth each
   localparam int OWED_W = $clog2(VC_DEPTH + 1);
   logic [NUM_VC-1:0][OWED_W-1:0] owed;
   logic                          owed_valid;
   logic [VC_W-1:0]               owed_vc;
+  logic [VC_W-1:0]               owed_last;
   logic                          owed_turn;
   logic                          grant_credit;
   logic                          send_owed;
@@ -127,16 +139,55 @@ module gwf_switch_request
     assign front_nonmin[v] = pkt_nonmin[v][0];
   end
 
+  // A refused VC would be refused again while its output has no credit or another owner, and
+  // each refusal costs the input a cycle. So VCs that were not refused go first, and a waiting
+  // VC is presented when none of them is ready or, in turn, once in every 32 cycles.
+  assign preferred = eligible & ~waiting;
+  assign retry = (retry_count == '1) & (|(eligible & waiting));
+
+  always_comb begin
+    if (retry) begin
+      candidates = eligible & waiting;
+      rotate_base = last_retry;
+    end else if (|preferred) begin
+      candidates = preferred;
+      rotate_base = last_source;
+    end else begin
+      candidates = eligible;
+      rotate_base = last_source;
+    end
+  end
+
   // round robin from the VC after the last one chosen
   always_comb begin
     select_valid = 1'b0;
     select = '0;
     for (int k = NUM_VC; k >= 1; k--) begin
       logic [VC_W-1:0] v;
-      v = last_source + VC_W'(k);
-      if (eligible[v]) begin
+      v = rotate_base + VC_W'(k);
+      if (candidates[v]) begin
         select_valid = 1'b1;
         select = v;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= '0;
+      retry_count <= '0;
+      last_retry <= '0;
+    end else begin
+      retry_count <= retry_count + 5'd1;
+      if (retry) begin
+        last_retry <= select;
+      end
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (granted && (pending_source == VC_W'(v))) begin
+          waiting[v] <= 1'b0;
+        end else if (roll_back && (pending_source == VC_W'(v))) begin
+          waiting[v] <= 1'b1;
+        end
       end
     end
   end
@@ -239,14 +290,17 @@ module gwf_switch_request
     end
   end
 
-  // owed credits, lowest VC first
+  // Owed credits leave round robin from the VC after the last one sent, so the deferred
+  // credits of a stream on one VC cannot hold back the owed credits of the others.
   always_comb begin
     owed_valid = 1'b0;
     owed_vc = '0;
-    for (int v = NUM_VC - 1; v >= 0; v--) begin
+    for (int k = NUM_VC; k >= 1; k--) begin
+      logic [VC_W-1:0] v;
+      v = owed_last + VC_W'(k);
       if (owed[v] != '0) begin
         owed_valid = 1'b1;
-        owed_vc = VC_W'(v);
+        owed_vc = v;
       end
     end
   end
@@ -264,6 +318,7 @@ module gwf_switch_request
     if (!rst_n || !receiver_ready) begin
       owed <= '0;
       owed_turn <= 1'b0;
+      owed_last <= '0;
     end else begin
       for (int v = 0; v < NUM_VC; v++) begin
         owed[v] <= owed[v]
@@ -273,6 +328,9 @@ module gwf_switch_request
       end
       if (grant_credit && owed_valid) begin
         owed_turn <= ~owed_turn;
+      end
+      if (send_owed) begin
+        owed_last <= owed_vc;
       end
     end
   end
