@@ -44,13 +44,13 @@
             "plusargs": [
               "+test=workload",
               "+test=latency",
-              "+test=arbitration",
+              "+test=arbitration,blockedvc",
               "+test=headqueue",
               "+test=congestion",
               "+test=stampwrap",
-              "+test=resets",
-              "+test=registers",
-              "+test=linkreset",
+              "+test=resets,hostresume",
+              "+test=registers,owedcredit",
+              "+test=linkreset,hostegress",
               "+test=bist +stuck_sram=u_slice0.u_route_unit.u_route_table.u_ram +stuck_bit=30 +stuck_value=0 +expect_slice=0 +expect_sram=4",
               "+test=bist +stuck_sram=u_slice0.u_route_unit.u_history_a.u_ram +stuck_bit=3 +stuck_value=1 +expect_slice=0 +expect_sram=5",
               "+test=bist +stuck_sram=u_slice0.u_buffer.g_macro[1].u_ram +stuck_bit=12 +stuck_value=0 +expect_slice=0 +expect_sram=1"

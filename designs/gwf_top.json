@@ -71,13 +71,13 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=arbitration",
+      "+test=arbitration,blockedvc",
       "+test=headqueue",
       "+test=congestion",
       "+test=stampwrap",
-      "+test=resets",
-      "+test=registers",
-      "+test=linkreset",
+      "+test=resets,hostresume",
+      "+test=registers,owedcredit",
+      "+test=linkreset,hostegress",
       "+test=bist +stuck_sram=u_slice1.u_route_unit.u_route_table.u_ram +stuck_bit=7 +stuck_value=1 +expect_slice=1 +expect_sram=4",
       "+test=bist +stuck_sram=u_slice4.u_route_unit.u_history_b.u_ram +stuck_bit=20 +stuck_value=0 +expect_slice=4 +expect_sram=6",
       "+test=bist +stuck_sram=u_slice2.u_buffer.g_macro[2].u_ram +stuck_bit=40 +stuck_value=1 +expect_slice=2 +expect_sram=2"

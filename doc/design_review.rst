@@ -161,3 +161,40 @@ review. Their fixes are in the specification as well.
      - minor
      - At each wrap, every valid entry whose epoch differs from the period just ended is invalidated.
      - ``+test=stampwrap`` (an entry idle for two wraps)
+
+Faults found in simulation
+--------------------------
+
+Four faults were found by simulating the RTL from the pins of ``gwf_top``
+after the layout of release 1.0. Their fixes changed the RTL, and the
+rules are in the specification and the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R26
+     - The host engine sends the head and first body of a 12-flit packet, and ``rst_n`` falls before the rest. The host port's packet route is reset to output 0 VC 0, which the host input does not own, so the other bodies are never granted, the 4-flit FIFO stays full and host ingress hangs.
+     - serious
+     - A data head opens a host packet and its tail closes it. A body or tail that arrives with no packet open is taken and discarded.
+     - ``hostresume``, in the run ``+test=resets,hostresume``
+   * - R27
+     - The host engine holds 16 flits of a VC and keeps ``host_out_ready`` high while software clears and sets the top's ``CTRL`` bit 0, or while ``rst_n`` alone is applied. Host egress comes up again with 16 credits and sends a 17th flit into 16 full entries.
+     - serious
+     - Host egress comes up only after ``host_out_ready`` has been low since egress last went down, and the host engine raises it only with every entry free.
+     - ``hostegress``, in the run ``+test=linkreset,hostegress``
+   * - R28
+     - An input's VCs wait at outputs whose partners return no credit, and its last VC streams to a free output. Each blocked head is refused in its round-robin turn and costs the input a cycle, so the free output ran at 666, 333 and 250 permille with one, two and three VCs blocked.
+     - serious
+     - A refused VC waits behind the other VCs until it is granted, with one retry turn every 32 cycles.
+     - ``blockedvc``, in the run ``+test=arbitration,blockedvc``
+   * - R29
+     - A granted stream on VC 0 leaves a deferred credit owed on VC 0 in every owed turn, and owed credits left lowest VC first, so the credits of discarded flits on VCs 2 and 3 waited up to 683 cycles.
+     - minor
+     - Owed credits leave round robin from the VC after the last one sent.
+     - ``owedcredit``, in the run ``+test=registers,owedcredit``

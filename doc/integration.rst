@@ -141,14 +141,17 @@ reset.
      - 8 ``clk`` cycles
      - 4 ``clk`` edges after the pin is sampled
    * - ``hresetn``
-     - 40 ``hclk`` cycles
+     - 41 ``hclk`` cycles
      - not used in the slices
 
 ``test_mode`` forces both synchronized resets inactive. ``bist_mode`` may
-change only while ``rst_n`` is low.
+change only while the synchronized core reset is active, from 3 ``clk``
+cycles after ``rst_n`` falls until ``rst_n`` rises.
 
-After both resets a link stays down and no flit is forwarded. Software
-brings the block up over AHB in this order:
+After both resets a link stays down and no flit is forwarded. The host
+engine holds ``host_out_ready`` low while ``rst_n`` is low and for at least
+3 ``clk`` cycles after it rises. Software then brings the block up over AHB
+in this order:
 
 1. write the route table of every slice (``ROUTE[0]`` to ``ROUTE[255]``);
 2. write ``OWN_GLOBAL`` with the global indices of links 4 and 5 and enable
@@ -158,8 +161,10 @@ brings the block up over AHB in this order:
    of each slice to enable its link.
 
 A link comes up when both of its ends are enabled, as described in the
-next section. An AHB access that reaches the block while the core is in
-reset answers ERROR.
+next section. Host egress comes up in the cycle after ``CTRL`` bit 0 of the
+top and ``host_out_ready`` are both high, once ``host_out_ready`` has been
+low since the reset. An AHB access that reaches the block while the core is
+in reset answers ERROR.
 
 Link partners
 -------------
@@ -193,9 +198,13 @@ Host engine
 
 The host engine routes its own packets. A head gives the output port,
 output VC and decided fields, the first hop of a packet uses VC 0, and a
-control flit gives its output port. Host ingress is valid/ready into a
-4-flit FIFO, host egress is credit based like a link with 16 entries per
-VC and ``host_out_ready`` in the role of the partner's ready. The block
+control flit gives its output port. A control flit may come between the
+flits of a data packet. Host ingress is valid/ready into a 4-flit FIFO.
+Host egress is credit based with 16 entries per VC and ``host_out_ready``
+in the role of the partner's ready. Host egress comes up again only after
+a low ``host_out_ready``, so after software clears the top's ``CTRL`` bit 0
+the host engine drops ``host_out_ready`` and raises it again only when all
+its entries are free (interface document, section Host port). The block
 presents the six filtered queue estimates on ``host_qest_0`` to
 ``host_qest_5``, from which the host engine builds the control flits for
 its group mates. The host port's budget is 528 ps outside the block.
@@ -246,7 +255,8 @@ Memory BIST
 The BIST controller tests all 42 SRAMs in parallel with March C- at full
 core clock, in about 2,570 cycles. To run it:
 
-1. hold ``rst_n`` low and set ``bist_mode`` to 1;
+1. hold ``rst_n`` low for at least 3 ``clk`` cycles, then set
+   ``bist_mode`` to 1;
 2. release ``rst_n``. The test starts in the first cycle after the core
    reset;
 3. poll ``BIST_STATUS`` (0x6010) until bit 0 (done) is set;
@@ -254,8 +264,8 @@ core clock, in about 2,570 cycles. To run it:
    (j = 0 to 3 the staging buffer SRAMs from data bits 63:0 upward, 4 the
    route table, 5 and 6 the history copies A and B). ``BIST_CYCLES`` gives
    the length of the run;
-5. hold ``rst_n`` low, set ``bist_mode`` to 0, release ``rst_n`` and bring
-   the block up as above.
+5. hold ``rst_n`` low for at least 3 ``clk`` cycles, then set
+   ``bist_mode`` to 0, release ``rst_n`` and bring the block up as above.
 
 The results are cleared by the reset in step 5, so they must be read
 before it. During BIST every link reports not ready, link inputs are

@@ -256,23 +256,29 @@ out of reset are stored whatever the state of its own ready, since the
 partner sent them under credit. A body flit on a
 VC with no open packet, and a one-flit data packet, are discarded and
 counted in ``ERR_DROP``, and so is a head on a VC that already holds an
-open packet. Every discarded data flit returns its credit to the partner, since the
+open packet. A discarded data flit returns its credit to the partner, since the
 partner spent one on it. An appended tail returns no credit to the partner. Flits that
-arrive while the receiver is in reset are lost, and a control flit that
-arrives while the link is not up is dropped.
+arrive while the receiver is in reset are lost.
 
 The credit output carries at most one credit a cycle. A discarded flit's
-credit is owed on its VC, and owed credits leave lowest VC first, at the
-earliest 3 cycles after the discarded flit was on the input pins. When an
-owed credit and a granted flit's credit are due in the same cycle they take
-turns, starting with the granted flit's credit each time the link comes up,
-and a granted flit's credit that gives way is owed in its turn. With
-nothing else owed, a discarded flit's credit therefore leaves 3 or 4 cycles
-after the flit, even while a granted flit returns a credit in every cycle.
+credit is owed on its VC. Owed credits leave round robin over the VCs,
+starting from the VC after the last owed credit sent, at the earliest 3
+cycles after the discarded flit was on the input pins. When an owed credit
+and a granted flit's credit are due in the same cycle they take turns,
+starting with the granted flit's credit each time the link comes up, and a
+granted flit's credit that gives way is owed in its turn. With nothing else
+owed, a discarded flit's credit therefore leaves 3 or 4 cycles after the
+flit, even while a granted flit returns a credit in every cycle. With other
+VCs owed it waits for at most one owed credit of each other VC, so it
+leaves at most 10 cycles after the flit, whatever the other VCs do. A
+receiver returns no credits, and owes none, while its own ready is low,
+because the partner's link is down then and its counters are loaded with
+16 when the link comes up.
 
 Control flits need no credit and no output-VC ownership. The receiving
-slice absorbs them at C0 while it is up. The top spaces control flits on
-each output at least 16 cycles apart.
+slice absorbs them at C0 while its own ready is high. A control flit that
+arrives while it is low is dropped and not counted. The top spaces control
+flits on each output at least 16 cycles apart.
 
 Host port
 ---------
@@ -282,8 +288,34 @@ moves in each cycle in which ``host_in_valid`` and ``host_in_ready`` are
 both high. The host engine routes its own packets: the head gives the
 output port and output VC, which hold for the whole packet, and a control
 flit gives its output port. The first hop of a packet must use VC 0.
-Host egress is credit based like a link, with ``host_out_ready`` in the
-role of the partner's ready and 16 entries per VC.
+
+A data head opens a host packet and its tail closes it. A data head with
+its tail bit set opens none. A control flit may come between the flits of a
+data packet. It goes to its own port, and the data packet keeps its port
+and VC. A body or tail that arrives while no host packet is open is taken
+as usual and discarded, and is not counted. This happens, for example, to
+the rest of a packet whose head came before a core reset. The next data
+head is forwarded normally.
+
+Host egress is credit based with 16 entries per VC, with the top's
+``CTRL`` bit 0 as its enable and ``host_out_ready`` in the role of the
+partner's ready. It comes up, loading 16 credits per VC, in the cycle after
+``CTRL`` bit 0 and ``host_out_ready`` are both high, but only if
+``host_out_ready`` has been low in at least one ``clk`` cycle since host
+egress last went down. It goes down when ``CTRL`` bit 0 is cleared or
+``host_out_ready`` falls. Every cycle of the core reset counts as going
+down, so a low ``host_out_ready`` counts only if it is low in the last
+cycle of the synchronized core reset or later. While host egress is down,
+flits for the host are discarded, as for any output that is not up.
+
+The host engine therefore holds ``host_out_ready`` low while ``rst_n`` is
+low and for at least 3 ``clk`` cycles after ``rst_n`` rises. After software
+clears ``CTRL`` bit 0, the host engine drops ``host_out_ready`` and raises
+it again only when all its entries are free. This is the rule of a link
+partner, which raises its ready only when its receiver is empty, and it is
+how the block and the host engine agree that every entry is free when the
+credits are loaded. While the host engine keeps ``host_out_ready`` high
+across a disable or a reset, host egress stays down.
 
 Boundary of ``gwf_slice``
 -------------------------
@@ -440,8 +472,9 @@ Register map
 
 The AHB port is a 32-bit slave. Byte address bits 14:12 select slice 0 to
 5, or 6 for the top's registers; 7 is unmapped. In a slice, bits 11:2 are
-the word address ``cfg_addr``. Only word transfers (``hsize`` = 2) are
-accepted. An unmapped address, another size, any access while the core is
+the word address ``cfg_addr``. An address with bit 15 set is unmapped.
+Register bits that the tables do not name read as zero. Only word
+transfers (``hsize`` = 2) are accepted. An unmapped address, another size, any access while the core is
 in reset, an outstanding access when the core enters reset, and a
 route-table access in BIST mode answer ERROR (two cycles). Writes to
 read-only registers are ignored. The error counters (access ``RW0``)
@@ -539,7 +572,7 @@ violations that the slice itself sees on any of the seven lanes.
      - ``BIST_CYCLES``
      - RO
      - 0
-     - 11:0 cycles from start to done, 15:12 read 0
+     - 11:0 cycles from start to done, counting while the run is in progress and keeping the final count after done
    * - 0x6018
      - ``BIST_FAIL0``
      - RO

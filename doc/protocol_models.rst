@@ -187,7 +187,9 @@ leaves open:
 * a credit that arrives while the link is down, or in the cycle in which it
   comes up, is ignored, because the load of the full depth wins;
 * a receiver whose ready is low but which is not in reset still takes
-  arriving flits into its buffer and returns their credits;
+  arriving flits into its buffer. The model returns their credits and the
+  sender ignores them while the link is down, where the design returns
+  none;
 * flits that arrive during a reset are dropped, and the bodies that follow
   are counted in ``ERR_DROP``;
 * an appended all-zero tail returns no credit;
@@ -199,4 +201,9 @@ leaves open:
   the refused request, which is held per input, and the slice keeps that
   request pending in its place;
 * a refused request that no dependent request follows is asked for again by
-  the slice, not dependent.
+  the slice, not dependent. The model has one VC per input, so nothing goes
+  ahead of it and the slice asks as soon as it learns of the refusal, two
+  cycles after the request was first presented. The design rolls the VC
+  back first and presents the request three cycles after it was first
+  presented when no other VC of the input is ready (specification, section
+  Switch requests and arbitration).

@@ -235,7 +235,8 @@ Start and completion
    SRAM passed and 0x5 when any flag is set.
 4. Read ``BIST_FAIL0`` and ``BIST_FAIL1``, and ``BIST_CYCLES`` for the
    length of the run.
-5. Hold ``rst_n`` low, set ``bist_mode`` to 0 and release ``rst_n``.
+5. Hold ``rst_n`` low for at least 3 ``clk`` cycles, then set
+   ``bist_mode`` to 0 and release ``rst_n``.
 
 The core reset in step 5 clears the results, so they must be read before
 it. While ``bist_mode`` is high every link reports not ready, link inputs
@@ -267,7 +268,7 @@ ignored.
      - ``BIST_CYCLES``
      - RO
      - 0
-     - 11:0 cycles from the start to done (bits 15:12 read 0)
+     - 11:0 cycles from the start to done, counting while the run is in progress and keeping the final count after done (bits 15:12 read 0)
    * - 0x6018
      - ``BIST_FAIL0``
      - RO

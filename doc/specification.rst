@@ -81,6 +81,10 @@ T+11, so the latency without contention is 12 cycles against the limit of
 because a decision may start in any cycle (see Decision scheduling). The
 one exception is a route-table register access that holds the route table
 in the head's C1 cycle, which delays the decision by one cycle (13 cycles).
+An access takes a cycle that a decision wants only after waiting 64 cycles
+behind earlier decisions, so this can happen only to the first head after
+such a wait. When no decision has started in the two cycles before the
+head's C1, the latency is always 12 cycles.
 
 Body flits follow their head's recorded decision and pass C6 to C11 only.
 Nothing may be added to the pipeline without taking it from the 3 cycles
@@ -95,7 +99,8 @@ in C2 and copy B in C3. A decision may start in any cycle that is at least
 two cycles after the previous start and in which the route table is not
 used by a register access. Each history copy is written by pending updates
 in any cycle in which it is not read. Every head takes a decision, also
-when it is already decided (one route read at ``dest`` or ``inter``).
+when it is already decided (one route read at ``dest`` or ``inter``). A
+discarded head takes no decision and does not step the LFSR.
 
 Heads wait in a per-VC packet queue of 9 entries (36 in all), which covers
 every packet the staging buffer can hold. Packets are at least two flits,
@@ -172,11 +177,12 @@ the destination) uses L0, L1, G1, L2, G2, L3, so 4 VCs suffice and 3 do not.
 Switch requests and arbitration
 -------------------------------
 
-The slice presents one request per cycle. A head request needs the output
-VC free and a credit; a body or tail request needs the output VC owned by
-this input and a credit. A head grant takes ownership and a tail grant
-releases it. Control flits from the host need neither credit nor
-ownership.
+The slice presents one request per cycle, taking the VCs round robin among
+those whose next flit is in the buffer and whose packet is decided. A head
+request needs the output VC free and a credit; a body or tail request needs
+the output VC owned by this input and a credit. A head grant takes
+ownership and a tail grant releases it. Control flits from the host need
+neither credit nor ownership.
 
 A grant is known one cycle after its request, so the slice makes each
 request assuming that the previous one is granted. A request that is
@@ -186,10 +192,26 @@ dependent. The top keeps each input's request of the previous cycle as it
 arbitrated it. When a dependent request arrives and the previous one was
 refused, the top arbitrates the previous request again in its place, and
 the slice, which learns of the refusal in the same cycle, counts that grant
-for the previous flit. So a refusal costs the input exactly the one cycle
-that it lost, and a stream on one VC runs on without a gap after losing to
-another input or to a control flit. Two two-flit packets on one VC leave
-back to back (H, T, H, T).
+for the previous flit. So a stream on one VC that loses the arbiter to
+another input or to a control flit loses only that cycle, and two two-flit
+packets on one VC leave back to back (H, T, H, T).
+
+A refused request that no dependent request follows is rolled back, and its
+VC waits until one of its requests is granted. VCs that are not waiting go
+first in the round robin. A waiting VC is presented when no VC that is not
+waiting has a flit ready, and otherwise at a retry turn. A free-running
+5-bit counter, cleared by the core reset, gives one retry turn every 32
+cycles (when it reads 31), and the waiting VCs take these turns in round
+robin. The refused request is therefore presented again, not dependent,
+three cycles after it was first presented if no VC that is not waiting is
+ready then, and otherwise when none is or at its retry turn.
+
+VCs that are blocked at outputs without credit or with another owner cost
+the input at most one cycle in 32, so a free VC of the same input keeps 31
+flits in 32 cycles. The price is that while other VCs keep the input busy,
+a waiting VC is tried again only at its retry turns, up to 32 cycles per
+waiting VC apart, and it can lose a freed output VC to another input in the
+meantime.
 
 Each output has a round-robin arbiter over the seven inputs in the
 programmable-priority-encoder form: a one-hot priority pointer, a thermometer
@@ -254,13 +276,20 @@ Congestion estimates
 --------------------
 
 The top keeps one filter per link output: ``q += ((inuse << 5) - q) >>> w``,
-where ``inuse`` is the credits in use summed over VCs and ``w`` is
-``FILTER``. A control flit absorbed by slice k at C0 (cycle a) is in the
+where ``w`` is ``FILTER``. ``inuse`` is 64 minus the sum of the link's
+credit counters while the link is up. It is 0 while the link is not up and
+in the cycle in which the counters are loaded, so a down link's estimate
+decays toward zero. The filter takes ``inuse`` of cycle t, and
+``host_qest`` and ``QEST`` show the result from cycle t+2.
+
+A control flit absorbed by slice k at C0 (cycle a) is in the
 slice's ``ctrl_*`` register at a+1, in lane k of the top's broadcast at a+2,
 in every slice's lane input register at a+3 and in the pending register at
 a+4, stamped with the current ``stamp``. Lane 6 carries the own global
-outputs' estimates, link 4 and link 5 in turn every 16 cycles, at their
-``OWN_GLOBAL`` indices.
+outputs' estimates at their ``OWN_GLOBAL`` indices, one update every 16
+cycles. It is loaded into the broadcast at the end of each cycle in which
+``stamp`` bits 3:0 are 15, with link 4's estimate when ``stamp`` bit 4 is 0
+and link 5's when it is 1, so each is renewed every 32 cycles.
 
 Each slice holds one pending register per lane and writes each pending
 update into both copies. Both decision reads are merged with the pending
@@ -352,7 +381,8 @@ paths like any other. It gives ``scan_en``, ``test_mode`` and
 registers alike; the bound on the clock crossing would otherwise replace
 their budget into ``hclk`` registers (``test_mode`` into the AHB read data
 drew repair at -15.5 ps in run top-route-8).
-``bist_mode`` is changed only while ``rst_n`` is low.
+``bist_mode`` is changed only while the synchronized core reset is
+active, from 3 ``clk`` cycles after ``rst_n`` falls until ``rst_n`` rises.
 
 Resets
 ------
@@ -383,7 +413,8 @@ asynchronous, and both clocks run during either reset.
      - the AHB interface, both sides of the request handshake (the ``clk`` side through its own synchronizer of the pin), and the AHB side's copy of the core reset state (reset to "in reset", then following the core)
      - all forwarding state and every configuration register
 
-While ``rst_n`` is in effect every link drops its ready, the top zeroes its
+While ``rst_n`` is in effect every link drops its ready, host egress goes
+down (see the interface document, section Host port), the top zeroes its
 credit counters, and the AHB side ends any outstanding core access with
 ERROR and answers ERROR until it sees the core out of reset. The ``clk``
 side of the handshake watches the core reset itself, so an access waiting
@@ -422,7 +453,7 @@ more edge, so every figure below can grow by one cycle of the pin's clock.
    * - ``clk`` side of the handshake cleared (or released)
      - ``clk`` edge 2 after ``hresetn`` changes
    * - AHB side accepts transfers again after ``hresetn``
-     - ``hclk`` edge 4 after release (the copy of the core state crosses after the synchronized release)
+     - ``hclk`` edge 5 after release (the copy of the core state changes at edge 4)
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -524,7 +555,7 @@ both.
      - a route-table access answers ERROR; every other register answers normally
    * - AHB port
      - access while the core is in reset
-     - ERROR, and an access outstanding when the reset is seen ends with ERROR
+     - ERROR, and an access outstanding when the reset is seen ends with ERROR; whether an outstanding write that ends with ERROR reached the route table is free
    * - AHB port
      - access while ``hresetn`` is in effect
      - answered ERROR and not performed; a core access already issued completes in the slice and its acknowledge is dropped, and whether such a write reaches the route table is free

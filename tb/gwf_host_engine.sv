@@ -7,6 +7,7 @@ module gwf_host_engine
 (
   input  logic         clk,
   input  logic         judge,
+  input  logic         core_reset_n,
 
   output logic         in_valid,
   output logic         in_head,
@@ -27,6 +28,7 @@ module gwf_host_engine
   // test controls, set by the bench
   bit          enable = 1'b1;
   bit          nic_reset = 1'b0;
+  bit          follow_reset = 1'b1;
 
   flit_t       queue [$];
 
@@ -35,6 +37,17 @@ module gwf_host_engine
   logic         drive_head = 1'b0;
   logic         drive_tail = 1'b0;
   logic [255:0] drive_data = '0;
+
+  // Egress holds its ready low through a core reset of the forwarder and 3
+  // cycles past it, unless follow_reset is cleared.
+  int          reset_hold = 0;
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      reset_hold <= 4;
+    end else if (reset_hold > 0) begin
+      reset_hold <= reset_hold - 1;
+    end
+  end
 
   function automatic void push(flit_t f);
     queue.push_back(f);
@@ -48,7 +61,7 @@ module gwf_host_engine
     .clk          (clk),
     .judge        (judge),
     .nic_reset    (nic_reset),
-    .enable       (enable),
+    .enable       (enable && !(follow_reset && reset_hold != 0)),
     .peer_ready   (1'b1),
     .flit_valid   (out_valid),
     .flit_head    (out_head),

@@ -238,6 +238,7 @@ module gwf_tb;
   gwf_host_engine u_host (
     .clk              (clk),
     .judge            (judge),
+    .core_reset_n     (rst_n),
     .in_valid         (host_in_valid),
     .in_head          (host_in_head),
     .in_tail          (host_in_tail),
@@ -1404,20 +1405,25 @@ module gwf_tb;
 
   function automatic int host_packet(int len, int port, int out_vc);
     int id;
-    flit_t f;
     id = next_id++;
     for (int i = 0; i < len; i++) begin
-      f.head = (i == 0);
-      f.tail = (i == len - 1);
-      f.vc = 2'(out_vc);
-      if (i == 0) begin
-        f.data = head_data(id, len, 6, 0, rand_below(256), rand_below(256), 1'b1, 1'b0, port, out_vc);
-      end else begin
-        f.data = body_data(id, i, len, 6, 0);
-      end
-      u_host.push(f);
+      u_host.push(host_flit(id, i, len, port, out_vc));
     end
     return id;
+  endfunction
+
+  // one flit of a host packet, routed by the host engine
+  function automatic flit_t host_flit(int id, int seq, int len, int port, int out_vc);
+    flit_t f;
+    f.head = (seq == 0);
+    f.tail = (seq == len - 1);
+    f.vc = 2'(out_vc);
+    if (seq == 0) begin
+      f.data = head_data(id, len, 6, 0, rand_below(256), rand_below(256), 1'b1, 1'b0, port, out_vc);
+    end else begin
+      f.data = body_data(id, seq, len, 6, 0);
+    end
+    return f;
   endfunction
 
   function automatic int host_control(int port, int index, int estimate);
@@ -3581,6 +3587,297 @@ module gwf_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // host port across a core reset and an egress disable
+  //--------------------------------------------------------------------------
+
+  task automatic wait_host_taken(int limit, string what);
+    int waited;
+    waited = 0;
+    while (u_host.queued() != 0 && waited < limit) begin
+      clocks(1);
+      waited++;
+    end
+    if (u_host.queued() != 0) begin
+      fail($sformatf("%s: host ingress took no flit for %0d cycles with %0d flits waiting", what, limit,
+                     u_host.queued()));
+    end
+  endtask
+
+  task automatic expect_delivered(int ids [$], int limit, string what);
+    int waited;
+    int left;
+    waited = 0;
+    do begin
+      clocks(1);
+      waited++;
+      left = 0;
+      foreach (ids[i]) begin
+        if (!packets.exists(ids[i]) || packets[ids[i]].state != 2) begin
+          left++;
+        end
+      end
+    end while (left != 0 && waited < limit);
+    if (left != 0) begin
+      fail($sformatf("%s: %0d of %0d packets not delivered within %0d cycles", what, left, ids.size(), limit));
+    end
+  endtask
+
+  // rst_n two flits into a 12-flit host packet; the host engine goes on with the rest of it
+  task automatic run_hostresume();
+    int id;
+    int ids [$];
+    longint head_at;
+    power_on();
+    configure(127, 16'hFFFF);
+
+    // head and first body, two cycles apart
+    id = next_id++;
+    at_negedge();
+    u_host.push(host_flit(id, 0, 12, 1, 0));
+    do @(posedge clk); while (!(host_in_valid && host_in_ready));
+    head_at = cycle;
+    at_negedge();
+    u_host.push(host_flit(id, 1, 12, 1, 0));
+    do @(posedge clk); while (!(host_in_valid && host_in_ready));
+    $display("note: host packet %0d head taken at cycle %0d, first body at %0d", id, head_at, cycle);
+
+    // The host engine keeps its ingress going through the reset.
+    at_negedge();
+    forgive_in_flight('1);
+    rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) at_negedge();
+    rst_n = 1'b1;
+    scoreboard_reset();
+    config_reset_values();
+
+    // the packet's other ten flits, headless now, while software brings the block up
+    fork
+      begin
+        clocks(2);
+        for (int seq = 2; seq < 12; seq++) begin
+          at_negedge();
+          u_host.push(host_flit(id, seq, 12, 1, 0));
+          clocks(2);
+        end
+        wait_host_taken(100, "headless host flits after rst_n");
+      end
+      begin
+        wait_core_up();
+        restore_after_core_reset();
+      end
+    join
+
+    // the next whole packets are forwarded
+    at_negedge();
+    ids.push_back(host_packet(3, 1, 0));
+    ids.push_back(host_packet(4, 2, 0));
+    wait_host_taken(100, "host packets after the headless flits");
+    expect_delivered(ids, 200, "host packets after rst_n in mid-packet");
+    wait_idle(1000, "host resume");
+    check_settled("host resume");
+    for (int s = 0; s < NUM_LINKS; s++) begin
+      check_counters(s, 0, 0, 0, "host resume");
+    end
+  endtask
+
+  // Twelve 2-flit packets for the host on VC 0. The host engine returns no
+  // credit, so it must hold exactly 16 flits afterwards, never more.
+  task automatic host_packets_held(int src, int settle, string what);
+    at_negedge();
+    for (int n = 0; n < 12; n++) begin
+      void'(send_routed(src, 0, 2, 1, HOST_PORT));
+    end
+    clocks(settle);
+    if (held_flits(HOST_PORT, 0) != VC_DEPTH) begin
+      fail($sformatf("%s: the host engine holds %0d flits of VC 0, expected %0d", what,
+                     held_flits(HOST_PORT, 0), VC_DEPTH));
+    end
+  endtask
+
+  task automatic fill_host_vc0(int src, string what);
+    set_stall(HOST_PORT, 1'b1);
+    host_packets_held(src, 150, what);
+  endtask
+
+  // The host engine frees its entries behind a low host_out_ready, and egress
+  // must come up and deliver again.
+  task automatic host_frees_entries(int src, string what);
+    int ids [$];
+    at_negedge();
+    u_host.enable = 1'b0;
+    clocks(4);
+    set_stall(HOST_PORT, 1'b0);
+    u_host.enable = 1'b1;
+    wait_links_up(100);
+    unstable_ports &= ~(1 << HOST_PORT);
+    at_negedge();
+    for (int n = 0; n < 12; n++) begin
+      ids.push_back(send_routed(src, 0, 2, 1, HOST_PORT));
+    end
+    expect_delivered(ids, 400, what);
+  endtask
+
+  task automatic run_hostegress();
+    power_on();
+    configure(127, 16'hFFFF);
+
+    // top CTRL bit 0 cleared and set again while host_out_ready stays high
+    fill_host_vc0(1, "egress disable");
+    forgive_in_flight(1 << HOST_PORT);
+    unstable_ports |= 1 << HOST_PORT;
+    reg_write(TOP_CTRL, 32'd0);
+    reg_write(TOP_CTRL, 32'd1);
+    host_packets_held(2, 200, "egress disabled and enabled");
+    host_frees_entries(3, "host egress after the host engine freed its entries");
+
+    // rst_n alone, with the host engine's ready high throughout
+    fill_host_vc0(1, "core reset");
+    forgive_in_flight('1);
+    unstable_ports |= 1 << HOST_PORT;
+    u_host.follow_reset = 1'b0;
+    core_reset_pin();
+    u_host.follow_reset = 1'b1;
+    scoreboard_reset();
+    config_reset_values();
+    wait_core_up();
+    restore_after_core_reset();
+    host_packets_held(2, 200, "core reset");
+    host_frees_entries(3, "host egress after a core reset and the host engine freed its entries");
+
+    wait_idle(2000, "host egress");
+    check_settled("host egress");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // blocked VCs and owed credits on one input
+  //--------------------------------------------------------------------------
+
+  // Link 0 streams VC 0 to output 1 while 1 to 3 of its other VCs wait at
+  // outputs whose partners return no credit.
+  task automatic run_blockedvc();
+    int worst;
+    int per_port [NUM_PORTS];
+    int blocked_out [3] = '{2, 3, 4};
+    int result [4];
+    power_on();
+    configure(127, 16'hFFFF);
+    for (int n = 1; n <= 3; n++) begin
+      for (int b = 0; b < n; b++) begin
+        set_stall(blocked_out[b], 1'b1);
+      end
+      at_negedge();
+      for (int b = 0; b < n; b++) begin
+        for (int i = 0; i < 40; i++) begin
+          void'(send_routed(0, 1 + b, 2, 1, blocked_out[b]));
+        end
+      end
+      stream(0, 1, 4'b0001, 2, 4, 3'b010);
+      clocks(200);
+      measure(800, worst, per_port);
+      result[n] = per_port[1];
+      for (int b = 0; b < n; b++) begin
+        int out_vc;
+        out_vc = int'(output_vc(0, 1 + b, blocked_out[b]));
+        if (held_flits(blocked_out[b], out_vc) != VC_DEPTH || source_vc_queued(0, 1 + b) == 0) begin
+          fail($sformatf("bench: link 0 VC %0d is not blocked at output %0d", 1 + b, blocked_out[b]));
+        end
+      end
+      $display("note: %0d blocked VC%s on link 0: output 1 carries %0d permille", n, n > 1 ? "s" : "", per_port[1]);
+      if (per_port[1] < 950) begin
+        fail($sformatf("with %0d blocked VCs on link 0 the free output carries %0d permille, below 950", n,
+                       per_port[1]));
+      end
+      stop_streams();
+      for (int b = 0; b < n; b++) begin
+        set_stall(blocked_out[b], 1'b0);
+      end
+      wait_idle(3000, $sformatf("%0d blocked VCs", n));
+    end
+    $display("note: free output permille with 1, 2 and 3 blocked VCs: %0d %0d %0d", result[1], result[2], result[3]);
+    check_settled("blocked VCs");
+    check_counters(0, 0, 0, 0, "blocked VCs");
+  endtask
+
+  // Owed and granted credits take turns, so a discarded flit's credit waits
+  // at most for one owed credit of each other VC.
+  localparam int OWED_CREDIT_BOUND = DISCARD_CREDIT_DELAY + 2 * (NUM_VC - 1) + 1;
+
+  bit owed_watch = 1'b0;
+  int owed_worst = 0;
+  int owed_seen = 0;
+
+  always @(posedge clk) begin
+    if (owed_watch && link_out_credit_valid[0] && link_out_credit_vc[0] != 2'd0) begin
+      int found;
+      longint delay;
+      found = -1;
+      foreach (discards[i]) begin
+        if (found < 0 && discards[i].link == 0 && discards[i].vc == int'(link_out_credit_vc[0])) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("link 0 credit on VC %0d with no discarded flit owed", link_out_credit_vc[0]));
+      end else begin
+        delay = cycle - discards[found].at;
+        owed_seen++;
+        if (int'(delay) > owed_worst) begin
+          owed_worst = int'(delay);
+        end
+        if (delay > OWED_CREDIT_BOUND) begin
+          fail($sformatf("link 0 credit for a flit discarded on VC %0d at cycle %0d left %0d cycles later, bound %0d",
+                         discards[found].vc, discards[found].at, delay, OWED_CREDIT_BOUND));
+        end
+        discards.delete(found);
+      end
+    end
+  end
+
+  task automatic run_owedcredit();
+    int worst;
+    int per_port [NUM_PORTS];
+    power_on();
+    configure(127, 16'hFFFF);
+
+    // a backlog on link 0 VC 0 behind output 1, then a flit per cycle
+    set_stall(1, 1'b1);
+    stream(0, 1, 4'b0001, 2, 2, 3'b010);
+    clocks(120);
+    set_stall(1, 1'b0);
+    clocks(30);
+
+    // ten one-flit data packets on VCs 1, 2 and 3 in turn, 26 cycles apart
+    discards.delete();
+    owed_watch = 1'b1;
+    fork
+      measure(270, worst, per_port);
+      for (int n = 0; n < 10; n++) begin
+        flit_t f;
+        at_negedge();
+        f.head = 1'b1;
+        f.tail = 1'b1;
+        f.vc = 2'(1 + n % 3);
+        f.data = head_data(next_id++, 1, 0, 1 + n % 3, pick_dest(0, 3), 0, 1'b1, 1'b0, 0, 0);
+        partner_push(0, 1 + n % 3, f);
+        clocks(26);
+      end
+    join
+    $display("note: output 1 carried %0d permille while the one-flit packets were discarded", per_port[1]);
+    if (per_port[1] < 900) begin
+      fail($sformatf("bench: the VC 0 stream on output 1 ran at %0d permille, not about a flit per cycle", per_port[1]));
+    end
+    stop_streams();
+    wait_idle(2000, "owed credits");
+    owed_watch = 1'b0;
+    $display("note: %0d owed credits of discarded flits, the worst left %0d cycles after its flit", owed_seen, owed_worst);
+    if (owed_seen != 10 || discards.size() != 0) begin
+      fail($sformatf("owed credits: %0d returned and %0d still owed, expected 10 and 0", owed_seen, discards.size()));
+    end
+    check_settled("owed credits");
+    check_counters(0, 0, 10, 0, "owed credits");
+  endtask
+
+  //--------------------------------------------------------------------------
   // main
   //--------------------------------------------------------------------------
 
@@ -3619,15 +3916,32 @@ module gwf_tb;
       void'($value$plusargs("seed=%d", seed));
       rng_state = mix64(64'(seed));
     end else begin
-      rng_state = mix64(64'(test_name.len()) ^ 64'h5eed);
+      int first_length;
+      first_length = 0;
+      while (first_length < test_name.len() && test_name[first_length] != ",") begin
+        first_length++;
+      end
+      rng_state = mix64(64'(first_length) ^ 64'h5eed);
     end
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     run_test();
     finish_run();
   end
 
+  // A run may name several tests, separated by commas, which follow each other.
   task automatic run_test();
-    case (test_name)
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_one(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
       "workload": run_workload();
       "latency": run_latency();
       "arbitration": run_arbitration();
@@ -3638,7 +3952,11 @@ module gwf_tb;
       "registers": run_registers();
       "linkreset": run_linkreset();
       "bist": run_bist();
-      default: fail($sformatf("unknown test %s", test_name));
+      "hostresume": run_hostresume();
+      "hostegress": run_hostegress();
+      "blockedvc": run_blockedvc();
+      "owedcredit": run_owedcredit();
+      default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
