@@ -3928,17 +3928,45 @@ module gwf_tb;
     finish_run();
   end
 
-  // A run may name several tests, separated by commas, which follow each other.
+  // A run may name several tests, separated by commas. The run's main test
+  // goes first, and the directed tests named after it follow in order.
   task automatic run_test();
-    int start;
-    start = 0;
-    for (int i = 0; i <= test_name.len(); i++) begin
-      if (i == test_name.len() || test_name[i] == ",") begin
-        run_one(test_name.substr(start, i - 1));
-        start = i + 1;
-      end
+    string main_test;
+    int directed [$];
+    split_tests(test_name, main_test, directed);
+    if (main_test != "") begin
+      run_one(main_test);
+    end
+    foreach (directed[i]) begin
+      run_directed(directed[i]);
     end
   endtask
+
+  function automatic void split_tests(string list, output string main_test, output int directed [$]);
+    int start;
+    string name;
+    main_test = "";
+    directed.delete();
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        name = list.substr(start, i - 1);
+        start = i + 1;
+        case (name)
+          "hostresume": directed.push_back(1);
+          "hostegress": directed.push_back(2);
+          "blockedvc": directed.push_back(3);
+          "owedcredit": directed.push_back(4);
+          default: begin
+            if (main_test != "") begin
+              fail($sformatf("run %s names two main tests", list));
+            end
+            main_test = name;
+          end
+        endcase
+      end
+    end
+  endfunction
 
   task automatic run_one(string name);
     case (name)
@@ -3952,13 +3980,34 @@ module gwf_tb;
       "registers": run_registers();
       "linkreset": run_linkreset();
       "bist": run_bist();
-      "hostresume": run_hostresume();
-      "hostegress": run_hostegress();
-      "blockedvc": run_blockedvc();
-      "owedcredit": run_owedcredit();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
+
+  // The host port, blocked-VC and owed-credit tests run in a process of their
+  // own. Verilator makes each process one C++ function, whose compile time
+  // grows much faster than its length: with these tests inside the main
+  // process and its test list read in a loop, the compile at -O1 took 43
+  // minutes instead of 8.
+  int directed_test = 0;
+
+  task automatic run_directed(int which);
+    directed_test = which;
+    wait (directed_test == 0);
+  endtask
+
+  initial begin
+    forever begin
+      wait (directed_test != 0);
+      case (directed_test)
+        1: run_hostresume();
+        2: run_hostegress();
+        3: run_blockedvc();
+        default: run_owedcredit();
+      endcase
+      directed_test = 0;
+    end
+  end
 
   // watchdog of every run
   initial begin
