@@ -3757,45 +3757,56 @@ module gwf_tb;
   task automatic run_blockedvc();
     int worst;
     int per_port [NUM_PORTS];
-    int blocked_out [3] = '{2, 3, 4};
-    int result [4];
+    // input link and number of blocked VCs: 1 to 3 on link 0, then 3 on every other link
+    int cases [8][2] = '{'{0, 1}, '{0, 2}, '{0, 3}, '{1, 3}, '{2, 3}, '{3, 3}, '{4, 3}, '{5, 3}};
     power_on();
     configure(127, 16'hFFFF);
-    for (int n = 1; n <= 3; n++) begin
+    foreach (cases[c]) begin
+      int link;
+      int n;
+      int free_out;
+      int blocked_out [3];
+      link = cases[c][0];
+      n = cases[c][1];
+      free_out = (link + 1) % NUM_LINKS;
+      for (int b = 0; b < 3; b++) begin
+        blocked_out[b] = (link + 2 + b) % NUM_LINKS;
+      end
       for (int b = 0; b < n; b++) begin
         set_stall(blocked_out[b], 1'b1);
       end
       at_negedge();
       for (int b = 0; b < n; b++) begin
         for (int i = 0; i < 40; i++) begin
-          void'(send_routed(0, 1 + b, 2, 1, blocked_out[b]));
+          void'(send_routed(link, 1 + b, 2, 1, blocked_out[b]));
         end
       end
-      stream(0, 1, 4'b0001, 2, 4, 3'b010);
+      stream(link, free_out, 4'b0001, 2, 4, 3'b010);
       clocks(200);
       measure(800, worst, per_port);
-      result[n] = per_port[1];
       for (int b = 0; b < n; b++) begin
         int out_vc;
-        out_vc = int'(output_vc(0, 1 + b, blocked_out[b]));
-        if (held_flits(blocked_out[b], out_vc) != VC_DEPTH || source_vc_queued(0, 1 + b) == 0) begin
-          fail($sformatf("bench: link 0 VC %0d is not blocked at output %0d", 1 + b, blocked_out[b]));
+        out_vc = int'(output_vc(link, 1 + b, blocked_out[b]));
+        if (held_flits(blocked_out[b], out_vc) != VC_DEPTH || source_vc_queued(link, 1 + b) == 0) begin
+          fail($sformatf("bench: link %0d VC %0d is not blocked at output %0d", link, 1 + b, blocked_out[b]));
         end
       end
-      $display("note: %0d blocked VC%s on link 0: output 1 carries %0d permille", n, n > 1 ? "s" : "", per_port[1]);
-      if (per_port[1] < 950) begin
-        fail($sformatf("with %0d blocked VCs on link 0 the free output carries %0d permille, below 950", n,
-                       per_port[1]));
+      $display("note: %0d blocked VC%s on link %0d: output %0d carries %0d permille", n, n > 1 ? "s" : "", link,
+               free_out, per_port[free_out]);
+      if (per_port[free_out] < 950) begin
+        fail($sformatf("with %0d blocked VCs on link %0d the free output carries %0d permille, below 950", n,
+                       link, per_port[free_out]));
       end
       stop_streams();
       for (int b = 0; b < n; b++) begin
         set_stall(blocked_out[b], 1'b0);
       end
-      wait_idle(3000, $sformatf("%0d blocked VCs", n));
+      wait_idle(3000, $sformatf("%0d blocked VCs on link %0d", n, link));
     end
-    $display("note: free output permille with 1, 2 and 3 blocked VCs: %0d %0d %0d", result[1], result[2], result[3]);
     check_settled("blocked VCs");
-    check_counters(0, 0, 0, 0, "blocked VCs");
+    for (int s = 0; s < NUM_LINKS; s++) begin
+      check_counters(s, 0, 0, 0, "blocked VCs");
+    end
   endtask
 
   // Owed and granted credits take turns, so a discarded flit's credit waits
