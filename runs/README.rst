@@ -658,6 +658,17 @@ the cause and the fix.
      - -
      - -
      - release-1.0.rst
+   * - layout-mends-1
+     - both
+     - slice signed off; top through its timing ECO, whose detailed route stopped on DRT-1231 and, with the retry of 4704cf7, stayed at 1,528 markers and was stopped
+     - RTL c47118e; slice and top to its tree at c47118e, make signoff at 02f84a3 and 4704cf7
+     - slice +0.16 at sign-off; top -16.5 at global route, +1.4 in the ECO's own timing
+     - top -107.8 at global route
+     - slice +4.2 (FF); top +7.6 at global route, -1.9 in the ECO's own timing
+     - 0 at global route (1,799,617 um)
+     - 2 after round 20; 1,528 in the ECO's route
+     - slice 3,000.0 um2, SIGNOFF PASS; top not signed off
+     - layout-mends-1.rst, runs/signoff.csv (slice rows)
    * - slice-trial-11
      - slice
      - build to abstract; sign-off stopped after its first checks; not adopted

@@ -4,18 +4,18 @@ gwf_slice,bench_idle_latency_cycles,12
 gwf_slice,bench_port_throughput_permille,1000
 gwf_slice,bench_workload_end_ns,17797
 gwf_slice,bench_workload_start_ns,14629
-gwf_slice,cell_area_um2,2956.36
-gwf_slice,core_area_um2,7170.21
-gwf_slice,die_area_um2,7550.81
+gwf_slice,cell_area_um2,3000.01
+gwf_slice,core_area_um2,7188.29
+gwf_slice,die_area_um2,7569.47
 gwf_slice,excepted_endpoints,0
 gwf_slice,exceptions,0
-gwf_slice,hold_slack_ns,0.001002
+gwf_slice,hold_slack_ns,0.004158
 gwf_slice,period_ns,0.96
-gwf_slice,power_mw,47.597
-gwf_slice,setup_slack_ns,0.014473
-gwf_slice,synth_cells,18232
-gwf_slice,timed_endpoints,33087
-gwf_slice,wire_length_um,145824
+gwf_slice,power_mw,47.6211
+gwf_slice,setup_slack_ns,0.000157
+gwf_slice,synth_cells,18339
+gwf_slice,timed_endpoints,33204
+gwf_slice,wire_length_um,145685
 gwf_top,bench_bist_cycles,2568
 gwf_top,bench_idle_latency_cycles,12
 gwf_top,bench_port_throughput_permille,1000

@@ -12,32 +12,31 @@ all 42 SRAMs.
 
 ![Routed top level of release-1.0, no routing violation: M4 green, M6 blue, M7 orange](runs/gwf_top_layout.png)
 
-Release 1.0 is commit e906b84 (the flow of 991684f), built once from a
-clean checkout by `make signoff` (run release-1.0, runs/release-1.0.rst).
-The port slice is signed off: its sign-off reads SIGNOFF PASS, and so does
-its `--release` run. The top is not signed off. Its whole sign-off run
-reads SIGNOFF FAIL on one class: setup at SS misses by 20.9 ps on 108
-endpoints launched from the slices, because the timing ECO's legalization
-moved an input buffer whose net, routed again, now runs beside the clock
-trunk to the slices and makes their clock 23.6 ps later. Hold passes at
-every corner (+3.0 ps at FF), no pin is over the slew limit, and
-routing, lvs, drc and IR drop pass: 28 checks pass, slack alone fails.
-Flat timing fails in func and bist at slow by 18.7 ps, on the same class
-from the slices into the top and on the crossbar into slice 4 (-5.5 ps),
-and on hold by 9.5 ps from ``host_in_head``, which the ECO left for its
-setup. The ECO now locks every cell but the new and
-resized ones in its legalization (commit e6e08a7, run only to its
-incremental route, top-eco-20). The table below gives each target against
-the latest measured figure, with the run and the commit that produced it;
-signoff/pending lists every open item with its figure.
+The RTL of commit c47118e mends four faults that directed tests show on
+release 1.0 (design review rows R26 to R29: host ingress after ``rst_n``
+in mid-packet, host egress after a disable or a core reset, blocked VCs
+taking their input's request slots, owed credits behind another VC's
+stream). With it the port slice is laid out again and signed off
+(SIGNOFF PASS, setup +0.16 ps, hold +4.2 ps, run layout-mends-1). The top
+was laid out again to its timing ECO, whose detailed route first stopped
+on a pin without access point (DRT-1231) and, with the retry of commit
+4704cf7, stayed at 1,528 markers, so the mended top has no final views,
+no sign-off and no flat timing yet (runs/layout-mends-1.rst). The top's
+sign-off figures below are therefore still those of release 1.0 (commit
+e906b84, the RTL before the mends): SIGNOFF FAIL on one class, setup at SS
+by 20.9 ps on 108 endpoints launched from the slices, with hold, slew,
+routing, lvs, drc and IR drop passing; flat timing failed in func and bist
+(setup -18.7 ps, hold -9.5 ps from ``host_in_head``). The table gives each
+target against the latest measured figure, with the run and the commit
+that produced it; signoff/pending lists every open item with its figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +14.5 ps, hold +1.0 ps in func, bist and shift; SIGNOFF PASS, 28 checks (the `--release` run: 29 with the record) | release-1.0, e906b84 (slice-signoff-9 gave the same figures) |
+| core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +0.16 ps, hold +4.2 ps in func, bist and shift; SIGNOFF PASS, 28 checks (release-1.0 on the RTL before the mends: +14.5 ps, +1.0 ps, and its `--release` run passed) | layout-mends-1, RTL c47118e, sign-off at 4704cf7 |
 | core clock, slice placed | within 48 ps before the tree | setup +23.8 ps at SS | slice-ci, 9f8546a |
-| core clock, top | as above | routed without violations, ECO included, sign-off parasitics: setup -20.9 ps at SS in func and bist (108 of 11,556 endpoints, 0.73 ns in all, launched from the slices; see signoff/pending), +111.4 ps at TT, +165.6 ps at FF, shift +862.2 ps at SS; hold +20.7 ps at SS, +12.3 ps at TT, +3.0 ps at FF in every mode. Global route read -27.9 ps (TNS -0.87 ns), hold +12.3 ps, no overflow. top-route-18 (ECO of 92d8085): setup +0.6 ps, hold -2.5 ps at FF | release-1.0: e906b84 (flow of 991684f) |
-| sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille | bench `+test=workload`, CI run at 9f8546a |
-| latency at an idle input | at most 15 cycles | 12 cycles | bench `+test=latency`, 9f8546a |
+| core clock, top | as above | RTL of c47118e (layout-mends-1): global route -16.5 ps (TNS -0.11 ns), hold +7.6 ps, no overflow; detailed route 2 markers after 20 rounds; the ECO's route did not finish, so no sign-off. RTL before the mends (release-1.0): routed without violations, ECO included, sign-off parasitics: setup -20.9 ps at SS in func and bist (108 of 11,556 endpoints, 0.73 ns in all, launched from the slices; see signoff/pending), +111.4 ps at TT, +165.6 ps at FF, shift +862.2 ps at SS; hold +20.7 ps at SS, +12.3 ps at TT, +3.0 ps at FF in every mode. Global route read -27.9 ps (TNS -0.87 ns), hold +12.3 ps, no overflow. top-route-18 (ECO of 92d8085): setup +0.6 ps, hold -2.5 ps at FF | release-1.0: e906b84 (flow of 991684f) |
+| sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille; a free VC beside 1 to 3 VCs blocked at outputs without credit: 968 permille on every input link | bench `+test=workload` and `blockedvc`, slice sign-off of layout-mends-1 at 4704cf7 |
+| latency at an idle input | at most 15 cycles | 12 cycles | bench `+test=latency`, layout-mends-1 at 4704cf7 |
 | congestion estimate used 6 cycles after arrival | every decision | all checks pass | bench `+test=congestion`, 9f8546a |
 | BIST of 42 SRAMs | under 4,000 cycles, one flag per SRAM | 2,568 cycles; a stuck bit flags its SRAM alone (route table, history, buffer) | bench `+test=bist` runs, 9f8546a |
 | slice utilization from the scan-inserted netlist | 56% | 56.4% | scripts/check_floorplan.tcl in CI, 9f8546a |
@@ -49,13 +48,13 @@ signoff/pending lists every open item with its figure.
 | slice routing layers | M1 to M5 | met (routing check) | slice-signoff-9, ef7e475 |
 | slice DRC and LVS | no error class beyond a stock block's | pass | slice-signoff-9, ef7e475 |
 | top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | pass: no routing violation after the ECO's route, lvs without short or open, the deck on 207 of 1,035 windows with 116,219 markers in 19 rules that stock blocks break too | release-1.0 |
-| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 20 of 20 control; top 100% lines and branches (1,092 and 423), 29 of 30, 20 of 20 control | slice-signoff-9; top: `make bench-top coverage-top mutants-top` on 1cf5423 |
+| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 100% control; top 100% lines and branches, 30 of 30 mutants and 100% control (on 7e889d2 one mutant of the refused-VC mask in slice 5 survived, and the blocked-VC test now runs on every link) | slice: layout-mends-1 at 4704cf7; top: CI at 4704cf7 |
 | control outputs known after reset | none unknown | pass | scripts/xcheck.sh in CI, efefb92 (it failed to compile the crossbar at d23c9fc) |
 | flat timing across both levels | every mode closes | fails in func and bist: setup -18.7 ps at slow from the slices into the top (the late slice clock of release-1.0) and -5.5 ps on the crossbar into slice 4; hold -9.5 ps (slow) and -6.2 ps (fast) from ``host_in_head`` into the host port entries; in shift only the same hold misses; every other class passes | scripts/flat_timing.tcl, release-1.0 |
 
 ## Release 1.0
 
-Release 1.0 is commit e906b84: the flow of 991684f, whose only later
+Release 1.0 predates the RTL mends of c47118e. It is commit e906b84: the flow of 991684f, whose only later
 change is signoff/pending. From a fresh clone with build/ linked to an
 empty folder, `make TOP_CORES=12 SLICE_CORES=6 SIGNOFF_JOBS=8
 SIGNOFF_FLAGS=--record signoff` ran once from start to end (run
@@ -130,7 +129,7 @@ targets:
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | both Murphi models (outside CI) |
 | `make slice-place`, `make top-place` | each level through detailed placement |
-| `make top-eco` | the timing ECO on the routed top, which `make top-final` and `make signoff` run between detailed routing and the final views: extraction in a session of its own, then on the extracted wires, with the project's constraints read again, setup repair by sizing, slew repair by sizing and split buffers, hold delay cells at the input ports (35 ps) and elsewhere (10 ps), and setup by sizing again; the touched nets are routed again (flow/top/eco_extract.tcl, eco.tcl, eco_slew.tcl, eco_route.tcl; top-eco-19, release-1.0) |
+| `make top-eco` | the timing ECO on the routed top, which `make top-final` and `make signoff` run between detailed routing and the final views: extraction in a session of its own, then on the extracted wires, with the project's constraints read again, setup repair by sizing, slew repair by sizing and split buffers, hold delay cells at the input ports (35 ps) and elsewhere (10 ps), and setup by sizing again; the touched nets are routed again, and a pin that the router finds without access point has its net unrouted and the route started again (flow/top/eco_extract.tcl, eco.tcl, eco_slew.tcl, eco_route.tcl; top-eco-19, release-1.0, layout-mends-1) |
 | `make top-route-resume` | detailed routing taken up again on the routed top for `TOP_RESUME_ROUNDS` more passes, then filled (for a route ended at `DETAILED_ROUTE_END_ITERATION`; top-route-17) |
 | `make signoff` | both levels to GDS, a full sign-off run of each, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv); the slice's sign-off runs beside the top's build, the top's sign-off beside the checks that read only the layouts, and flat timing at slow beside fast |
 | `make handoff` | the hand-off views of both levels and their manifest, into build/handoff (doc/integration.rst); last run on top-route-18 and slice-signoff-9 |
@@ -143,17 +142,24 @@ content of their inputs changes. build/ is not part of the repository.
 Every failing sign-off item stands in signoff/pending with its figure.
 Beyond those:
 
-- The top misses setup at SS by 20.9 ps on 108 endpoints launched from
-  the slices (release-1.0). The timing ECO legalized its new cells with
-  every other cell free, moved the input buffer input365 one row, and
-  routed every net of each changed cell again; input365's 143 um output
-  net, routed anew beside the clock trunk to the slices, put 10 fF more on
-  the trunk, and slice 0's clock pin came 23.6 ps later. Commit e6e08a7
-  locks every cell but the new and resized ones in the ECO's
-  legalization and routes again only the nets that changed: on the same
-  routed database its ECO legalized with a largest move of 7.3 um and has
-  907 nets to route instead of 1,506 (top-eco-20). Its route, final views
-  and sign-off have not been run.
+- The mended RTL's top has no final layout. Its timing ECO (commit
+  e6e08a7's locked legalization: 45,532 cells held, 210 moved at most
+  19.5 um, 1,166 nets unrouted) read setup +1.4 ps and hold -1.9 ps in its
+  own timing, but its detailed route stopped on DRT-1231 at a scan pin
+  beside the ECO's cells whose net it had not unrouted. With the retry of
+  4704cf7 (the pin's net unrouted, route again in the same session) a
+  second pin, a scan enable input, failed too, and the third route stayed
+  at 1,528 markers, mostly shorts, from its seventh pass on
+  (layout-mends-1). The markers were not read.
+- Release 1.0's top misses setup at SS by 20.9 ps on 108 endpoints
+  launched from the slices. Its ECO legalized the new cells with every
+  other cell free, moved the input buffer input365 one row and routed all
+  its nets again, and the new route put 10 fF on the clock trunk to the
+  slices (23.6 ps later at slice 0). The locked legalization of e6e08a7 is
+  meant to prevent that; it has not yet reached a sign-off.
+- The slice meets setup with 0.16 ps to spare on the RTL of c47118e,
+  against 14.5 ps before the refused-VC logic joined the request path
+  from ``grant_valid``; its worst path was not read.
 - Flat timing (release-1.0) fails in func and bist: setup -18.7 ps at
   slow from the slices into the top (the late slice clock above) and
   -5.5 ps on the crossbar into slice 4 (-26.1 ps in top-route-18); hold
@@ -224,9 +230,13 @@ Beyond those:
 - One mutant survives at the top, a lost reset of a slice's switch
   request slot: every reader of that register is enabled only after a
   write, so no output can show it.
-- Owed credits leave lowest VC first, so a discard's credit on a VC above
-  a granted stream can wait until that stream pauses. This was found by
-  reading the RTL and was not simulated.
+- A VC whose request was refused waits behind the input's other VCs and
+  is tried again once in 32 cycles while they keep the input busy
+  (specification, Switch requests and arbitration). Such a VC can lose a
+  freed output VC to another input in the meantime. No test measures
+  fairness between inputs for one output VC in that case.
+- Host ingress discards a body or tail that arrives with no host packet
+  open, and no counter records it (interface, Host port).
 - The workload figure is measured in two parts of 1,500 cycles, because
   seven inputs cannot overload all seven outputs at once while the host
   also sends control flits; in each part every measured output is offered
@@ -236,8 +246,9 @@ Beyond those:
   because the AHB side's copy of the core reset state is not forced by
   ``test_mode``; the specification states this.
 - `make signoff` from a clean checkout ran once end to end for release
-  1.0 (release-1.0, 4 h 36 min). The slice signs off; the top fails setup as
-  above, and flat timing fails. The top's `--release` run was not made.
+  1.0 (release-1.0, 4 h 36 min). On the mended RTL it reached the top's
+  ECO route twice and failed there (layout-mends-1). No `--release` run
+  was made on the mended RTL.
 
 ## RTL freeze
 
@@ -249,6 +260,13 @@ review or a failing test. Two have been made since: the output ports'
 crossbar select copies (1cf5423, written as a flat vector for Icarus in
 efefb92), for the worst setup path of top-route-5, and the slices' own
 copy of the grant register (618fd80), for the worst class at global route
-of the trial top-route-7. On the latest the top testbench passes 16 of 16,
-coverage is 100% of lines and branches, mutants are 29 of 30 and control
-mutants 20 of 20, and xcheck passes.
+of the trial top-route-7. Commit c47118e mends four faults that directed
+tests show on the RTL of release 1.0 (design review rows R26 to R29): host
+ingress hung after ``rst_n`` in mid-packet, host egress overran the host
+after a disable or a core reset, blocked VCs took their input's request
+slots, and owed credits waited behind another VC's stream. Each of the four tests (``hostresume``, ``hostegress``, ``blockedvc``,
+``owedcredit``) fails on e0dc8ac's RTL and passes on c47118e's. In the
+slice's sign-off of layout-mends-1 the testbench passes 15 of 15 items,
+coverage is 100% of lines and branches, mutants are 28 of 30 and control
+mutants 100%; in CI at 4704cf7 the top reads 100% of lines and branches
+and 30 of 30 mutants, and every part passes (8 of 8, the longest 723 s).
