@@ -39,6 +39,29 @@ proc eco_report {stage} {
   report_worst_slack -min -digits 1
   report_check_types -max_slew -max_capacitance -violators
 }
+
+# Scan inputs at sign-off's budget
+# The project's constraints give the test ports no outside delay in the
+# flow, and 10% of the period in func and bist. There a scan input into an
+# hclk register falls under the crossing bound, which counts the reference
+# register's clock latency into the input delay: in layout-mends-2,
+# sign-off read -29.8 ps at SS from scan_in[15], through the seven hold
+# buffers in front of it, into the host reset synchronizer's first stage,
+# a path that the flow's constraints timed at +51.6 ps on the same wires.
+# The ECO adds func's budget to the scan inputs, counted from the mean
+# clock arrival on the extracted wires, as sign-off counts it.
+source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival clk]
+set_input_delay {*}$scan_outside -max [expr {0.1 * [get_property [get_clocks clk] period]}] \
+  -add_delay [get_ports scan_in*]
+
+# Setup margin (ps) of the sizing rounds
+# In layout-mends-2 the ECO's own timing read +1.4 ps after its repair,
+# and sign-off read down to -7.5 ps on 18 endpoints from slices 4 and 5
+# into the output ports: the nets of the resized cells, routed again, came
+# out longer than the wires that the repair was timed on.
+set setup_margin 10
+
 eco_report "before the repair"
 
 # Cells before the repair
@@ -69,7 +92,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(TOP_FLOW_DIR)/pre_global_route.tcl
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap,vt_swap" \
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap,vt_swap" \
   -max_iterations $::env(TOP_ECO_ROUNDS)
 
 # Slew: drivers sized up, on the extracted wires, until every pin is under
@@ -152,8 +175,22 @@ set_dont_use [hold_mend_delay_cells]
 puts "ECO: [expr {[llength $misses] / 3}] hold endpoints under $hold_margin ps, $delay_cells delay cells"
 
 # Setup once more, by sizing alone, for what the cells above took
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap,vt_swap" \
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap,vt_swap" \
   -max_iterations $::env(TOP_ECO_ROUNDS)
+
+# Hold once more after that sizing, which speeds up paths that the delay
+# cells above had mended: in layout-mends-2 the ECO's own timing ended at
+# -1.9 ps of hold, and sign-off read -0.7 ps at FF from host_in_head into
+# the host port's entry 5. Endpoints under 5 ps get a delay cell where the
+# setup slack on their path covers it, as above.
+unset_dont_use [hold_mend_delay_cells]
+set misses {}
+foreach {pin slack pins} [hold_mend_misses 5] {
+  lappend misses $pin $slack [lreverse $pins]
+}
+set delay_cells [hold_mend_insert $misses 1 _eco 5]
+set_dont_use [hold_mend_delay_cells]
+puts "ECO: [expr {[llength $misses] / 3}] hold endpoints under 5 ps after the sizing, $delay_cells delay cells"
 source $::env(TOP_FLOW_DIR)/region_adopt.tcl
 # Only new and resized cells move in the legalization: every other placed
 # cell is locked for it. In release-1.0 the legalization moved input365 one
