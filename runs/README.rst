@@ -669,6 +669,17 @@ the cause and the fix.
      - 2 after round 20; 1,528 in the ECO's route
      - slice 3,000.0 um2, SIGNOFF PASS; top not signed off
      - layout-mends-1.rst, runs/signoff.csv (slice rows)
+   * - layout-mends-2
+     - both
+     - make signoff on the databases of layout-mends-1; the ECO's route in fresh sessions (two pins listed, third session to 0 violations); slice SIGNOFF PASS; top SIGNOFF FAIL on slack alone; flat timing fails
+     - RTL c47118e, flow ef451bb, TOP_CORES=12 SLICE_CORES=6 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+     - slice +0.16; top -29.8 at sign-off (SS; scan_in[15] into an hclk synchronizer, then -7.5 from slices 4 and 5), +1.4 in the ECO's own timing
+     - top -92.7 at sign-off
+     - slice +4.2; top -0.7 at sign-off (FF, host_in_head), -1.9 in the ECO's own timing
+     - 0 at global route (1,799,617 um)
+     - 2 after round 20; 0 after the ECO's route
+     - top 5,534.0 um2 cells, die 100,926 um2, IR 1.22% / 1.21%, 304.1 mW
+     - layout-mends-2.rst, runs/signoff.csv
    * - slice-trial-11
      - slice
      - build to abstract; sign-off stopped after its first checks; not adopted
@@ -740,5 +751,5 @@ The cell count that fixed the planned size is in cell-count.rst. The
 routed slice is in gwf_slice_layout.png. The placed top of top-place-7, with
 its crossbar bands in red, is in gwf_top_placement.png (drawn by
 flow/top/placement_image.py from the clock-tree database's DEF), and the
-routed top of top-route-18 (no violation left) in gwf_top_layout.png
+routed top of layout-mends-2 (no violation left) in gwf_top_layout.png
 (flow/top/layout_image.py on its GDS).
