@@ -680,6 +680,17 @@ the cause and the fix.
      - 2 after round 20; 0 after the ECO's route
      - top 5,534.0 um2 cells, die 100,926 um2, IR 1.22% / 1.21%, 304.1 mW
      - layout-mends-2.rst, runs/signoff.csv
+   * - layout-mends-3
+     - both
+     - make signoff on copies of layout-mends-2's build folders, with the timing ECO of 0c27a8c (scan inputs at func's budget, 10 ps sizing margin, hold after the last sizing); slice SIGNOFF PASS; top SIGNOFF FAIL on slack alone; flat timing fails
+     - RTL c47118e, flow 0c27a8c, TOP_CORES=8 SLICE_CORES=6 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+     - slice +0.16; top -7.5 at sign-off (SS, 13 endpoints from u_slice5/req_dependent), +10.1 in the ECO's own timing
+     - top -34.5 at sign-off
+     - slice +4.2; top -0.7 at sign-off (FF, host_in_head), -1.9 in the ECO's own timing
+     - 0 at global route (1,799,617 um)
+     - 2 after round 20; 0 after the ECO's route
+     - top 5,535.8 um2 cells, die 100,926 um2, IR 1.22% / 1.21%, 304.1 mW
+     - layout-mends-3.rst, runs/signoff.csv
    * - slice-trial-11
      - slice
      - build to abstract; sign-off stopped after its first checks; not adopted
@@ -751,5 +762,5 @@ The cell count that fixed the planned size is in cell-count.rst. The
 routed slice is in gwf_slice_layout.png. The placed top of top-place-7, with
 its crossbar bands in red, is in gwf_top_placement.png (drawn by
 flow/top/placement_image.py from the clock-tree database's DEF), and the
-routed top of layout-mends-2 (no violation left) in gwf_top_layout.png
+routed top of layout-mends-3 (no violation left) in gwf_top_layout.png
 (flow/top/layout_image.py on its GDS).

@@ -151,5 +151,6 @@ Not run
 
 - ``--release`` runs of either level.
 
-The picture runs/gwf_top_layout.png is this run's routed top
-(flow/top/layout_image.py on build/gwf_top/final.gds).
+This run's routed top was drawn (flow/top/layout_image.py on
+build/gwf_top/final.gds); runs/gwf_top_layout.png now holds
+layout-mends-3's routed top.

@@ -58,8 +58,11 @@ set_input_delay {*}$scan_outside -max [expr {0.1 * [get_property [get_clocks clk
 # Setup margin (ps) of the sizing rounds
 # In layout-mends-2 the ECO's own timing read +1.4 ps after its repair,
 # and sign-off read down to -7.5 ps on 18 endpoints from slices 4 and 5
-# into the output ports: the nets of the resized cells, routed again, came
-# out longer than the wires that the repair was timed on.
+# into the output ports. With this margin (layout-mends-3) the ECO read
+# +10.1 ps after its repair and sign-off still -7.5 ps on 13 of them, the
+# worst of which read -7.9 ps on this extraction before the repair: the
+# timing after the repair is not of the extracted wires alone, so the
+# margin does not reach those paths.
 set setup_margin 10
 
 eco_report "before the repair"

@@ -10,47 +10,48 @@ level (`gwf_top`) that holds the 7x7 crossbar, the arbiters, the credit
 counters, the AHB-Lite register port and the March C- BIST controller of
 all 42 SRAMs.
 
-![Routed top level of layout-mends-2 (RTL of c47118e), no routing violation: M4 green, M6 blue, M7 orange](runs/gwf_top_layout.png)
+![Routed top level of layout-mends-3 (RTL of c47118e), no routing violation: M4 green, M6 blue, M7 orange](runs/gwf_top_layout.png)
 
 The RTL of commit c47118e mends four faults that directed tests show on
 release 1.0 (design review rows R26 to R29: host ingress after ``rst_n``
 in mid-packet, host egress after a disable or a core reset, blocked VCs
 taking their input's request slots, owed credits behind another VC's
-stream). Both levels were laid out again with it and signed off in run
-layout-mends-2 (flow of ef451bb, runs/layout-mends-2.rst). The port slice
-signs off (SIGNOFF PASS, setup +0.16 ps, hold +4.2 ps). The top does not:
-SIGNOFF FAIL on slack alone, with 28 checks passed (routing, drc, lvs,
-IR drop, clocks, bench, coverage and mutants among them). Setup misses at
-SS by 29.8 ps from ``scan_in[15]`` into the host reset synchronizer, a
-path that the flow's constraints time without the scan inputs' outside
-delay, and by up to 7.5 ps on 18 endpoints from slices 4 and 5 into the
-output ports; hold misses at FF by 0.7 ps from ``host_in_head``. Flat
-timing fails in every mode (setup -35.2 ps from the top into the slices,
-hold -27.1 ps from ``host_in_head``). The table gives each target against
-the latest measured figure, with the run and the commit that produced it;
+stream). Both levels were laid out again with it and signed off, in run
+layout-mends-2 (flow of ef451bb) and again from the same routed top with
+the timing ECO of 0c27a8c in run layout-mends-3 (runs/layout-mends-3.rst),
+whose figures the table gives. The port slice signs off (SIGNOFF PASS,
+setup +0.16 ps, hold +4.2 ps). The top does not: SIGNOFF FAIL on slack
+alone, with 28 checks passed (routing, drc, lvs, IR drop, clocks, bench,
+coverage and mutants among them). Setup misses at SS by up to 7.5 ps on
+13 endpoints from slice 5's ``req_dependent`` into the output ports,
+which flat timing passes at +1.7 ps, and hold misses at FF by 0.7 ps from
+``host_in_head`` into two host port entries. Flat timing fails in every
+mode (setup -35.2 ps from the top into the slices, hold -27.0 ps from
+``host_in_head``). The table gives each target against the latest
+measured figure, with the run and the commit that produced it;
 signoff/pending lists every open item with its figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +0.16 ps (``drop_vc[1]_reg`` into the packet queue's entry write), hold +4.2 ps in func, bist and shift; SIGNOFF PASS, 28 checks (release-1.0 on the RTL before the mends: +14.5 ps, +1.0 ps, and its `--release` run passed) | layout-mends-2 (views of layout-mends-1, RTL c47118e), ef451bb |
+| core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +0.16 ps (``drop_vc[1]_reg`` into the packet queue's entry write), hold +4.2 ps in func, bist and shift; SIGNOFF PASS, 28 checks (release-1.0 on the RTL before the mends: +14.5 ps, +1.0 ps, and its `--release` run passed) | layout-mends-3 and layout-mends-2 (views of layout-mends-1, RTL c47118e), 0c27a8c and ef451bb |
 | core clock, slice placed | within 48 ps before the tree | setup +23.8 ps at SS | slice-ci, 9f8546a |
-| core clock, top | as above | sign-off parasitics: setup -29.8 ps at SS in func and bist (19 of 11,560 endpoints, 92.7 ps in all: ``scan_in[15]`` into the host reset synchronizer, and 18 from slices 4 and 5 into the output ports down to -7.5 ps; see signoff/pending), +116.1 ps at TT, +161.7 ps at FF, shift +869.7 ps at SS; hold +19.3 ps at SS, +10.3 ps at TT, -0.7 ps at FF (``host_in_head``, 2 endpoints, 3 in shift). Global route -16.5 ps (TNS -0.11 ns), hold +7.6 ps, no overflow; detailed route 2 markers after 20 rounds, none after the ECO's route. ECO's own timing: setup +1.4 ps, hold -1.9 ps. Release-1.0 (RTL before the mends): setup -20.9 ps, hold +3.0 ps | layout-mends-2: RTL c47118e, flow ef451bb |
+| core clock, top | as above | sign-off parasitics: setup -7.5 ps at SS in func and bist (13 of 11,560 endpoints, 34.5 ps in all, all from ``u_slice5/req_dependent`` into output ports 0, 1 and 5; flat timing reads the worst at +1.7 ps; see signoff/pending), +116.1 ps at TT, +161.7 ps at FF, shift +869.7 ps at SS; hold +19.4 ps at SS, +10.2 ps at TT, -0.7 ps at FF (``host_in_head`` into two host port entries, in every mode). Global route -16.5 ps (TNS -0.11 ns), hold +7.6 ps, no overflow; detailed route 2 markers after 20 rounds, none after the ECO's route. layout-mends-2 (ECO of ef451bb): setup -29.8 ps from ``scan_in[15]``, hold -0.7 ps. Release-1.0 (RTL before the mends): setup -20.9 ps, hold +3.0 ps | layout-mends-3: RTL c47118e, flow 0c27a8c |
 | sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille; a free VC beside 1 to 3 VCs blocked at outputs without credit: 968 permille on every input link | bench `+test=workload` and `blockedvc`, slice sign-off of layout-mends-1 at 4704cf7 |
 | latency at an idle input | at most 15 cycles | 12 cycles | bench `+test=latency`, layout-mends-1 at 4704cf7 |
 | congestion estimate used 6 cycles after arrival | every decision | all checks pass | bench `+test=congestion`, 9f8546a |
 | BIST of 42 SRAMs | under 4,000 cycles, one flag per SRAM | 2,568 cycles; a stuck bit flags its SRAM alone (route table, history, buffer) | bench `+test=bist` runs, 9f8546a |
 | slice utilization from the scan-inserted netlist | 56% | 56.4% | scripts/check_floorplan.tcl in CI, 9f8546a |
-| outline and channels | 2:1, channels at most 12 um, die at most 101,950 um2 | 449.28 x 224.64 um (100,926 um2) with an 81 um spine, widest channel 10.152 um | scripts/check_channels.tcl and the goals of the sign-off run, layout-mends-2 |
-| SLVT share | at most 25% | slice 0%, top 4.56%, assembled 1.18% | scripts/check_vt_share.py on the final netlists, layout-mends-2 |
-| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.70% on VDD, 0.60% on VSS; top 1.22% on VDD, 1.21% on VSS; sum 1.93% and 1.81% (scripts/check_ir_sum.py) | layout-mends-2 |
-| scan | 32 chains of at most 1,100 flops within 5% | 734 to 737 flops, 0.41% apart, the select copies included; shift simulation of 32 chains passes (801 cycles) | scripts/scan_shift.sh in layout-mends-2 |
-| SRAM setup margin with BIST multiplexers | at least 48 ps | 81.9 ps, on the route table address (121.3 ps in release-1.0) | scripts/check_sram_margin.tcl in layout-mends-2, ef451bb |
+| outline and channels | 2:1, channels at most 12 um, die at most 101,950 um2 | 449.28 x 224.64 um (100,926 um2) with an 81 um spine, widest channel 10.152 um | scripts/check_channels.tcl and the goals of the sign-off run, layout-mends-3 |
+| SLVT share | at most 25% | slice 0%, top 4.57%, assembled 1.19% | scripts/check_vt_share.py on the final netlists, layout-mends-3 |
+| static IR drop per rail | 2.5% (slice 0.75%, top 1.75%) | slice 0.70% on VDD, 0.60% on VSS; top 1.22% on VDD, 1.21% on VSS; sum 1.93% and 1.81% (scripts/check_ir_sum.py) | layout-mends-3 |
+| scan | 32 chains of at most 1,100 flops within 5% | 734 to 737 flops, 0.41% apart, the select copies included; shift simulation of 32 chains passes (801 cycles) | scripts/scan_shift.sh in layout-mends-3 |
+| SRAM setup margin with BIST multiplexers | at least 48 ps | 81.9 ps, on the route table address (121.3 ps in release-1.0) | scripts/check_sram_margin.tcl in layout-mends-3, 0c27a8c |
 | slice routing layers | M1 to M5 | met (routing check) | slice-signoff-9, ef7e475 |
 | slice DRC and LVS | no error class beyond a stock block's | pass | slice-signoff-9, ef7e475 |
-| top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | pass: no routing violation after the ECO's route, lvs without short or open, drc with no marker beyond the 123,567 of rules that stock blocks break too | layout-mends-2 |
+| top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | pass: no routing violation after the ECO's route, lvs without short or open, drc with no marker beyond the 123,559 of rules that stock blocks break too | layout-mends-3 |
 | coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 100% control; top 100% lines and branches, 30 of 30 mutants and 100% control (on 7e889d2 one mutant of the refused-VC mask in slice 5 survived, and the blocked-VC test now runs on every link) | slice: layout-mends-1 at 4704cf7; top: CI at 4704cf7 |
 | control outputs known after reset | none unknown | pass | scripts/xcheck.sh in CI, efefb92 (it failed to compile the crossbar at d23c9fc) |
-| flat timing across both levels | every mode closes | fails in every mode: setup at slow -35.2 ps from the top into the slices (``cfg_addr[1]_reg`` into slice 2, ``slice_grant_valid[4]_reg`` into slice 4 at -33.5 ps) and -1.8 ps slice to slice; hold -27.1 ps (slow) and -24.0 ps (fast) from ``host_in_head`` into the host port entries, and -1.1 ps at fast from slice 1 into the update broadcast; every other class passes | scripts/flat_timing.tcl, layout-mends-2 |
+| flat timing across both levels | every mode closes | fails in every mode: setup at slow -35.2 ps from the top into the slices (``cfg_addr[1]_reg`` into slice 2, ``slice_grant_valid[4]_reg`` into slice 4 at -33.4 ps) and -1.7 ps slice to slice; hold -27.0 ps (slow) and -24.0 ps (fast) from ``host_in_head`` into the host port entries, and -1.1 ps at fast from slice 1 into the update broadcast; every other class passes | scripts/flat_timing.tcl, layout-mends-3 |
 
 ## Release 1.0
 
@@ -72,7 +73,7 @@ stages (runs/release-1.0.rst). CI passed at e906b84 (8 of 8 parts, 756 s).
 - At release 1.0, signoff/pending held the top's setup (that cause; the
   ECO's locked legalization of e6e08a7, made for it, first reached a
   sign-off in layout-mends-2, where setup from the slices missed by at
-  most 7.5 ps) and flat timing
+  most 7.5 ps, as in layout-mends-3) and flat timing
   (setup -18.7 ps from the slices into the top and -5.5 ps into slice 4,
   where the slice's views are written with no input slew; hold -9.5 ps
   from ``host_in_head``, whose setup leaves no room for a delay cell).
@@ -131,10 +132,10 @@ targets:
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | both Murphi models (outside CI) |
 | `make slice-place`, `make top-place` | each level through detailed placement |
-| `make top-eco` | the timing ECO on the routed top, which `make top-final` and `make signoff` run between detailed routing and the final views: extraction in a session of its own, then on the extracted wires, with the project's constraints read again and the scan inputs given func's outside delay, setup repair by sizing to a 10 ps margin, slew repair by sizing and split buffers, hold delay cells at the input ports (35 ps) and elsewhere (10 ps), setup by sizing again, and a delay cell for each endpoint under 5 ps of hold after it; the touched nets are routed again, and a pin that the router finds without access point is listed, and a new session unroutes the nets of the listed pins and routes again (up to 8 sessions) (flow/top/eco_extract.tcl, eco.tcl, eco_slew.tcl, eco_route.tcl; top-eco-19, release-1.0, layout-mends-1) |
+| `make top-eco` | the timing ECO on the routed top, which `make top-final` and `make signoff` run between detailed routing and the final views: extraction in a session of its own, then on the extracted wires, with the project's constraints read again and the scan inputs given func's outside delay, setup repair by sizing to a 10 ps margin, slew repair by sizing and split buffers, hold delay cells at the input ports (35 ps) and elsewhere (10 ps), setup by sizing again, and a delay cell for each endpoint under 5 ps of hold after it; the touched nets are routed again, and a pin that the router finds without access point is listed, and a new session unroutes the nets of the listed pins and routes again (up to 8 sessions) (flow/top/eco_extract.tcl, eco.tcl, eco_slew.tcl, eco_route.tcl; top-eco-19, release-1.0, layout-mends-1 to layout-mends-3) |
 | `make top-route-resume` | detailed routing taken up again on the routed top for `TOP_RESUME_ROUNDS` more passes, then filled (for a route ended at `DETAILED_ROUTE_END_ITERATION`; top-route-17) |
 | `make signoff` | both levels to GDS, a full sign-off run of each, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv); the slice's sign-off runs beside the top's build, the top's sign-off beside the checks that read only the layouts, and flat timing at slow beside fast |
-| `make handoff` | the hand-off views of both levels and their manifest, into build/handoff (doc/integration.rst); last run in layout-mends-2 |
+| `make handoff` | the hand-off views of both levels and their manifest, into build/handoff (doc/integration.rst); last run in layout-mends-3 |
 
 Stages keep their databases under build/ and run again only when the
 content of their inputs changes. build/ is not part of the repository.
@@ -144,27 +145,38 @@ content of their inputs changes. build/ is not part of the repository.
 Every failing sign-off item stands in signoff/pending with its figure.
 Beyond those:
 
-- The mended top misses setup at SS by 29.8 ps from ``scan_in[15]``,
-  through seven RVT hold buffers put in before detailed routing, into
-  the SI pin of the host reset synchronizer's first stage, an hclk
-  register (layout-mends-2). In func and bist the scan inputs have 10% of
-  the period outside, and the crossing bound counts the reference
-  register's clock arrival into the input delay; the flow's constraints
-  give the test ports no outside delay, and timed that path at +51.6 ps on
-  the same wires. Its hold in shift is +49.6 ps at FF. Eighteen more
-  endpoints, -7.5 ps to 0, run from ``u_slice5/req_dependent`` and
-  ``u_slice4/link_up`` into output ports 0, 1, 4 and 5, through about 18
-  cells already at SLVT; the ECO's own timing read +1.4 ps before its
-  route, so routing the resized cells' nets again cost up to 8.9 ps.
+- The mended top misses setup at SS by up to 7.5 ps on 13 endpoints,
+  all from ``u_slice5/req_dependent`` through about 22 cells (15 of them
+  SLVT on the worst) into output ports 0, 1 and 5 (layout-mends-3). The
+  worst endpoint, ``gen_output[1].u_output_port.select_pipe[4]_reg``, read
+  -7.9 ps on the routed top before the ECO, timed with the project's
+  constraints on that extraction, but the ECO's own timing after its
+  sizing read +10.1 ps as its worst: after the repair its figures are not
+  of the extracted wires (the incremental global route's estimates are the
+  likely source; not read), so it stopped short of these paths. Flat
+  timing, with the slice's netlist and parasitics, reads the same endpoint
+  at +1.7 ps, so the slice's timing view puts about 9 ps more on this path
+  than the slice itself.
+- In layout-mends-2 setup also missed by 29.8 ps from ``scan_in[15]``,
+  through seven RVT hold buffers, into the SI pin of the host reset
+  synchronizer's first stage, an hclk register. In func and bist the scan
+  inputs have 10% of the period outside and the crossing bound counts the
+  reference register's clock arrival into the input delay; the flow's
+  constraints give the test ports no outside delay. The ECO of 0c27a8c
+  adds func's budget to the scan inputs, and that path passes with
+  +16.2 ps of setup and +38.3 ps of hold in shift at FF (layout-mends-3).
 - The mended top misses hold at FF by 0.7 ps from ``host_in_head`` into
-  the host port's entries 5 and 7. The ECO left that port for its setup,
-  and its own timing ended at -1.9 ps of hold after the last sizing.
+  the host port's entries 5 and 7, in every mode. The ECO leaves that
+  port for its setup, its own timing ended at -1.9 ps of hold, and its
+  hold round after the last sizing put in one delay cell, and
+  these two still miss.
 - The ECO's detailed route stops on DRT-1231 at two scan pins beside its
   cells, ``gen_output[3].u_output_port.select[26]_reg/SI`` and
   ``gen_output[4].u_output_port.select[31]_reg/SE``, whose nets it had not
   unrouted; why those pins lose their access points was not read. Each
-  stop costs a session (about 4 and 14 minutes in layout-mends-2) before
-  the next one unroutes the pin's net and routes to no violation. Routing
+  stop costs a session (about 4 and 14 minutes in layout-mends-2, the
+  same two pins in layout-mends-3) before the next one unroutes the pin's
+  net and routes to no violation. Routing
   again in the same session, as commit 4704cf7 did, stayed at 1,528
   markers (layout-mends-1).
 - The slice meets setup with 0.16 ps to spare on the RTL of c47118e,
@@ -172,11 +184,11 @@ Beyond those:
   ``grant_valid``. The worst path is now ``drop_vc[1]_reg`` through 13
   cells into the packet queue's entry write (``entry_inter[133]``), not a
   request path.
-- Flat timing (layout-mends-2) fails in every mode: setup -35.2 ps at
+- Flat timing (layout-mends-3) fails in every mode: setup -35.2 ps at
   slow from the top into the slices (``cfg_addr[1]_reg`` into slice 2's
   register address, ``slice_grant_valid[4]_reg`` into slice 4's request
-  registers at -33.5 ps; -5.5 ps in release-1.0, -26.1 ps in top-route-18)
-  and -1.8 ps from slice 0's crossbar data into slice 5; hold -27.1 ps at
+  registers at -33.4 ps; -5.5 ps in release-1.0, -26.1 ps in top-route-18)
+  and -1.7 ps from slice 0's crossbar data into slice 5; hold -27.0 ps at
   slow and -24.0 ps at fast from ``host_in_head`` into the host port's
   entries (-42.6 ps and -26.9 ps on ``host_in_data`` in top-route-18), and
   -1.1 ps at fast from slice 1 into the update broadcast. The setup class
@@ -263,7 +275,8 @@ Beyond those:
 - `make signoff` from a clean checkout ran once end to end for release
   1.0 (release-1.0, 4 h 36 min). On the mended RTL it ran end to end in
   layout-mends-2 on the databases of layout-mends-1, whose stage keys
-  matched (2 h 3 min from the ECO on), not from an empty build/. No
+  matched (2 h 3 min from the ECO on), and in layout-mends-3 on copies of
+  those, not from an empty build/. No
   `--release` run was made on the mended RTL.
 
 ## RTL freeze
