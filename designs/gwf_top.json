@@ -71,7 +71,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=arbitration,blockedvc",
+      "+test=arbitration,blockedvc,waitinghead",
       "+test=headqueue",
       "+test=congestion",
       "+test=stampwrap",

@@ -165,7 +165,7 @@ review. Their fixes are in the specification as well.
 Faults found in simulation
 --------------------------
 
-Four faults were found by simulating the RTL from the pins of ``gwf_top``
+Five faults were found by simulating the RTL from the pins of ``gwf_top``
 after the layout of release 1.0. Their fixes changed the RTL, and the
 rules are in the specification and the interface document.
 
@@ -192,9 +192,14 @@ rules are in the specification and the interface document.
      - An input's VCs wait at outputs whose partners return no credit, and its last VC streams to a free output. Each blocked head is refused in its round-robin turn and costs the input a cycle, so the free output ran at 666, 333 and 250 permille with one, two and three VCs blocked.
      - serious
      - A refused VC waits behind the other VCs until it is granted, with one retry turn every 32 cycles.
-     - ``blockedvc``, in the run ``+test=arbitration,blockedvc``
+     - ``blockedvc``, in the run ``+test=arbitration,blockedvc,waitinghead``
    * - R29
      - A granted stream on VC 0 leaves a deferred credit owed on VC 0 in every owed turn, and owed credits left lowest VC first, so the credits of discarded flits on VCs 2 and 3 waited up to 683 cycles.
      - minor
      - Owed credits leave round robin from the VC after the last one sent.
      - ``owedcredit``, in the run ``+test=registers,owedcredit``
+   * - R30
+     - Link 0 keeps a backlog on VC 0 and sends one packet on VC 1 for output 3's VC 2, which link 1 holds with back-to-back packets. The waiting head reaches the arbiter only at its input's retry turns, at a fixed phase, and the other input's next head takes the VC in the cycle after each tail, so with 2- or 4-flit packets the head waited about 1,375 cycles, until link 0's VC 0 ran dry.
+     - serious
+     - The output marks a refused head's input as waiting for its VC, keeps the freed VC for the waiting input in turn, and holds the arbiter's pointer at that input until its head is granted.
+     - ``waitinghead``, in the run ``+test=arbitration,blockedvc,waitinghead``

@@ -209,15 +209,44 @@ ready then, and otherwise when none is or at its retry turn.
 VCs that are blocked at outputs without credit or with another owner cost
 the input at most one cycle in 32, so a free VC of the same input keeps 31
 flits in 32 cycles. The price is that while other VCs keep the input busy,
-a waiting VC is tried again only at its retry turns, up to 32 cycles per
-waiting VC apart, and it can lose a freed output VC to another input in the
-meantime.
+a waiting VC is presented only at its retry turns, up to 32 cycles per
+waiting VC of its input apart (128 cycles with all four waiting).
+
+Because a waiting head reaches the arbiter at times set by its own input,
+the output keeps the freed VC for it. Each output holds a waiting mark per
+input and output VC. A head request that is refused for its VC (owned,
+without a credit, or kept for another input) marks its input as waiting
+for that VC, and the grant of a head from that input on that VC clears
+the mark. A head that is eligible and only loses the arbiter is not
+marked, so the pointer hold below follows VC contention alone and other
+inputs' streams on other VCs keep their round-robin turns. While any input waits for an output VC, only the waiting
+input whose turn it is may take it, and heads of other inputs are refused
+that VC. The turn goes round robin over the waiting inputs, starting after
+the input whose head took the VC last. When a VC with waiting inputs is
+free and has a credit (or the output is down), the arbiter's pointer is set
+to the input in turn from the next cycle on, and stays there until that
+input's head is granted, so its next request wins the arbiter. If several
+VCs of one output are in this state, they hold the pointer one at a time,
+the next after the VC that held it last.
+
+The bound follows. After a head is first refused, at most seven packets of
+other inputs take its output VC before it: one whose head won the VC in
+the arbiter before the mark was set, and one for each other input ahead of
+it in the turn. Each time the VC is then free with a credit, the input in turn
+presents its head within 131 cycles (four retry turns and the three cycles
+of the request pipeline), and it is granted at that presentation if its VC
+holds the pointer. With other VCs of the same output also waiting to be
+claimed, the hand-over takes at most 131 cycles for each of them, so 524
+cycles with all four. A stream of packets on the VC from another input
+therefore pauses for at most one such hand-over per waiting head, whatever
+the length of its packets.
 
 Each output has a round-robin arbiter over the seven inputs in the
 programmable-priority-encoder form: a one-hot priority pointer, a thermometer
 mask, two priority encoders (masked and unmasked) and a select. The pointer
 moves to the input after the granted one, and a refused request does not
-move it. Each grant is decided in one cycle.
+move it, except while it is held for a waiting head as above. Each grant is
+decided in one cycle.
 The equivalence of a round-robin arbiter and a programmable priority encoder
 with a pointer register is described in the paper on scheduling algorithms
 for network-on-chip arbiters, section III.A (Arbiters).

@@ -4,6 +4,9 @@
 // so the request path is a VC multiplexer, one priority encoder and the grant register.
 // While the output is down, or an owned VC is still in discard, flits are granted without
 // credit and their crossbar select is cleared.
+// A head that is refused waits here for its output VC: while any input waits for a VC, only
+// the first waiting input in that VC's turn may take it, and once the VC is free with a credit
+// the arbiter's pointer stands at that input until its head is granted.
 module gwf_output_port
   import gwf_pkg::*;
 (
@@ -40,6 +43,16 @@ module gwf_output_port
   logic [NUM_VC-1:0][NUM_PORTS-1:0]    data_on_vc;
   logic [NUM_PORTS-1:0]                eligible;
 
+  // waiting heads and their turns
+  logic [NUM_VC-1:0][NUM_PORTS-1:0]    waiting;
+  logic [NUM_VC-1:0][NUM_PORTS-1:0]    turn_mask;
+  logic [NUM_VC-1:0][NUM_PORTS-1:0]    first_waiting;
+  logic [NUM_VC-1:0][NUM_PORTS-1:0]    head_allowed;
+  logic [NUM_VC-1:0]                   claim_ready;
+  logic [VC_W-1:0]                     claim_vc;
+  logic [VC_W-1:0]                     hold_vc;
+  logic                                hold_valid;
+
   logic                                granted_head;
   logic                                granted_tail;
   logic [NUM_VC-1:0]                   take;
@@ -51,14 +64,47 @@ module gwf_output_port
   logic [SELECT_COPIES-1:0][NUM_PORTS-1:0] select_copy;
   logic [SELECT_STAGES-1:0][VC_W-1:0]      vc_pipe;
 
+  function automatic logic [NUM_PORTS-1:0] lowest_set(input logic [NUM_PORTS-1:0] bits);
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      lowest_set[i] = bits[i] & ~seen;
+      seen = seen | bits[i];
+    end
+  endfunction
+
   // per-VC eligibility from registers
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
+      logic [NUM_PORTS-1:0] in_turn;
       owned[v] = |owner[v];
       credit_ok[v] = credit_available[v] | ~up | discard[v];
       head_ok[v] = ~owned[v] & credit_ok[v];
+      // the waiting input whose turn it is, round robin after the last head granted the VC
+      in_turn = waiting[v] & turn_mask[v];
+      first_waiting[v] = (|in_turn) ? lowest_set(in_turn) : lowest_set(waiting[v]);
+      head_allowed[v] = (|waiting[v]) ? first_waiting[v] : '1;
+      claim_ready[v] = (|waiting[v]) & head_ok[v];
     end
   end
+
+  // The VC whose waiting input holds the arbiter's pointer keeps it while it is ready to be
+  // claimed; then the next ready VC after it takes the hold.
+  always_comb begin
+    logic [VC_W-1:0] v;
+    hold_vc = claim_vc;
+    v = claim_vc;
+    if (!claim_ready[claim_vc]) begin
+      for (int k = NUM_VC - 1; k >= 1; k--) begin
+        v = claim_vc + VC_W'(k);
+        if (claim_ready[v]) begin
+          hold_vc = v;
+        end
+      end
+    end
+  end
+
+  assign hold_valid = |claim_ready;
 
   assign control_idle = (control_wait == '0);
 
@@ -70,7 +116,7 @@ module gwf_output_port
       vc = request_vc[i*VC_W +: VC_W];
       owner_row = owner[vc];
       if (request_head[i]) begin
-        data_ok = head_ok[vc];
+        data_ok = head_ok[vc] & head_allowed[vc][i];
       end else begin
         data_ok = credit_ok[vc] & owner_row[i];
       end
@@ -85,10 +131,12 @@ module gwf_output_port
   end
 
   gwf_arbiter u_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (eligible),
-    .grant   (grant)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .request    (eligible),
+    .hold_valid (hold_valid),
+    .hold_input (first_waiting[hold_vc]),
+    .grant      (grant)
   );
 
   // The VC decode is done on the requests, so the grant only passes an AND-OR to the state.
@@ -142,6 +190,36 @@ module gwf_output_port
         end
         owner[v] <= next_owner;
         discard[v] <= (|next_owner) & (discard[v] | ~up);
+      end
+    end
+  end
+
+  // Waiting heads. A head request refused for its VC (owned, without credit or kept for another
+  // input) marks its input waiting, and its grant clears the mark. A head that only loses the
+  // arbiter is not marked, so the pointer hold cannot follow inputs that merely compete.
+  // A grant of a head moves that VC's turn past its input.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= '0;
+      turn_mask <= '0;
+      claim_vc <= '0;
+    end else begin
+      claim_vc <= hold_vc;
+      for (int v = 0; v < NUM_VC; v++) begin
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          if (request[i] && request_head[i] && data_on_vc[v][i]) begin
+            if (grant[i]) begin
+              waiting[v][i] <= 1'b0;
+            end else if (!eligible[i]) begin
+              waiting[v][i] <= 1'b1;
+            end
+          end
+        end
+        if (take[v] && granted_head) begin
+          for (int i = 0; i < NUM_PORTS; i++) begin
+            turn_mask[v][i] <= |(grant & NUM_PORTS'((1 << i) - 1));
+          end
+        end
       end
     end
   end

@@ -3889,6 +3889,138 @@ module gwf_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // a waiting head beside another input's stream
+  //--------------------------------------------------------------------------
+
+  // The head is refused while the other input's packet holds the output VC,
+  // and only its input waits for that VC, so the next hand-over is its own.
+  // Its input has this one waiting VC, which gets a retry turn every 32 cycles.
+  // The bound adds the idle latency, one cycle for a decision slot and one for
+  // the round robin between the input's two ready VCs, the rest of the packet
+  // that holds the VC, one retry period and the 3 cycles of the request pipeline.
+  localparam int RETRY_PERIOD = 32;
+  localparam int REQUEST_PIPELINE = 3;
+  localparam int WAITING_HEADS = 4;
+
+  // Heads go 67 cycles apart, more than the bound and a multiple of neither
+  // 2, 3 nor 4, so each meets the stream at another phase.
+  localparam int HEAD_SPACING = 67;
+
+  function automatic int waiting_head_bound(int len);
+    return IDLE_LATENCY + 2 + len + RETRY_PERIOD + REQUEST_PIPELINE;
+  endfunction
+
+  // Link 0 drains a backlog on VC 0 to output 2 while link 1 streams VC 1 to
+  // output 3, which carries it on output VC 2. Heads on link 0 VC 1 for
+  // output 3 then need output VC 2 while VC 0 keeps their input busy.
+  task automatic run_waitinghead();
+    int lengths [3] = '{2, 3, 4};
+    power_on();
+    configure(127, 16'hFFFF);
+    foreach (lengths[i]) begin
+      int refused;
+      refused = 0;
+
+      // A head that reaches the arbiter as a packet of link 1 ends takes the
+      // VC at once. The two streams keep in step, so link 1 starts one cycle
+      // later in the second pass to move its packet ends.
+      for (int skew = 0; skew < 2; skew++) begin
+        waiting_heads(lengths[i], skew, refused);
+      end
+      if (refused == 0) begin
+        fail($sformatf("bench: no head from link 0 was refused beside %0d-flit packets", lengths[i]));
+      end
+    end
+    check_settled("waiting head");
+    for (int s = 0; s < NUM_LINKS; s++) begin
+      check_counters(s, 0, 0, 0, "waiting head");
+    end
+  endtask
+
+  task automatic waiting_heads(int len, int skew, inout int refused);
+    int bound;
+    int sent;
+    int left;
+    int ids [WAITING_HEADS];
+    int stream_left [WAITING_HEADS];
+    int backlog_left [WAITING_HEADS];
+    string waits;
+    longint next_at;
+    longint give_up;
+    bound = waiting_head_bound(len);
+
+    // backlog on link 0 VC 0, stream on link 1 VC 1
+    set_stall(2, 1'b1);
+    at_negedge();
+    for (int n = 0; n < 400; n++) begin
+      void'(send_routed(0, 0, 2, 1, 2));
+    end
+    repeat (skew) at_negedge();
+    for (int n = 0; n < 1200 / len; n++) begin
+      void'(send_routed(1, 1, len, 1, 3));
+    end
+    repeat (40 - skew) at_negedge();
+    set_stall(2, 1'b0);
+
+    // heads for output 3
+    for (int h = 0; h < WAITING_HEADS; h++) begin
+      stream_left[h] = -1;
+      backlog_left[h] = -1;
+    end
+    sent = 0;
+    left = 0;
+    next_at = cycle + 160 + rand_below(32);
+    give_up = next_at + 4000;
+    while ((left < WAITING_HEADS || backlog_left[WAITING_HEADS - 1] < 0) && cycle < give_up) begin
+      at_negedge();
+      if (sent < WAITING_HEADS && cycle >= next_at) begin
+        ids[sent] = send_routed(0, 1, 2, 1, 3);
+        sent++;
+        next_at = cycle + HEAD_SPACING;
+      end
+      for (int h = 0; h < sent; h++) begin
+        if (packets.exists(ids[h])) begin
+          if (backlog_left[h] < 0 && cycle > packets[ids[h]].arrival + bound) begin
+            backlog_left[h] = source_vc_queued(0, 0);
+          end
+          if (stream_left[h] < 0 && packets[ids[h]].state != 0) begin
+            stream_left[h] = source_vc_queued(1, 1);
+            left++;
+          end
+        end
+      end
+    end
+
+    // waits against the bound
+    waits = "";
+    for (int h = 0; h < sent; h++) begin
+      int waited;
+      if (stream_left[h] < 0) begin
+        fail($sformatf("head %0d from link 0 beside %0d-flit packets did not leave output 3", h, len));
+        continue;
+      end
+      waited = int'(packets[ids[h]].out_time - packets[ids[h]].arrival);
+      waits = {waits, $sformatf(" %0d", waited)};
+      if (waited > IDLE_LATENCY + 2) begin
+        refused++;
+      end
+      if (waited > bound) begin
+        fail($sformatf("head %0d from link 0 waited %0d cycles for output 3 VC 2 beside %0d-flit packets, bound %0d",
+                       h, waited, len, bound));
+      end
+      if (stream_left[h] == 0) begin
+        fail($sformatf("bench: the %0d-flit stream from link 1 had ended when head %0d left", len, h));
+      end
+      if (backlog_left[h] == 0) begin
+        fail($sformatf("bench: link 0 VC 0 ran out of backlog within %0d cycles of head %0d", bound, h));
+      end
+    end
+    $display("note: beside %0d-flit packets from link 1 (skew %0d), heads from link 0 left output 3 after%s cycles, bound %0d",
+             len, skew, waits, bound);
+    wait_idle(3000, $sformatf("waiting heads beside %0d-flit packets", len));
+  endtask
+
+  //--------------------------------------------------------------------------
   // main
   //--------------------------------------------------------------------------
 
@@ -3968,6 +4100,7 @@ module gwf_tb;
           "hostegress": directed.push_back(2);
           "blockedvc": directed.push_back(3);
           "owedcredit": directed.push_back(4);
+          "waitinghead": directed.push_back(5);
           default: begin
             if (main_test != "") begin
               fail($sformatf("run %s names two main tests", list));
@@ -3995,9 +4128,9 @@ module gwf_tb;
     endcase
   endtask
 
-  // The host port, blocked-VC and owed-credit tests run in a process of their
-  // own. Verilator makes each process one C++ function, whose compile time
-  // grows much faster than its length: with these tests inside the main
+  // The host port, blocked-VC, owed-credit and waiting-head tests run in a
+  // process of their own. Verilator makes each process one C++ function, whose
+  // compile time grows much faster than its length: with these tests inside the main
   // process and its test list read in a loop, the compile at -O1 took 43
   // minutes instead of 8.
   int directed_test = 0;
@@ -4014,7 +4147,8 @@ module gwf_tb;
         1: run_hostresume();
         2: run_hostegress();
         3: run_blockedvc();
-        default: run_owedcredit();
+        4: run_owedcredit();
+        default: run_waitinghead();
       endcase
       directed_test = 0;
     end

@@ -258,10 +258,12 @@ Beyond those:
   request slot: every reader of that register is enabled only after a
   write, so no output can show it.
 - A VC whose request was refused waits behind the input's other VCs and
-  is tried again once in 32 cycles while they keep the input busy
-  (specification, Switch requests and arbitration). Such a VC can lose a
-  freed output VC to another input in the meantime. No test measures
-  fairness between inputs for one output VC in that case.
+  is tried again once in 32 cycles while they keep the input busy, and the
+  output keeps a freed output VC for it (specification, Switch requests
+  and arbitration). `waitinghead` measures one waiting head against one
+  other input's stream of 2-, 3- and 4-flit packets. The bound's worse
+  cases, with other inputs waiting ahead in the turn or several VCs of one
+  output waiting to be claimed at once, are stated but not measured.
 - Host ingress discards a body or tail that arrives with no host packet
   open, and no counter records it (interface, Host port).
 - The workload figure is measured in two parts of 1,500 cycles, because
