@@ -56,14 +56,37 @@ set_input_delay {*}$scan_outside -max [expr {0.1 * [get_property [get_clocks clk
   -add_delay [get_ports scan_in*]
 
 # Setup margin (ps) of the sizing rounds
-# In layout-mends-2 the ECO's own timing read +1.4 ps after its repair,
-# and sign-off read down to -7.5 ps on 18 endpoints from slices 4 and 5
-# into the output ports. With this margin (layout-mends-3) the ECO read
-# +10.1 ps after its repair and sign-off still -7.5 ps on 13 of them, the
-# worst of which read -7.9 ps on this extraction before the repair: the
-# timing after the repair is not of the extracted wires alone, so the
-# margin does not reach those paths.
 set setup_margin 10
+
+# The repair times a net that it has changed on the global route's
+# estimate, not on the extraction. In layout-mends-3 it read +10.1 ps after
+# 22 resized cells where sign-off read -7.5 ps from slice 5 into the output
+# ports, a path that this extraction had at -7.9 ps before the repair. So
+# the sizing runs in passes, each followed by the extraction read again:
+# a resized cell keeps its wires, and a threshold swap or a larger size
+# keeps its pin names, so the SPEF stays true of every net. Pin swaps would
+# move nets between pins (the repair swapped pins on 26 cells even with no
+# swap in its sequence, in a trial on layout-mends-3, and the SPEF read
+# again then missed those pins), so they are switched off.
+proc eco_extracted {} {
+  upvar #0 spef spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+proc eco_size {margin passes} {
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -sequence "sizeup,vt_swap" -skip_pin_swap \
+      -max_iterations $::env(TOP_ECO_ROUNDS)
+    eco_extracted
+    set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set last $tns
+    set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+    puts [format "ECO sizing pass %d: setup %.1f ps (TNS %.1f ps) on the extracted wires" $pass $worst $tns]
+    if {$worst >= $margin || $tns < $last + 1.0} break
+  }
+}
 
 eco_report "before the repair"
 
@@ -95,8 +118,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(TOP_FLOW_DIR)/pre_global_route.tcl
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap,vt_swap" \
-  -max_iterations $::env(TOP_ECO_ROUNDS)
+eco_size $setup_margin 4
 
 # Slew: drivers sized up, on the extracted wires, until every pin is under
 # the Liberty limit less 20 ps. Sign-off read 14 pins over the 320 ps
@@ -123,20 +145,20 @@ unset_dont_use [hold_mend_delay_cells]
 # and host_in_data into the host port's entries missed hold there by
 # 42.6 ps and 26.9 ps. The 35 ps at either corner here covers the fast
 # offset with 10 ps to spare; a delay cell is about 1.8 times slower at SS,
-# which covers the slow one. A cell goes only where the setup slack covers
-# twice the miss and 30 ps more; a port whose setup is too short for that
-# (host_in_valid, with its write enables) is left, and named. Cells put
-# deeper in, on the loads whose own setup allowed them, read 12.9 ps less
-# setup in this ECO's own timing on a trial on top-route-18, so the ECO
-# puts none there.
-proc eco_hold_cell {pins miss name} {
-  set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-  set cell [lindex $delay_cells [expr {min(3, int(($miss + 5) / 12))}]]
-  insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pins \
-    -buffer_name $name -net_name ${name}_net
-}
+# which covers the slow one. Where the port's setup slack is too short for
+# the cell that the miss asks for, the next smaller cell is taken whose
+# delay at SS (below, from the platform's tables at a light load) leaves
+# 15 ps of setup; a port with room for none is left, and named. In
+# layout-mends-3 host_in_head was left with 13.0 ps of hold and 50.5 ps of
+# setup, and it missed hold by 0.7 ps at sign-off and 27.0 ps flat. Cells
+# put deeper in, on the loads whose own setup allowed them, read 12.9 ps
+# less setup in this ECO's own timing on a trial on top-route-18, so the
+# ECO puts none there.
+set eco_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set eco_delay_at_ss {24 35 47 60}
 
 proc eco_port_hold {margin round} {
+  upvar #0 eco_delay_cells delay_cells eco_delay_at_ss delay_at_ss
   set count 0
   foreach port [get_ports -filter "direction == input"] {
     set name [get_full_name $port]
@@ -147,7 +169,15 @@ proc eco_port_hold {margin round} {
     if {$net eq "NULL"} continue
     set miss [expr {$margin - $slack}]
     set setup [get_property $port slack_max]
-    if {![string is double -strict $setup] || $setup < 2 * $miss + 30} {
+    set size [expr {min(3, int(($miss + 5) / 12))}]
+    if {[string is double -strict $setup]} {
+      while {$size >= 0 && [lindex $delay_at_ss $size] + 15 > $setup} {
+        incr size -1
+      }
+    } else {
+      set size -1
+    }
+    if {$size < 0} {
       puts [format "ECO port hold: %s at %.1f ps, setup %s ps, left" $name $slack $setup]
       continue
     }
@@ -158,8 +188,27 @@ proc eco_port_hold {margin round} {
       }
     }
     if {![llength $loads]} continue
-    eco_hold_cell $loads $miss eco_port_hold_${round}_$count
+    set name_stem eco_port_hold_${round}_$count
+    insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $delay_cells $size]] 0] -load_pins $loads \
+      -buffer_name $name_stem -net_name ${name_stem}_net
     incr count
+    set buffer [[lindex [$net getITerms] 0] getInst]
+
+    # The cell's own load can cost more than the table says: in a trial on
+    # layout-mends-3, HB2 on host_in_head took 44 ps of setup. A cell that
+    # leaves less than 10 ps goes down a size, and is removed below HB1.
+    while {[get_property $port slack_max] < 10} {
+      incr size -1
+      if {$size < 0} {
+        if {[catch {remove_buffers [get_cells [$buffer getName]]} message]} {
+          utl::error FLW 989 "ECO port hold: the delay cell on $name could not be removed ($message)"
+        }
+        incr count -1
+        puts [format "ECO port hold: %s at %.1f ps, no delay cell leaves 10 ps of setup, left" $name $slack]
+        break
+      }
+      replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */[lindex $delay_cells $size]] 0]
+    }
   }
   puts "ECO port hold round $round: $count delay cells for the ports under $margin ps"
   return $count
@@ -177,8 +226,35 @@ set delay_cells [hold_mend_insert $misses 0 _eco $hold_margin]
 set_dont_use [hold_mend_delay_cells]
 puts "ECO: [expr {[llength $misses] / 3}] hold endpoints under $hold_margin ps, $delay_cells delay cells"
 
+# Paths from the slices into the top
+# The slice's views read the hold of paths out of it about 11 ps better
+# than flat timing: in layout-mends-3, u_slice1/ctrl_estimate[4] into the
+# update broadcast had +10.0 ps at FF in sign-off and -1.1 ps flat. Their
+# endpoints in the top take 15 ps. Paths into other slices are left, since
+# flat timing read them with 120 ps of hold to spare.
+set slice_hold_margin 15
+set slice_outputs [get_pins -of_objects [get_cells u_slice*] -filter "direction == output"]
+set misses {}
+foreach path_end [find_timing_paths -path_delay min -through $slice_outputs -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $slice_hold_margin] {
+  if {[regexp {^u_slice[0-9]+/} [get_full_name [get_property $path_end endpoint]]]} continue
+  set pins {}
+  foreach point [get_property $path_end points] {
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin direction] eq "input"} {
+      lappend pins [get_full_name $point_pin]
+    }
+  }
+  lappend misses [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $pins
+}
+unset_dont_use [hold_mend_delay_cells]
+set delay_cells [hold_mend_insert $misses 2 _eco $slice_hold_margin]
+set_dont_use [hold_mend_delay_cells]
+puts "ECO: [expr {[llength $misses] / 3}] hold endpoints from the slices under $slice_hold_margin ps,\
+  $delay_cells delay cells"
+
 # Setup once more, by sizing alone, for what the cells above took
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,swap,vt_swap" \
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "sizeup,vt_swap" -skip_pin_swap \
   -max_iterations $::env(TOP_ECO_ROUNDS)
 
 # Hold once more after that sizing, which speeds up paths that the delay
