@@ -134,20 +134,6 @@ if {$top_mode eq "flow"} {
   set_max_fanout 32 [current_design]
 }
 
-# Slice inputs in the flow
-# The slice's timing views carry neither its own 5% derate nor the slew at
-# its pins: write_timing_model leaves the derate out, and the input checks
-# are scalars taken at no input slew. Timed flat, the top's paths into slice
-# inputs read 36 to 55 ps worse than through the views (layout-mends-3:
-# cfg_addr[1] into slice 2 at +19.8 ps through the view and -35.2 ps flat,
-# grant_valid into slice 4 at +18.7 and -33.4 ps). The flow takes 40 ps more
-# setup uncertainty at the slices' clock pins, which are the capture pins of
-# every check at a slice input, so that repair leaves that margin. Sign-off
-# keeps the clock's own.
-if {$top_mode eq "flow"} {
-  set_clock_uncertainty -setup 69 [get_pins u_slice*/clk]
-}
-
 # hclk ports: AHB-Lite
 set bus_outside [at_mean_arrival hclk]
 set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]

@@ -58,6 +58,20 @@ set_input_delay {*}$scan_outside -max [expr {0.1 * [get_property [get_clocks clk
 # Setup margin (ps) of the sizing rounds
 set setup_margin 10
 
+# Slice inputs
+# The slice's timing views carry neither its own 5% derate nor the slew at
+# its pins: write_timing_model leaves the derate out, and the input checks
+# are scalars taken at no input slew. Timed flat, the top's paths into slice
+# inputs read 36 to 55 ps worse than through the views (layout-mends-3:
+# cfg_addr[1] into slice 2 at +19.8 ps through the view and -35.2 ps flat,
+# grant_valid into slice 4 at +18.7 and -33.4 ps). The ECO sizes for 40 ps
+# more setup uncertainty at the slices' clock pins, which are the capture
+# pins of every check at a slice input. Set in the constraints for every
+# stage, the same margin left 1,949 crossbar endpoints failing at global
+# route, and the route's repair ended at -170.1 ps with a long crossbar
+# wire behind a BUFx2, so only this sizing takes it.
+set_clock_uncertainty -setup 69 [get_pins u_slice*/clk]
+
 # The repair times a net that it has changed on the global route's
 # estimate, not on the extraction. In layout-mends-3 it read +10.1 ps after
 # 22 resized cells where sign-off read -7.5 ps from slice 5 into the output
