@@ -3931,6 +3931,8 @@ module gwf_tb;
         fail($sformatf("bench: no head from link 0 was refused beside %0d-flit packets", lengths[i]));
       end
     end
+    waiting_turns(HOST_PORT, '{0, 1, 2, 3});
+    waiting_turns(3, '{0, 1, 2, 4});
     check_settled("waiting head");
     for (int s = 0; s < NUM_LINKS; s++) begin
       check_counters(s, 0, 0, 0, "waiting head");
@@ -4018,6 +4020,122 @@ module gwf_tb;
     $display("note: beside %0d-flit packets from link 1 (skew %0d), heads from link 0 left output 3 after%s cycles, bound %0d",
              len, skew, waits, bound);
     wait_idle(3000, $sformatf("waiting heads beside %0d-flit packets", len));
+  endtask
+
+  // A head that has been ready this long has surely been refused once, and so
+  // marked waiting: its first request, or the retry after losing only the
+  // arbiter, reaches the output while the VC is owned or kept.
+  localparam int MARK_MARGIN = RETRY_PERIOD + REQUEST_PIPELINE + 8;
+  localparam int TURN_CYCLES = 1500;
+
+  // Four inputs keep packets queued on input VC 1 for one output, so they all
+  // wait for the same output VC. The second input also streams VC 0 to output
+  // 2, which leaves its waiting head only the retry turns, while the other
+  // three retry every few cycles. Every head that takes the VC must be the
+  // first input after the last taker among those that have waited since
+  // before.
+  task automatic waiting_turns(int out, int sources [4]);
+    int queued [4][$];
+    int front [4];
+    longint tail_time [int];
+    int taker;
+    int last;
+    int handovers;
+    int contested;
+    int skips;
+    int busy_worst;
+    longint stop_at;
+    int out_vc;
+    out_vc = int'(output_vc(sources[0], 1, out));
+
+    // traffic
+    stream(sources[1], 2, 4'b0001, 2, 2, 3'b010);
+    for (int i = 0; i < 4; i++) begin
+      front[i] = 0;
+    end
+    stop_at = cycle + TURN_CYCLES;
+    while (cycle < stop_at || front[0] < queued[0].size() || front[1] < queued[1].size()
+           || front[2] < queued[2].size() || front[3] < queued[3].size()) begin
+      at_negedge();
+      if (cycle > stop_at + 3000) begin
+        fail($sformatf("packets for output %0d VC %0d still queued 3000 cycles after the last was sent", out, out_vc));
+        break;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (cycle < stop_at && source_vc_queued(sources[i], 1) < 8) begin
+          queued[i].push_back(send_routed(sources[i], 1, 2 + rand_below(3), 1, out));
+        end
+        while (front[i] < queued[i].size() && packets.exists(queued[i][front[i]])
+               && packets[queued[i][front[i]]].state == 2) begin
+          tail_time[queued[i][front[i]]] = cycle;
+          front[i]++;
+        end
+      end
+    end
+    stop_streams();
+
+    // heads in the order they took the VC
+    handovers = 0;
+    contested = 0;
+    skips = 0;
+    busy_worst = 0;
+    last = -1;
+    for (int i = 0; i < 4; i++) begin
+      front[i] = 0;
+    end
+    forever begin
+      longint t;
+      bit pending;
+      taker = -1;
+      for (int i = 0; i < 4; i++) begin
+        if (front[i] < queued[i].size() && tail_time.exists(queued[i][front[i]])
+            && (taker < 0 || packets[queued[i][front[i]]].out_time < t)) begin
+          taker = i;
+          t = packets[queued[i][front[i]]].out_time;
+        end
+      end
+      if (taker < 0) break;
+
+      if (last >= 0) begin
+        handovers++;
+        pending = 1'b0;
+        for (int w = 0; w < 4; w++) begin
+          if (w != taker && front[w] < queued[w].size() && tail_time.exists(queued[w][front[w]])) begin
+            longint since;
+            since = packets[queued[w][front[w]]].arrival + IDLE_LATENCY;
+            if (front[w] > 0 && tail_time[queued[w][front[w] - 1]] + 1 > since) begin
+              since = tail_time[queued[w][front[w] - 1]] + 1;
+            end
+            if (since <= t) begin
+              pending = 1'b1;
+            end
+            if (since + MARK_MARGIN <= t) begin
+              if ((sources[w] - sources[last] - 1 + NUM_PORTS) % NUM_PORTS
+                  < (sources[taker] - sources[last] - 1 + NUM_PORTS) % NUM_PORTS) begin
+                skips++;
+                if (skips <= 3) begin
+                  fail($sformatf("output %0d VC %0d went to input %0d after input %0d at cycle %0d while input %0d had waited since cycle %0d",
+                                 out, out_vc, sources[taker], sources[last], t, sources[w], since));
+                end
+              end
+            end
+          end
+        end
+        if (pending) contested++;
+        if (taker == 1 && int'(t - tail_time[queued[last][front[last] - 1]]) > busy_worst) begin
+          busy_worst = int'(t - tail_time[queued[last][front[last] - 1]]);
+        end
+      end
+      last = taker;
+      front[taker]++;
+    end
+    $display("note: output %0d VC %0d turns among inputs %0d, %0d, %0d, %0d: %0d hand-overs, %0d with another head pending, %0d out of turn, input %0d took it at most %0d cycles after the previous tail",
+             out, out_vc, sources[0], sources[1], sources[2], sources[3], handovers, contested, skips, sources[1],
+             busy_worst);
+    if (contested < 20) begin
+      fail($sformatf("bench: only %0d hand-overs of output %0d VC %0d had another head pending", contested, out, out_vc));
+    end
+    wait_idle(3000, $sformatf("waiting turns on output %0d", out));
   endtask
 
   //--------------------------------------------------------------------------
