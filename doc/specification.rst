@@ -987,7 +987,13 @@ ECO of run top-route-18 read 37 hold endpoints under 5 ps where sign-off,
 timing against the routed mean, had 144 before the repair. The ECO then
 works in this order:
 
-- setup by sizing and threshold swaps alone, to no negative slack;
+- setup by sizing and threshold swaps alone, with pin swaps off, to a
+  10 ps margin and with 40 ps more setup uncertainty at the slices' clock
+  pins (see the slice's timing views below), in up to four passes. The
+  repair times a net that it has changed on the global route's estimate,
+  so after each pass the extraction is read again, which stays true of
+  every net because a resized cell keeps its wires and pin names. The
+  passes stop when the margin is met or the TNS stops improving;
 - slew: every pin over 300 ps (the Liberty limit of 320 ps less 20 ps) has
   its driver sized up to the next master of the same function and
   threshold voltage, in up to four rounds; a pin driven by a slice or a
@@ -995,18 +1001,28 @@ works in this order:
   line from its driver;
 - hold at the input ports: each port under 35 ps of hold at either corner
   gets a delay cell between it and all its loads, sized by the miss, in up
-  to two rounds, wherever its setup slack covers twice the miss and 30 ps
-  more. The ports' minimum input delay of 0 counts from the mean clock
-  arrival of the registers. Sign-off takes that mean over the top's own
-  registers; flat timing, which sees the slices' registers too, found it
-  49.5 ps earlier at slow and 24.4 ps earlier at fast (run top-route-18).
-  The 35 ps cover the fast offset with about 10 ps to spare, and a delay
-  cell is about 1.8 times slower at SS than at FF, which covers the slow
-  one. A port whose setup is too short is left and named;
+  to two rounds. The ports' minimum input delay of 0 counts from the mean
+  clock arrival of the registers. Sign-off takes that mean over the top's
+  own registers; flat timing, which sees the slices' registers too, found
+  it 49.5 ps earlier at slow and 24.4 ps earlier at fast (run
+  top-route-18). The 35 ps cover the fast offset with about 10 ps to
+  spare, and a delay cell is about 1.8 times slower at SS than at FF,
+  which covers the slow one. Where the port's setup is short, the next
+  smaller cell is taken whose delay at SS (24, 35, 47 and 60 ps for HB1 to
+  HB4 at a light load) leaves 15 ps; after the insertion a cell that
+  leaves under 10 ps goes down a size, and below HB1 the port is left
+  and named;
 - hold elsewhere: each endpoint under 10 ps gets a delay cell on the pin
   nearest the start of its path whose setup slack covers it, so that one
   cell serves every endpoint behind that pin;
-- setup once more by sizing, for what the cells took.
+- hold from the slices: each endpoint in the top whose worst hold path
+  starts at a slice output and has under 15 ps gets a delay cell in the
+  same way, since the views read these paths about 11 ps better than
+  flat timing (``u_slice1/ctrl_estimate[4]`` into the update broadcast,
+  +10.0 ps at FF in sign-off and -1.1 ps flat, run layout-mends-3);
+- setup once more by sizing, for what the cells took;
+- hold once more: an endpoint under 5 ps after that sizing gets a delay
+  cell where the setup on its path covers it.
 
 The new and resized cells are legalized with every other cell locked in
 place, and only the nets of new, resized or moved cells are routed again,
@@ -1152,10 +1168,18 @@ slew than at 5 ps. A view written from the same layout with 150 ps on every
 input but clk moves that pin's setup from -100.8 ps to -77.3 ps and its hold
 from 131.6 ps to 108.1 ps (probe, run top-eco-19). Sign-off, which reads the
 view, passed the path at +10.1 ps where flat timing read -26.1 ps, and the
-input slew is most of the difference. The remedy, not built yet, is to
-write the views at the slew that the top delivers at the slice's pins, with
-that slew made a limit of the top's flow, and to close the top against
-them.
+input slew is most of the difference. write_timing_model also leaves out
+the slice's own 5% derate: views written with derates of 1.0, 1.05 and
+1.10 are identical. In layout-mends-3 flat timing read the top's paths
+into slice inputs 36 to 55 ps worse than sign-off through the views
+(``cfg_addr[1]`` into slice 2 at -35.2 ps against +19.8 ps). The timing
+ECO sizes these paths with 40 ps more setup uncertainty at the slices'
+clock pins. Set in the constraints for every stage, the same margin left
+1,949 crossbar endpoints failing at global route and its repair ended at
+-170.1 ps (run layout-turn-1). The remedy, not built yet, is to write the
+views at the slew that the top delivers at the slice's pins and with the
+derate counted in, with that slew made a limit of the top's flow, and to
+close the top against them.
 
 The slice's outputs are loaded as the top loads them. The top's first
 repeater of a crossbar output bit sat behind 15.5 fF of wire in

@@ -31,6 +31,17 @@ mode (setup -35.2 ps from the top into the slices, hold -27.0 ps from
 measured figure, with the run and the commit that produced it;
 signoff/pending lists every open item with its figure.
 
+The RTL of commit 2cbc569 mends a fifth fault (design review row R30): a
+head refused for its output VC waited as long as another input streamed
+into that VC. Each output now keeps the freed VC for the waiting input in
+turn (specification, Switch requests and arbitration), and the directed
+test ``waitinghead`` checks it. The change is in the top's output ports
+and arbiters alone. The top has not yet been laid out with it to a final
+layout or signed off: the attempts so far, and a trial of the reworked
+timing ECO on layout-mends-3's routed top, are in runs/layout-turn-1.rst.
+Every layout figure below is of layout-mends-3, whose top RTL is that of
+c47118e.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +0.16 ps (``drop_vc[1]_reg`` into the packet queue's entry write), hold +4.2 ps in func, bist and shift; SIGNOFF PASS, 28 checks (release-1.0 on the RTL before the mends: +14.5 ps, +1.0 ps, and its `--release` run passed) | layout-mends-3 and layout-mends-2 (views of layout-mends-1, RTL c47118e), 0c27a8c and ef451bb |
@@ -132,7 +143,7 @@ targets:
 | `make xcheck` | four-state Icarus simulation: no control output unknown after reset |
 | `make model` | both Murphi models (outside CI) |
 | `make slice-place`, `make top-place` | each level through detailed placement |
-| `make top-eco` | the timing ECO on the routed top, which `make top-final` and `make signoff` run between detailed routing and the final views: extraction in a session of its own, then on the extracted wires, with the project's constraints read again and the scan inputs given func's outside delay, setup repair by sizing to a 10 ps margin, slew repair by sizing and split buffers, hold delay cells at the input ports (35 ps) and elsewhere (10 ps), setup by sizing again, and a delay cell for each endpoint under 5 ps of hold after it; the touched nets are routed again, and a pin that the router finds without access point is listed, and a new session unroutes the nets of the listed pins and routes again (up to 8 sessions) (flow/top/eco_extract.tcl, eco.tcl, eco_slew.tcl, eco_route.tcl; top-eco-19, release-1.0, layout-mends-1 to layout-mends-3) |
+| `make top-eco` | the timing ECO on the routed top, which `make top-final` and `make signoff` run between detailed routing and the final views: extraction in a session of its own, then on the extracted wires, with the project's constraints read again and the scan inputs given func's outside delay, setup repair by sizing to a 10 ps margin with 40 ps more at the slices' inputs, in passes with the extraction read again after each, slew repair by sizing and split buffers, hold delay cells at the input ports (35 ps, a smaller cell where setup is short) and elsewhere (10 ps, 15 ps on paths from the slices), setup by sizing again, and a delay cell for each endpoint under 5 ps of hold after it; the touched nets are routed again, and a pin that the router finds without access point is listed, and a new session unroutes the nets of the listed pins and routes again (up to 8 sessions) (flow/top/eco_extract.tcl, eco.tcl, eco_slew.tcl, eco_route.tcl; top-eco-19, release-1.0, layout-mends-1 to layout-mends-3) |
 | `make top-route-resume` | detailed routing taken up again on the routed top for `TOP_RESUME_ROUNDS` more passes, then filled (for a route ended at `DETAILED_ROUTE_END_ITERATION`; top-route-17) |
 | `make signoff` | both levels to GDS, a full sign-off run of each, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv); the slice's sign-off runs beside the top's build, the top's sign-off beside the checks that read only the layouts, and flat timing at slow beside fast |
 | `make handoff` | the hand-off views of both levels and their manifest, into build/handoff (doc/integration.rst); last run in layout-mends-3 |
@@ -151,9 +162,10 @@ Beyond those:
   worst endpoint, ``gen_output[1].u_output_port.select_pipe[4]_reg``, read
   -7.9 ps on the routed top before the ECO, timed with the project's
   constraints on that extraction, but the ECO's own timing after its
-  sizing read +10.1 ps as its worst: after the repair its figures are not
-  of the extracted wires (the incremental global route's estimates are the
-  likely source; not read), so it stopped short of these paths. Flat
+  sizing read +10.1 ps as its worst: the repair times a net that it has
+  changed on the global route's estimate, so it stopped short of these
+  paths. The ECO of b4494cb now reads the extraction again after each sizing
+  pass; it has run only as a trial without its route (runs/layout-turn-1.rst). Flat
   timing, with the slice's netlist and parasitics, reads the same endpoint
   at +1.7 ps, so the slice's timing view puts about 9 ps more on this path
   than the slice itself.
@@ -166,10 +178,11 @@ Beyond those:
   adds func's budget to the scan inputs, and that path passes with
   +16.2 ps of setup and +38.3 ps of hold in shift at FF (layout-mends-3).
 - The mended top misses hold at FF by 0.7 ps from ``host_in_head`` into
-  the host port's entries 5 and 7, in every mode. The ECO leaves that
-  port for its setup, its own timing ended at -1.9 ps of hold, and its
-  hold round after the last sizing put in one delay cell, and
-  these two still miss.
+  the host port's entries 5 and 7, in every mode. The ECO of
+  layout-mends-3 left that port for its setup. The reworked ECO takes a
+  smaller delay cell where setup is short; in its trial on layout-mends-3
+  it gave ``host_in_head`` an HB1 (hold 13.0 to 25.2 ps, 23.3 ps of setup
+  left in its own timing), not yet routed or signed off.
 - The ECO's detailed route stops on DRT-1231 at two scan pins beside its
   cells, ``gen_output[3].u_output_port.select[26]_reg/SI`` and
   ``gen_output[4].u_output_port.select[31]_reg/SE``, whose nets it had not
@@ -196,8 +209,13 @@ Beyond those:
   timing view, whose checks are scalars written with no input transition:
   the top drives some crossbar inputs at over 200 ps, and a view written
   at 150 ps moves the worst pin's setup by 23.5 ps (specification, Slice
-  port budgets; runs/top-eco-19.rst). The remedy, views at the slew that
-  the top delivers and the top closed against them, is not built. The
+  port budgets; runs/top-eco-19.rst). write_timing_model also leaves out
+  the slice's own 5% derate, and the views read the top's paths into
+  slice inputs 36 to 55 ps better than flat timing. The reworked ECO sizes
+  these paths with 40 ps more setup uncertainty at the slices' clock
+  pins, not yet in a routed run. The remedy, views at the slew that
+  the top delivers with the derate counted in and the top closed against
+  them, is not built. The
   input ports' hold in flat timing counts from a mean clock arrival 24.4 ps
   (fast) to 49.5 ps (slow) earlier than sign-off's (top-route-18), since the slices'
   registers count there; the ECO gives the input ports 35 ps of hold where
@@ -261,9 +279,11 @@ Beyond those:
   is tried again once in 32 cycles while they keep the input busy, and the
   output keeps a freed output VC for it (specification, Switch requests
   and arbitration). `waitinghead` measures one waiting head against one
-  other input's stream of 2-, 3- and 4-flit packets. The bound's worse
-  cases, with other inputs waiting ahead in the turn or several VCs of one
-  output waiting to be claimed at once, are stated but not measured.
+  other input's stream of 2-, 3- and 4-flit packets against the bound,
+  and checks the turn at every hand-over among four inputs that wait for
+  one VC of output 3 and of output 6. The bound's cycle count with other
+  inputs ahead in the turn, or with several VCs of one output waiting to
+  be claimed at once, is stated but not measured.
 - Host ingress discards a body or tail that arrives with no host packet
   open, and no counter records it (interface, Host port).
 - The workload figure is measured in two parts of 1,500 cycles, because
