@@ -48,6 +48,10 @@ module gwf_output_port
   logic [NUM_VC-1:0][NUM_PORTS-1:0]    turn_mask;
   logic [NUM_VC-1:0][NUM_PORTS-1:0]    first_waiting;
   logic [NUM_VC-1:0][NUM_PORTS-1:0]    head_allowed;
+  logic [NUM_VC-1:0][NUM_PORTS-1:0]    waiting_next;
+  logic [NUM_VC-1:0][NUM_PORTS-1:0]    turn_next;
+  logic [NUM_PORTS-1:0]                hold_input;
+  logic [NUM_PORTS-1:0]                above_grant;
   logic [NUM_VC-1:0]                   claim_ready;
   logic [VC_W-1:0]                     claim_vc;
   logic [VC_W-1:0]                     hold_vc;
@@ -105,6 +109,7 @@ module gwf_output_port
   end
 
   assign hold_valid = |claim_ready;
+  assign hold_input = first_waiting[hold_vc];
 
   assign control_idle = (control_wait == '0);
 
@@ -112,11 +117,13 @@ module gwf_output_port
     for (int i = 0; i < NUM_PORTS; i++) begin
       logic [VC_W-1:0]      vc;
       logic [NUM_PORTS-1:0] owner_row;
+      logic [NUM_PORTS-1:0] allowed_row;
       logic                 data_ok;
       vc = request_vc[i*VC_W +: VC_W];
       owner_row = owner[vc];
+      allowed_row = head_allowed[vc];
       if (request_head[i]) begin
-        data_ok = head_ok[vc] & head_allowed[vc][i];
+        data_ok = head_ok[vc] & allowed_row[i];
       end else begin
         data_ok = credit_ok[vc] & owner_row[i];
       end
@@ -135,7 +142,7 @@ module gwf_output_port
     .rst_n      (rst_n),
     .request    (eligible),
     .hold_valid (hold_valid),
-    .hold_input (first_waiting[hold_vc]),
+    .hold_input (hold_input),
     .grant      (grant)
   );
 
@@ -197,30 +204,40 @@ module gwf_output_port
   // Waiting heads. A head request refused for its VC (owned, without credit or kept for another
   // input) marks its input waiting, and its grant clears the mark. A head that only loses the
   // arbiter is not marked, so the pointer hold cannot follow inputs that merely compete.
-  // A grant of a head moves that VC's turn past its input.
+  // A grant of a head moves that VC's turn past its input. Each VC's row is copied out before
+  // its bits are read or set, because Icarus takes no variable index on both dimensions.
+  always_comb begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      above_grant[i] = |(grant & NUM_PORTS'((1 << i) - 1));
+    end
+    for (int v = 0; v < NUM_VC; v++) begin
+      logic [NUM_PORTS-1:0] row;
+      logic [NUM_PORTS-1:0] on_vc;
+      row = waiting[v];
+      on_vc = data_on_vc[v];
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        if (request[i] && request_head[i] && on_vc[i]) begin
+          if (grant[i]) begin
+            row[i] = 1'b0;
+          end else if (!eligible[i]) begin
+            row[i] = 1'b1;
+          end
+        end
+      end
+      waiting_next[v] = row;
+      turn_next[v] = (take[v] && granted_head) ? above_grant : turn_mask[v];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting <= '0;
       turn_mask <= '0;
       claim_vc <= '0;
     end else begin
+      waiting <= waiting_next;
+      turn_mask <= turn_next;
       claim_vc <= hold_vc;
-      for (int v = 0; v < NUM_VC; v++) begin
-        for (int i = 0; i < NUM_PORTS; i++) begin
-          if (request[i] && request_head[i] && data_on_vc[v][i]) begin
-            if (grant[i]) begin
-              waiting[v][i] <= 1'b0;
-            end else if (!eligible[i]) begin
-              waiting[v][i] <= 1'b1;
-            end
-          end
-        end
-        if (take[v] && granted_head) begin
-          for (int i = 0; i < NUM_PORTS; i++) begin
-            turn_mask[v][i] <= |(grant & NUM_PORTS'((1 << i) - 1));
-          end
-        end
-      end
     end
   end
 

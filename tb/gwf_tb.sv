@@ -3931,8 +3931,9 @@ module gwf_tb;
         fail($sformatf("bench: no head from link 0 was refused beside %0d-flit packets", lengths[i]));
       end
     end
-    waiting_turns(HOST_PORT, '{0, 1, 2, 3});
-    waiting_turns(3, '{0, 1, 2, 4});
+    waiting_turns(HOST_PORT, '{0, 1, 2, 3}, 1);
+    waiting_turns(HOST_PORT, '{0, 1, 2, 3}, 0);
+    waiting_turns(3, '{0, 1, 2, 4}, 1);
     check_settled("waiting head");
     for (int s = 0; s < NUM_LINKS; s++) begin
       check_counters(s, 0, 0, 0, "waiting head");
@@ -4028,13 +4029,13 @@ module gwf_tb;
   localparam int MARK_MARGIN = RETRY_PERIOD + REQUEST_PIPELINE + 8;
   localparam int TURN_CYCLES = 1500;
 
-  // Four inputs keep packets queued on input VC 1 for one output, so they all
-  // wait for the same output VC. The second input also streams VC 0 to output
-  // 2, which leaves its waiting head only the retry turns, while the other
-  // three retry every few cycles. Every head that takes the VC must be the
+  // Four inputs keep packets queued on one input VC for one output, so they
+  // all wait for the same output VC. The second input also streams its other
+  // VC of the pair to output 2, which leaves its waiting head only the retry
+  // turns, while the other three retry every few cycles. Every head that takes the VC must be the
   // first input after the last taker among those that have waited since
   // before.
-  task automatic waiting_turns(int out, int sources [4]);
+  task automatic waiting_turns(int out, int sources [4], int vc);
     int queued [4][$];
     int front [4];
     longint tail_time [int];
@@ -4046,10 +4047,10 @@ module gwf_tb;
     int busy_worst;
     longint stop_at;
     int out_vc;
-    out_vc = int'(output_vc(sources[0], 1, out));
+    out_vc = int'(output_vc(sources[0], vc, out));
 
     // traffic
-    stream(sources[1], 2, 4'b0001, 2, 2, 3'b010);
+    stream(sources[1], 2, 4'(1 << (vc ^ 1)), 2, 2, 3'b010);
     for (int i = 0; i < 4; i++) begin
       front[i] = 0;
     end
@@ -4062,8 +4063,8 @@ module gwf_tb;
         break;
       end
       for (int i = 0; i < 4; i++) begin
-        if (cycle < stop_at && source_vc_queued(sources[i], 1) < 8) begin
-          queued[i].push_back(send_routed(sources[i], 1, 2 + rand_below(3), 1, out));
+        if (cycle < stop_at && source_vc_queued(sources[i], vc) < 8) begin
+          queued[i].push_back(send_routed(sources[i], vc, 2 + rand_below(3), 1, out));
         end
         while (front[i] < queued[i].size() && packets.exists(queued[i][front[i]])
                && packets[queued[i][front[i]]].state == 2) begin
