@@ -3934,6 +3934,7 @@ module gwf_tb;
     waiting_turns(HOST_PORT, '{0, 1, 2, 3}, 1);
     waiting_turns(HOST_PORT, '{0, 1, 2, 3}, 0);
     waiting_turns(3, '{0, 1, 2, 4}, 1);
+    waiting_turns(3, '{0, 1, 2, 4}, 2);
     check_settled("waiting head");
     for (int s = 0; s < NUM_LINKS; s++) begin
       check_counters(s, 0, 0, 0, "waiting head");
