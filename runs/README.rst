@@ -691,6 +691,39 @@ the cause and the fix.
      - 2 after round 20; 0 after the ECO's route
      - top 5,535.8 um2 cells, die 100,926 um2, IR 1.22% / 1.21%, 304.1 mW
      - layout-mends-3.rst, runs/signoff.csv
+   * - eco-trial-turn
+     - top
+     - the repair part of flow/top/eco.tcl on a copy of layout-mends-3's routed top, not routed; 40 ps more setup uncertainty at the slices' clock pins
+     - RTL c47118e, ECO of 42e204f, 3 threads
+     - -51.6 before, -9.7 after one sizing pass on the extraction read again (u_slice2/link_in_valid, the flow-only margin)
+     - -507.8 before, -34.1 after
+     - -12.3 before, -1.9 after; host_in_head 13.0 to 25.2 at its port
+     - -
+     - -
+     - -
+     - layout-turn-1.rst
+   * - layout-turn-0
+     - top
+     - make top-route with 40 ps more setup uncertainty at the slices' clock pins in the constraints for every stage; refused at global route
+     - RTL 2cbc569, constraints of b4494cb, TOP_CORES=12
+     - -7.3 after the tree; -170.1 at global route
+     - -130.6 after the tree; -25,310.1 at global route
+     - +7.1 after the tree; +3.1 at global route
+     - 0 at global route after 2,874 s
+     - -
+     - -
+     - layout-turn-1.rst
+   * - layout-turn-1
+     - top
+     - make top-route from synthesis with layout-mends-3's constraints (no extra margin); stopped in its global route's repair at 19:24 when the RTL changed form for Icarus; restarted at 7ec518d (TOP_CORES=10) and stopped at the start of its global route, after the tree at -24.7 ps (TNS -341.3 ps), hold +7.1 ps
+     - RTL 2cbc569, flow 42e204f, TOP_CORES=12
+     - -18.5 after the tree
+     - -778.4 after the tree
+     - +7.0 after the tree
+     - global route not finished (round 21 of 30 at 18:28)
+     - -
+     - -
+     - layout-turn-1.rst
    * - slice-trial-11
      - slice
      - build to abstract; sign-off stopped after its first checks; not adopted

@@ -31,16 +31,16 @@ mode (setup -35.2 ps from the top into the slices, hold -27.0 ps from
 measured figure, with the run and the commit that produced it;
 signoff/pending lists every open item with its figure.
 
-The RTL of commit 2cbc569 mends a fifth fault (design review row R30): a
-head refused for its output VC waited as long as another input streamed
-into that VC. Each output now keeps the freed VC for the waiting input in
-turn (specification, Switch requests and arbitration), and the directed
-test ``waitinghead`` checks it. The change is in the top's output ports
-and arbiters alone. The top has not yet been laid out with it to a final
-layout or signed off: the attempts so far, and a trial of the reworked
-timing ECO on layout-mends-3's routed top, are in runs/layout-turn-1.rst.
-Every layout figure below is of layout-mends-3, whose top RTL is that of
-c47118e.
+The RTL of commit 2cbc569 (written for Icarus in 7ec518d, same logic)
+mends a fifth fault (design review row R30): a head refused for its output
+VC waited as long as another input streamed into that VC. Each output now
+keeps the freed VC for the waiting input in turn (specification, Switch
+requests and arbitration), and the directed test ``waitinghead`` checks
+it. The change is in the top's output ports and arbiters alone. The top
+has not yet been laid out with it to a final layout or signed off: the
+attempts so far, and a trial of the reworked timing ECO on
+layout-mends-3's routed top, are in runs/layout-turn-1.rst. Every layout figure
+below is of layout-mends-3, whose top RTL is that of c47118e.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -60,7 +60,7 @@ c47118e.
 | slice routing layers | M1 to M5 | met (routing check) | slice-signoff-9, ef7e475 |
 | slice DRC and LVS | no error class beyond a stock block's | pass | slice-signoff-9, ef7e475 |
 | top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | pass: no routing violation after the ECO's route, lvs without short or open, drc with no marker beyond the 123,559 of rules that stock blocks break too | layout-mends-3 |
-| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 100% control; top 100% lines and branches, 30 of 30 mutants and 100% control (on 7e889d2 one mutant of the refused-VC mask in slice 5 survived, and the blocked-VC test now runs on every link) | slice: layout-mends-1 at 4704cf7; top: CI at 4704cf7 |
+| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 100% control; top 100% lines and branches, 29 of 30 mutants and 100% control (one survivor in the output ports' VC turn, see Open items) | slice: layout-mends-1 at 4704cf7; top: coverage in CI at 7ec518d, mutants at 131fc34 |
 | control outputs known after reset | none unknown | pass | scripts/xcheck.sh in CI, efefb92 (it failed to compile the crossbar at d23c9fc) |
 | flat timing across both levels | every mode closes | fails in every mode: setup at slow -35.2 ps from the top into the slices (``cfg_addr[1]_reg`` into slice 2, ``slice_grant_valid[4]_reg`` into slice 4 at -33.4 ps) and -1.7 ps slice to slice; hold -27.0 ps (slow) and -24.0 ps (fast) from ``host_in_head`` into the host port entries, and -1.1 ps at fast from slice 1 into the update broadcast; every other class passes | scripts/flat_timing.tcl, layout-mends-3 |
 
@@ -272,9 +272,10 @@ Beyond those:
   twice the requirements' 22,000 and 18,000 (runs/cell-count.rst). The
   measured design is about 139,000 placed cells against the planned
   150,000, and nothing was added to reach it.
-- One mutant survives at the top, a lost reset of a slice's switch
-  request slot: every reader of that register is enabled only after a
-  write, so no output can show it.
+- One mutant survives at the top (mutation run at 131fc34): bit 0 of
+  output 1's turn mask for output VC 0 stuck at 1. A local output carries
+  VC 0 only for a host packet whose head names VC 0, and no test makes
+  host heads wait for a local output's VC 0.
 - A VC whose request was refused waits behind the input's other VCs and
   is tried again once in 32 cycles while they keep the input busy, and the
   output keeps a freed output VC for it (specification, Switch requests
