@@ -71,7 +71,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=arbitration,blockedvc,waitinghead",
+      "+test=arbitration,blockedvc,waitinghead,waitingshare",
       "+test=headqueue",
       "+test=congestion",
       "+test=stampwrap",

@@ -218,35 +218,55 @@ input and output VC. A head request that is refused for its VC (owned,
 without a credit, or kept for another input) marks its input as waiting
 for that VC, and the grant of a head from that input on that VC clears
 the mark. A head that is eligible and only loses the arbiter is not
-marked, so the pointer hold below follows VC contention alone and other
-inputs' streams on other VCs keep their round-robin turns. While any input waits for an output VC, only the waiting
-input whose turn it is may take it, and heads of other inputs are refused
-that VC. The turn goes round robin over the waiting inputs, starting after
-the input whose head took the VC last. When a VC with waiting inputs is
-free and has a credit (or the output is down), the arbiter's pointer is set
-to the input in turn from the next cycle on, and stays there until that
-input's head is granted, so its next request wins the arbiter. If several
-VCs of one output are in this state, they hold the pointer one at a time,
-the next after the VC that held it last.
+marked. While any input waits for an output VC, only the waiting input
+whose turn it is may take it, and heads of other inputs are refused that
+VC. The turn goes round robin over the waiting inputs, starting after the
+input whose head took the VC last.
+
+When a VC with waiting inputs is free and has a credit (or the output is
+down), the input in turn claims it. Its head on that VC is then a claim,
+and its requests on the output's other VCs are refused, without marking
+it, until the claim is granted, so that its own traffic cannot keep it
+from claiming. A claim is granted ahead of the round robin. If the round
+robin would have granted the same input, the pointer moves as for any
+grant. Otherwise the pointer stays, so the other inputs keep their
+round-robin order, and the claiming input goes off the pointer: the body
+and tail of its packet are also granted ahead of the round robin, and it
+rejoins the round robin as soon as it may take such a grant. An input may
+take a grant ahead of the round robin, or rejoin it, only if every input
+that was eligible in the previous cycle has been granted since its own
+last grant at this output. If several inputs may, the lowest-numbered one
+is granted. So an input on the pointer that is eligible in every cycle
+sees no other input granted twice between two of its own grants, and is
+served after at most six grants to other inputs whether or not a VC of
+the output is kept. An input off the pointer waits only until every input
+that was eligible in the previous cycle has been granted since its last
+grant.
 
 The bound follows. After a head is first refused, at most seven packets of
 other inputs take its output VC before it: one whose head won the VC in
 the arbiter before the mark was set, and one for each other input ahead of
-it in the turn. Each time the VC is then free with a credit, the input in turn
+it in the turn. Each time the VC is free with a credit, the input in turn
 presents its head within 131 cycles (four retry turns and the three cycles
-of the request pipeline), and it is granted at that presentation if its VC
-holds the pointer. With other VCs of the same output also waiting to be
-claimed, the hand-over takes at most 131 cycles for each of them, so 524
-cycles with all four. A stream of packets on the VC from another input
-therefore pauses for at most one such hand-over per waiting head, whatever
-the length of its packets.
+of the request pipeline). The claim is granted at that presentation unless
+it loses to another claim in the same cycle, or an input that was eligible
+in the previous cycle has not been granted since the claiming input's last
+grant. Inputs that stay eligible are granted within seven cycles of the VC
+becoming free, because the claiming input's other requests are refused,
+and a claim that wins is out of the way by the next presentation. Each
+VC of the output with a claim pending can therefore cost one presentation,
+and one more can be lost to the grants of eligible inputs, so a hand-over
+takes at most 262 cycles with one VC of the output claimed and 655 cycles
+with all four. A stream of packets on the VC from another input therefore
+pauses for at most one such hand-over per waiting head, whatever the
+length of its packets.
 
 Each output has a round-robin arbiter over the seven inputs in the
 programmable-priority-encoder form: a one-hot priority pointer, a thermometer
 mask, two priority encoders (masked and unmasked) and a select. The pointer
-moves to the input after the granted one, and a refused request does not
-move it, except while it is held for a waiting head as above. Each grant is
-decided in one cycle.
+moves to the input after the granted one. Neither a refused request nor a
+grant ahead of the round robin to another input than the one it would
+grant moves it. Each grant is decided in one cycle.
 The equivalence of a round-robin arbiter and a programmable priority encoder
 with a pointer register is described in the paper on scheduling algorithms
 for network-on-chip arbiters, section III.A (Arbiters).
@@ -554,7 +574,7 @@ both.
      - it waits in the holding register and is counted in ``ERR_RATE``; a third replaces it and is counted too
    * - output arbiter
      - requests from several inputs in one cycle
-     - the first requesting input at or after the pointer wins, and the pointer moves to the input after it; after reset the pointer is at input 0
+     - a claim, or a body or tail of an input off the pointer, that may be granted ahead of the round robin wins, the lowest-numbered first, and the pointer stays unless the round robin would have granted the same input; otherwise the first requesting input at or after the pointer wins and the pointer moves to the input after it; after reset the pointer is at input 0
    * - output arbiter
      - a dependent request
      - stands for itself when the previous request was granted, and for the previous request when it was refused

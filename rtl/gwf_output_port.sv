@@ -5,8 +5,9 @@
 // While the output is down, or an owned VC is still in discard, flits are granted without
 // credit and their crossbar select is cleared.
 // A head that is refused waits here for its output VC: while any input waits for a VC, only
-// the first waiting input in that VC's turn may take it, and once the VC is free with a credit
-// the arbiter's pointer stands at that input until its head is granted.
+// the first waiting input in that VC's turn may take it. Once the VC is free with a credit, that
+// input's head claims it past the round robin, and the input's requests on other VCs of this
+// output are refused until then, so its own traffic cannot keep it from claiming.
 module gwf_output_port
   import gwf_pkg::*;
 (
@@ -48,14 +49,15 @@ module gwf_output_port
   logic [NUM_VC-1:0][NUM_PORTS-1:0]    turn_mask;
   logic [NUM_VC-1:0][NUM_PORTS-1:0]    first_waiting;
   logic [NUM_VC-1:0][NUM_PORTS-1:0]    head_allowed;
+  logic [NUM_VC-1:0][NUM_PORTS-1:0]    claim_input;
+  logic [NUM_VC-1:0][NUM_PORTS-1:0]    refused_input;
+  logic [NUM_PORTS-1:0]                claiming;
+  logic [NUM_PORTS-1:0]                claim;
+  logic [NUM_PORTS-1:0]                vc_refused;
   logic [NUM_VC-1:0][NUM_PORTS-1:0]    waiting_next;
   logic [NUM_VC-1:0][NUM_PORTS-1:0]    turn_next;
-  logic [NUM_PORTS-1:0]                hold_input;
   logic [NUM_PORTS-1:0]                above_grant;
   logic [NUM_VC-1:0]                   claim_ready;
-  logic [VC_W-1:0]                     claim_vc;
-  logic [VC_W-1:0]                     hold_vc;
-  logic                                hold_valid;
 
   logic                                granted_head;
   logic                                granted_tail;
@@ -89,27 +91,20 @@ module gwf_output_port
       first_waiting[v] = (|in_turn) ? lowest_set(in_turn) : lowest_set(waiting[v]);
       head_allowed[v] = (|waiting[v]) ? first_waiting[v] : '1;
       claim_ready[v] = (|waiting[v]) & head_ok[v];
+      claim_input[v] = claim_ready[v] ? first_waiting[v] : '0;
     end
   end
 
-  // The VC whose waiting input holds the arbiter's pointer keeps it while it is ready to be
-  // claimed; then the next ready VC after it takes the hold.
+  // inputs in turn for a free VC, and their requests on other VCs
   always_comb begin
-    logic [VC_W-1:0] v;
-    hold_vc = claim_vc;
-    v = claim_vc;
-    if (!claim_ready[claim_vc]) begin
-      for (int k = NUM_VC - 1; k >= 1; k--) begin
-        v = claim_vc + VC_W'(k);
-        if (claim_ready[v]) begin
-          hold_vc = v;
-        end
-      end
+    claiming = '0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      claiming = claiming | claim_input[v];
+    end
+    for (int v = 0; v < NUM_VC; v++) begin
+      refused_input[v] = claiming & ~claim_input[v];
     end
   end
-
-  assign hold_valid = |claim_ready;
-  assign hold_input = first_waiting[hold_vc];
 
   assign control_idle = (control_wait == '0);
 
@@ -118,16 +113,20 @@ module gwf_output_port
       logic [VC_W-1:0]      vc;
       logic [NUM_PORTS-1:0] owner_row;
       logic [NUM_PORTS-1:0] allowed_row;
+      logic [NUM_PORTS-1:0] refused_row;
       logic                 data_ok;
       vc = request_vc[i*VC_W +: VC_W];
       owner_row = owner[vc];
       allowed_row = head_allowed[vc];
+      refused_row = refused_input[vc];
       if (request_head[i]) begin
         data_ok = head_ok[vc] & allowed_row[i];
       end else begin
         data_ok = credit_ok[vc] & owner_row[i];
       end
-      eligible[i] = request[i] & (request_control[i] ? control_idle : data_ok);
+      vc_refused[i] = request_head[i] & ~request_control[i] & ~data_ok;
+      eligible[i] = request[i] & (request_control[i] ? control_idle : (data_ok & ~refused_row[i]));
+      claim[i] = claiming[i] & ~request_control[i];
     end
   end
 
@@ -138,12 +137,12 @@ module gwf_output_port
   end
 
   gwf_arbiter u_arbiter (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .request    (eligible),
-    .hold_valid (hold_valid),
-    .hold_input (hold_input),
-    .grant      (grant)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .request      (eligible),
+    .request_head (request_head),
+    .claim        (claim),
+    .grant        (grant)
   );
 
   // The VC decode is done on the requests, so the grant only passes an AND-OR to the state.
@@ -203,7 +202,7 @@ module gwf_output_port
 
   // Waiting heads. A head request refused for its VC (owned, without credit or kept for another
   // input) marks its input waiting, and its grant clears the mark. A head that only loses the
-  // arbiter is not marked, so the pointer hold cannot follow inputs that merely compete.
+  // arbiter, or is refused while its input claims another VC, is not marked.
   // A grant of a head moves that VC's turn past its input. Each VC's row is copied out before
   // its bits are read or set, because Icarus takes no variable index on both dimensions.
   always_comb begin
@@ -219,7 +218,7 @@ module gwf_output_port
         if (request[i] && request_head[i] && on_vc[i]) begin
           if (grant[i]) begin
             row[i] = 1'b0;
-          end else if (!eligible[i]) begin
+          end else if (vc_refused[i]) begin
             row[i] = 1'b1;
           end
         end
@@ -233,11 +232,9 @@ module gwf_output_port
     if (!rst_n) begin
       waiting <= '0;
       turn_mask <= '0;
-      claim_vc <= '0;
     end else begin
       waiting <= waiting_next;
       turn_mask <= turn_next;
-      claim_vc <= hold_vc;
     end
   end
 

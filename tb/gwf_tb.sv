@@ -4141,6 +4141,119 @@ module gwf_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // streams sharing an output with a VC kept for waiting heads
+  //--------------------------------------------------------------------------
+
+  localparam int SHARE_WINDOW = 1200;
+  localparam int SHARE_OTHERS = NUM_PORTS - 1;
+
+  // Consecutive heads of one link take the VC two hand-overs apart, each
+  // within a retry period and the request pipeline after the other link's
+  // two flits, with four cycles for the grants of its own two flits.
+  localparam int SHARE_HANDOVERS = 2 * (RETRY_PERIOD + REQUEST_PIPELINE + 2) + 4;
+
+  // Links 0 and 4 keep their inputs busy with VC 0 packets for outputs 2 and
+  // 1, and queue VC 1 packets for output 3, which all need its VC 2. Their
+  // heads are refused while the other link owns or is in turn for that VC, so
+  // the VC is kept for one of them most of the time. Links 1 and 2 meanwhile
+  // stream back to back into output 3 on its VCs 1 and 3 and have a flit
+  // ready in every cycle, so each must be served after at most six grants to
+  // other inputs, and the kept VC must still change hands.
+  task automatic run_waitingshare();
+    int worst;
+    int per_port [NUM_PORTS];
+    int waiting_ids [2][$];
+    int sources [2] = '{1, 2};
+    int passed [2];
+    int passed_worst [2];
+    int gap_worst;
+    longint start;
+    power_on();
+    configure(127, 16'hFFFF);
+
+    // backlogs behind withheld credits
+    start = cycle;
+    set_stall(2, 1'b1);
+    set_stall(1, 1'b1);
+    at_negedge();
+    for (int n = 0; n < 900; n++) begin
+      void'(send_routed(0, 0, 2, 1, 2));
+      void'(send_routed(4, 0, 2, 1, 1));
+    end
+    while (cycle < start + 40) at_negedge();
+    set_stall(2, 1'b0);
+    set_stall(1, 1'b0);
+
+    // heads that wait for output 3 VC 2
+    for (int n = 0; n < 60; n++) begin
+      waiting_ids[0].push_back(send_routed(0, 1, 2, 1, 3));
+      waiting_ids[1].push_back(send_routed(4, 1, 2, 1, 3));
+    end
+
+    // streams on output 3 VCs 1 and 3
+    while (cycle < start + 140) at_negedge();
+    for (int n = 0; n < 600; n++) begin
+      void'(send_routed(1, 0, 2, 1, 3));
+      void'(send_routed(2, 2, 2, 1, 3));
+    end
+    while (cycle < start + 240) at_negedge();
+    order_log.delete();
+    order_port = 3;
+    measure(SHARE_WINDOW, worst, per_port);
+    order_port = -1;
+    if (source_vc_queued(1, 0) == 0 || source_vc_queued(2, 2) == 0) begin
+      fail("bench: a stream into output 3 ran dry inside the window");
+    end
+
+    // grants to other inputs between two grants of each stream
+    foreach (sources[k]) begin
+      passed[k] = -1;
+      passed_worst[k] = 0;
+    end
+    foreach (order_log[i]) begin
+      foreach (sources[k]) begin
+        if (order_log[i] == sources[k]) begin
+          if (passed[k] > passed_worst[k]) passed_worst[k] = passed[k];
+          passed[k] = 0;
+        end else if (passed[k] >= 0) begin
+          passed[k]++;
+        end
+      end
+    end
+    $display("note: output 3 in %0d cycles: %0d flits of link 1, %0d of link 2, %0d of link 0, %0d of link 4",
+             SHARE_WINDOW, window_share[3][1], window_share[3][2], window_share[3][0], window_share[3][4]);
+    foreach (sources[k]) begin
+      $display("note: link %0d was passed over by at most %0d grants to other inputs", sources[k], passed_worst[k]);
+      if (passed_worst[k] > SHARE_OTHERS) begin
+        fail($sformatf("link %0d, with a flit ready in every cycle, was passed over by %0d grants of output 3 to other inputs, more than %0d",
+                       sources[k], passed_worst[k], SHARE_OTHERS));
+      end
+    end
+    if (window_share[3][0] == 0 || window_share[3][4] == 0) begin
+      fail("no packet of link 0 or link 4 took output 3 VC 2 inside the window");
+    end
+
+    // hand-overs of the kept VC
+    wait_idle(20000, "streams beside kept VCs");
+    gap_worst = 0;
+    foreach (waiting_ids[k]) begin
+      for (int n = 1; n < waiting_ids[k].size(); n++) begin
+        int gap;
+        gap = int'(packets[waiting_ids[k][n]].out_time - packets[waiting_ids[k][n - 1]].out_time);
+        if (gap > gap_worst) gap_worst = gap;
+      end
+    end
+    $display("note: consecutive heads of links 0 and 4 left output 3 at most %0d cycles apart", gap_worst);
+    if (gap_worst > SHARE_HANDOVERS) begin
+      fail($sformatf("heads of links 0 and 4 left output 3 up to %0d cycles apart, bound %0d", gap_worst, SHARE_HANDOVERS));
+    end
+    check_settled("streams beside kept VCs");
+    for (int s = 0; s < NUM_LINKS; s++) begin
+      check_counters(s, 0, 0, 0, "streams beside kept VCs");
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // main
   //--------------------------------------------------------------------------
 
@@ -4221,6 +4334,7 @@ module gwf_tb;
           "blockedvc": directed.push_back(3);
           "owedcredit": directed.push_back(4);
           "waitinghead": directed.push_back(5);
+          "waitingshare": directed.push_back(6);
           default: begin
             if (main_test != "") begin
               fail($sformatf("run %s names two main tests", list));
@@ -4268,7 +4382,8 @@ module gwf_tb;
         2: run_hostegress();
         3: run_blockedvc();
         4: run_owedcredit();
-        default: run_waitinghead();
+        5: run_waitinghead();
+        default: run_waitingshare();
       endcase
       directed_test = 0;
     end
