@@ -204,7 +204,7 @@ rules are in the specification and the interface document.
      - The output marks a refused head's input as waiting for its VC and keeps the freed VC for the waiting input in turn, whose head then claims it ahead of the round robin (R31).
      - ``waitinghead``, in the run ``+test=arbitration,blockedvc,waitinghead,waitingshare``
    * - R31
-     - Links 0 and 4 keep their inputs busy on VC 0 and queue packets for output 3's VC 2, which is kept for one of them most of the time, while links 1 and 2 stream back to back into output 3 on its VCs 1 and 3. The arbiter's pointer stood at the waiting input in every cycle in which the kept VC was free, so the arbiter ranked every other input from there. In 1,200 cycles link 1 got 922 flits and link 2 203, and link 2 was passed over by up to 31 grants in a row.
+     - Links 0 and 4 keep their inputs busy on VC 0 and queue packets for output 3's VC 2, which is kept for one of them most of the time, while links 1 and 2 stream back to back into output 3 on its VCs 1 and 3. The arbiter's pointer stood at the waiting input in every cycle in which the kept VC was free, so the arbiter ranked every other input from there. In 1,200 cycles link 1 got 1,085 to 1,088 flits and link 2 37 or 38, and link 2 was passed over by up to 31 grants in a row.
      - serious
      - The waiting head's claim is granted ahead of the round robin without moving the pointer, only once every input eligible in the cycle before has been granted since the claiming input's last grant at the output, and the claiming input's other requests to the output are refused until then.
      - ``waitingshare``, in the run ``+test=arbitration,blockedvc,waitinghead,waitingshare``

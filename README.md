@@ -60,7 +60,7 @@ below is of layout-mends-3, whose top RTL is that of c47118e.
 | slice routing layers | M1 to M5 | met (routing check) | slice-signoff-9, ef7e475 |
 | slice DRC and LVS | no error class beyond a stock block's | pass | slice-signoff-9, ef7e475 |
 | top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | pass: no routing violation after the ECO's route, lvs without short or open, drc with no marker beyond the 123,559 of rules that stock blocks break too | layout-mends-3 |
-| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 100% control; top 100% lines and branches, 29 of 30 mutants and 100% control (one survivor in the output ports' VC turn, see Open items) | slice: layout-mends-1 at 4704cf7; top: coverage in CI at 7ec518d, mutants at 131fc34 |
+| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 100% control; top 100% lines and branches, 29 of 30 mutants and 100% control (one survivor in the output ports' VC turn, see Open items) | slice: layout-mends-1 at 4704cf7; top: `make coverage-top` and `make mutants-top` at ebfcd1e |
 | control outputs known after reset | none unknown | pass | scripts/xcheck.sh in CI, efefb92 (it failed to compile the crossbar at d23c9fc) |
 | flat timing across both levels | every mode closes | fails in every mode: setup at slow -35.2 ps from the top into the slices (``cfg_addr[1]_reg`` into slice 2, ``slice_grant_valid[4]_reg`` into slice 4 at -33.4 ps) and -1.7 ps slice to slice; hold -27.0 ps (slow) and -24.0 ps (fast) from ``host_in_head`` into the host port entries, and -1.1 ps at fast from slice 1 into the update broadcast; every other class passes | scripts/flat_timing.tcl, layout-mends-3 |
 
@@ -272,19 +272,31 @@ Beyond those:
   twice the requirements' 22,000 and 18,000 (runs/cell-count.rst). The
   measured design is about 139,000 placed cells against the planned
   150,000, and nothing was added to reach it.
-- One mutant survives at the top (mutation run at 131fc34): bit 0 of
+- One mutant survives at the top (mutation run at ebfcd1e): bit 0 of
   output 1's turn mask for output VC 0 stuck at 1. A local output carries
-  VC 0 only for a host packet whose head names VC 0, and no test makes
-  host heads wait for a local output's VC 0.
+  VC 0 only for a host packet whose head names VC 0, so only the host
+  input can wait for it, and the turn among waiting inputs never reads
+  link 0's bit there. By this reasoning the mutant cannot change what the
+  pins see; no proof tool was run on it.
 - A VC whose request was refused waits behind the input's other VCs and
   is tried again once in 32 cycles while they keep the input busy, and the
-  output keeps a freed output VC for it (specification, Switch requests
-  and arbitration). `waitinghead` measures one waiting head against one
-  other input's stream of 2-, 3- and 4-flit packets against the bound,
-  and checks the turn at every hand-over among four inputs that wait for
-  one VC of output 3 and of output 6. The bound's cycle count with other
-  inputs ahead in the turn, or with several VCs of one output waiting to
-  be claimed at once, is stated but not measured.
+  output keeps a freed output VC for it, which its head claims ahead of
+  the round robin (specification, Switch requests and arbitration).
+  `waitinghead` measures one waiting head against one other input's
+  stream of 2-, 3- and 4-flit packets against the bound, and checks the
+  turn at every hand-over among four inputs that wait for one VC of
+  output 3 and of output 6. `waitingshare` checks that two inputs
+  streaming into an output while one of its VCs is kept for two waiting
+  inputs are each passed over by at most six grants (at most 2 seen), and
+  that the waiting heads still take the VC (at most 64 cycles apart). The
+  bound's cycle count with other inputs ahead in the turn, with claims of
+  several VCs of one output in the same cycle, or with the claim's wait
+  for inputs not yet granted, is stated but not measured. The rule that an
+  input on the pointer sees no other input granted twice between two of
+  its grants follows from the arbiter's grant history by reasoning, and
+  the testbench checks it only in these runs. An input off the pointer
+  has no such rule: it waits until every input eligible in the cycle
+  before has been granted since its own last grant.
 - Host ingress discards a body or tail that arrives with no host packet
   open, and no counter records it (interface, Host port).
 - The workload figure is measured in two parts of 1,500 cycles, because
