@@ -196,7 +196,9 @@ leaves open:
 * a cut that finds only the head of a packet in the buffer sets its tail
   bit, so a one-flit data packet leaves, which the next receiver discards
   and counts in ``ERR_DROP``;
-* a control flit that arrives while the receiver is not up is discarded;
+* the model discards a control flit that arrives while the link is not up,
+  and the design discards it only while the receiver's own ready is low
+  (interface, Link protocol);
 * a dependent request that follows a refused one is replaced in the top by
   the refused request, which is held per input, and the slice keeps that
   request pending in its place;

@@ -464,11 +464,13 @@ asynchronous, and both clocks run during either reset.
 
 While ``rst_n`` is in effect every link drops its ready, host egress goes
 down (see the interface document, section Host port), the top zeroes its
-credit counters, and the AHB side ends any outstanding core access with
-ERROR and answers ERROR until it sees the core out of reset. The ``clk``
-side of the handshake watches the core reset itself, so an access waiting
-on a slice ends with ERROR even if the AHB side never sees a short core
-reset. While ``hresetn`` is in effect a transfer is answered ERROR and not
+credit counters, and the AHB side answers ERROR to a transfer that it
+samples while its copy shows the core in reset. The ``clk`` side of the
+handshake watches the core reset itself and ends with ERROR an access
+that finds the core in reset or is waiting on a slice when the reset
+arrives, even if the AHB side never sees a short core reset. An access
+that reaches the ``clk`` side after the core reset has ended is performed
+and answered OKAY. While ``hresetn`` is in effect a transfer is answered ERROR and not
 performed, and no acknowledge from before the reset can complete an access
 after it.
 
@@ -604,7 +606,7 @@ both.
      - a route-table access answers ERROR; every other register answers normally
    * - AHB port
      - access while the core is in reset
-     - ERROR, and an access outstanding when the reset is seen ends with ERROR; whether an outstanding write that ends with ERROR reached the route table is free
+     - ERROR if sampled while the AHB side's copy shows the reset, or if it finds the core in reset or waits on a slice when the reset arrives; OKAY and performed if it reaches the ``clk`` side after the reset has ended; whether a write that ends with ERROR reached the route table is free
    * - AHB port
      - access while ``hresetn`` is in effect
      - answered ERROR and not performed; a core access already issued completes in the slice and its acknowledge is dropped, and whether such a write reaches the route table is free
