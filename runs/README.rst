@@ -724,6 +724,39 @@ the cause and the fix.
      - -
      - -
      - layout-turn-1.rst
+   * - layout-claim-1
+     - top
+     - make signoff from synthesis (the slice's sign-off passed beside it); stopped at the end of the global-route stage, before detailed routing, because its setup was far beyond what the timing ECO recovers
+     - RTL ebfcd1e, flow 42e204f, TOP_CORES=12
+     - -54.8 after the tree; -84.6 after the global route's repair
+     - -5,922.6 in the global route's repair table
+     - +7.9 after the tree
+     - 0 after 4,468 s of global route
+     - -
+     - 34,546 synthesized cells
+     - layout-claim-1.rst
+   * - layout-claim-1b
+     - top
+     - make top-cts with the claim's refusals and off-pointer hold folded into the per-VC tables and a one-hot three-way grant select; uncommitted; stopped in the tree's repair
+     - RTL ebfcd1e with that change, TOP_CORES=8
+     - -91.4 placed; -119.9 in the tree's repair
+     - -
+     - -
+     - -
+     - -
+     - 34,558 synthesized cells
+     - layout-claim-1.rst
+   * - layout-claim-1c
+     - top
+     - make top-place, two forms side by side: the one-hot three-way grant select alone, and the claiming input's refusals folded into the per-VC tables alone; uncommitted; stopped after placement
+     - RTL ebfcd1e with each change, TOP_CORES=7
+     - -76.2 and -91.6 placed (ebfcd1e: -29.6)
+     - -
+     - -
+     - -
+     - -
+     - 34,358 and 34,893 synthesized cells
+     - layout-claim-1.rst
    * - slice-trial-11
      - slice
      - build to abstract; sign-off stopped after its first checks; not adopted

@@ -31,16 +31,20 @@ mode (setup -35.2 ps from the top into the slices, hold -27.0 ps from
 measured figure, with the run and the commit that produced it;
 signoff/pending lists every open item with its figure.
 
-The RTL of commit 2cbc569 (written for Icarus in 7ec518d, same logic)
-mends a fifth fault (design review row R30): a head refused for its output
-VC waited as long as another input streamed into that VC. Each output now
-keeps the freed VC for the waiting input in turn (specification, Switch
-requests and arbitration), and the directed test ``waitinghead`` checks
-it. The change is in the top's output ports and arbiters alone. The top
-has not yet been laid out with it to a final layout or signed off: the
-attempts so far, and a trial of the reworked timing ECO on
-layout-mends-3's routed top, are in runs/layout-turn-1.rst. Every layout figure
-below is of layout-mends-3, whose top RTL is that of c47118e.
+The RTL of commit ebfcd1e mends two more faults of the top's output ports
+(design review rows R30 and R31): a head refused for its output VC waited
+as long as another input streamed into that VC, and the first mend, which
+held the arbiter's pointer at the waiting input, ranked every other
+request of the output from that input. Each output now keeps the freed VC
+for the waiting input in turn, whose head claims it ahead of the round
+robin (specification, Switch requests and arbitration), and the directed
+tests ``waitinghead`` and ``waitingshare`` check both. The change is in
+the top's output ports and arbiters alone. The top has not been laid out
+to a final layout with it: its global route ended at -84.6 ps of setup,
+against -17.7 ps for c47118e, so the run was stopped before detailed
+routing (runs/layout-claim-1.rst; the runs on the first mend are in
+runs/layout-turn-1.rst). Every layout figure below is of layout-mends-3,
+whose top RTL is that of c47118e.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -156,6 +160,19 @@ content of their inputs changes. build/ is not part of the repository.
 Every failing sign-off item stands in signoff/pending with its figure.
 Beyond those:
 
+- The top has not been laid out with the RTL of ebfcd1e. Its clock tree
+  read -54.8 ps of setup (-24.7 ps on 7ec518d, -9.4 ps on c47118e) and its
+  global route, which took 74 minutes against 24 for c47118e, -84.6 ps
+  after repair (TNS -5.9 ns, 1,585 endpoints), on the request path from a
+  slice's dependent-request select through the eligibility tables and the
+  arbiter into the grant's state. The claim's third grant source, its
+  grant-history matrix and the turn logic beside the arbiters (34,546
+  synthesized cells against 28,108) cost that depth and the congestion.
+  The run was stopped before detailed routing. Three restructurings of the
+  same logic, tried to placement or the clock tree, were worse, and they
+  showed that such changes move this top's placed setup by 45 to 60 ps
+  (runs/layout-claim-1.rst). The sign-off
+  figures, signoff/pending and the hand-off views below are layout-mends-3's.
 - The mended top misses setup at SS by up to 7.5 ps on 13 endpoints,
   all from ``u_slice5/req_dependent`` through about 22 cells (15 of them
   SLVT on the worst) into output ports 0, 1 and 5 (layout-mends-3). The
