@@ -212,53 +212,75 @@ flits in 32 cycles. The price is that while other VCs keep the input busy,
 a waiting VC is presented only at its retry turns, up to 32 cycles per
 waiting VC of its input apart (128 cycles with all four waiting).
 
-Because a waiting head reaches the arbiter at times set by its own input,
-the output keeps the freed VC for it. Each output holds a waiting mark per
-input and output VC. A head request that is refused for its VC (owned,
-without a credit, or kept for another input) marks its input as waiting
-for that VC, and the grant of a head from that input on that VC clears
-the mark. A head that is eligible and only loses the arbiter is not
-marked. While any input waits for an output VC, only the waiting input
-whose turn it is may take it, and heads of other inputs are refused that
-VC. The turn goes round robin over the waiting inputs, starting after the
-input whose head took the VC last.
+A request that is rolled back reaches the arbiter again only at times set
+by its own input, often at its retry turns, which come in the same cycle at
+every slice. Left to the round robin, it can meet the same phase of the
+other inputs' grants at each presentation and lose every time. So each
+output remembers such requests. An input is marked at an output when its
+request there is refused and the input does not present a dependent request
+in its place in the next cycle. The host input presents a refused flit again
+in the next cycle and is never marked. The mark is cleared when the input is
+next granted at that output. A mark that is set again before then keeps its
+age.
 
+For the same reason the output keeps a freed VC for a head that waits for
+it. Each output holds a waiting mark per input and output VC. A head
+request that is refused for its VC (owned, without a credit, or kept for
+another input) marks its input as waiting for that VC, and the grant of a
+head from that input on that VC clears the mark. While any input waits for
+an output VC, only the waiting input whose turn it is may take it, and
+heads of other inputs are refused that VC. The turn goes round robin over
+the waiting inputs, starting after the input whose head took the VC last.
 When a VC with waiting inputs is free and has a credit (or the output is
-down), the input in turn claims it. Its head on that VC is then a claim,
-and its requests on the output's other VCs are refused, without marking
-it, until the claim is granted, so that its own traffic cannot keep it
-from claiming. A claim is granted ahead of the round robin. If the round
-robin would have granted the same input, the pointer moves as for any
-grant. Otherwise the pointer stays, so the other inputs keep their
-round-robin order, and the claiming input goes off the pointer: the body
-and tail of its packet are also granted ahead of the round robin, and it
-rejoins the round robin as soon as it may take such a grant. An input may
-take a grant ahead of the round robin, or rejoin it, only if every input
-that was eligible in the previous cycle has been granted since its own
-last grant at this output. If several inputs may, the lowest-numbered one
-is granted. So an input on the pointer that is eligible in every cycle
-sees no other input granted twice between two of its own grants, and is
-served after at most six grants to other inputs whether or not a VC of
-the output is kept. An input off the pointer waits only until every input
-that was eligible in the previous cycle has been granted since its last
-grant.
+down), the input in turn claims it, and its requests on the output's other
+VCs are refused until its head on that VC is granted, so that its own
+traffic cannot keep it from claiming.
 
-The bound follows. After a head is first refused, at most seven packets of
-other inputs take its output VC before it: one whose head won the VC in
-the arbiter before the mark was set, and one for each other input ahead of
-it in the turn. Each time the VC is free with a credit, the input in turn
-presents its head within 131 cycles (four retry turns and the three cycles
-of the request pipeline). The claim is granted at that presentation unless
-it loses to another claim in the same cycle, or an input that was eligible
-in the previous cycle has not been granted since the claiming input's last
-grant. Inputs that stay eligible are granted within seven cycles of the VC
-becoming free, because the claiming input's other requests are refused,
-and a claim that wins is out of the way by the next presentation. Each
-VC of the output with a claim pending can therefore cost one presentation,
-and one more can be lost to the grants of eligible inputs, so a hand-over
-takes at most 262 cycles with one VC of the output claimed and 655 cycles
-with all four. A stream of packets on the VC from another input therefore
-pauses for at most one such hand-over per waiting head, whatever the
+Three kinds of request are claims and go ahead of the round robin: the head
+of the input in turn for a free kept VC, any request of a marked input, and
+the body and tail of a packet whose head was granted ahead of the round
+robin. Claims are granted in the order of their inputs' marks, oldest first,
+and claims of unmarked inputs come after them, lowest input first. An input
+waits at an output while it is eligible in every cycle and not granted. A
+claim other than the kept VC's head is granted only if no input has waited
+since the claiming input's last grant at this output. If the round robin
+would have granted the same input, the pointer moves as for any grant.
+Otherwise the pointer stays, so the other inputs keep their round-robin
+order, and the claiming input goes off the pointer until it may take such a
+claim again. So an input on the pointer that is eligible in every cycle sees
+no other input granted twice between two of its own grants, except once
+more for each kept VC's head granted in that time, and it is served after
+at most six such grants to other inputs plus one for each of those heads.
+
+A claim loses its presentation only to a claim that comes first in the
+same cycle or, if it is not the kept VC's head, to an input that has waited
+since the claiming input's last grant. An input ahead in the order of marks
+can come first only once, because its next mark is younger. An input that
+waits is granted within a few cycles, so the wait rule can cost a claim a
+presentation only when it comes right after the claiming input's own grant.
+
+The bounds follow. A request that is rolled back after losing the arbiter is
+presented again at its input's next retry turn, or sooner, so with one
+waiting VC at its input and no other claim at the output each of its flits
+is granted within 35 cycles of its refusal (a retry turn and the three
+cycles of the request pipeline). A two-flit packet of such a VC leaves
+within 85 cycles of its head's arrival (the 15-cycle latency and 35 cycles
+per flit), however long the other inputs stream. With four waiting VCs at
+the input the retry turns are 128 cycles apart, and each claim ahead of it
+costs one more presentation.
+
+After a head is first refused for its VC, at most seven packets of other
+inputs take that VC before it: one whose head won the VC in the arbiter
+before the mark was set, and one for each other input ahead of it in the
+turn. Each time the VC is free with a credit, the input in turn presents
+its head within 131 cycles (four retry turns and the three cycles of the
+request pipeline) and is granted at that presentation unless a claim with
+an older mark comes first. With one VC of the output claimed and no older
+mark at the output a hand-over therefore takes at most 131 cycles, and with
+all four VCs claimed at most 524, since each of the other three heads can
+come first once. Each older mark of an input that does not wait for a VC
+adds at most one presentation. A stream of packets on the VC from another
+input pauses for at most one hand-over per waiting head, whatever the
 length of its packets.
 
 Each output has a round-robin arbiter over the seven inputs in the
@@ -576,7 +598,7 @@ both.
      - it waits in the holding register and is counted in ``ERR_RATE``; a third replaces it and is counted too
    * - output arbiter
      - requests from several inputs in one cycle
-     - a claim, or a body or tail of an input off the pointer, that may be granted ahead of the round robin wins, the lowest-numbered first, and the pointer stays unless the round robin would have granted the same input; otherwise the first requesting input at or after the pointer wins and the pointer moves to the input after it; after reset the pointer is at input 0
+     - a claim that may be granted ahead of the round robin wins, the input with the oldest roll-back mark first and then the lowest-numbered unmarked input, and the pointer stays unless the round robin would have granted the same input; otherwise the first requesting input at or after the pointer wins and the pointer moves to the input after it; after reset the pointer is at input 0 and no input is marked
    * - output arbiter
      - a dependent request
      - stands for itself when the previous request was granted, and for the previous request when it was refused

@@ -1,12 +1,12 @@
-// Round-robin output arbiter in the programmable-priority-encoder form, with a claim path
-// for heads that wait for a kept output VC. A claim wins over the round robin, and when it
-// is out of the round robin's order the pointer stays and the input goes off the pointer. The
-// rest of its packet is granted the same way, and it rejoins the round robin once it may be
-// granted again. An input may take a grant ahead of the round robin, or rejoin it, only when
-// every input that was eligible in the cycle before has been granted since its own last
-// grant, so no input that requests in every cycle sees another input granted twice between
-// two of its own grants. The checks start from registers, so the grant path gains only the
-// final select.
+// Round-robin output arbiter in the programmable-priority-encoder form, with claims that go
+// ahead of it. A claim is a head for a kept output VC whose turn it is, a request from an
+// input whose earlier request here was rolled back, or the rest of a packet granted ahead of
+// the round robin. Claims are taken in the order of their inputs' roll-back marks, oldest
+// first, so a request that comes back only now and then cannot lose to the same pattern at
+// every presentation. Only the kept VC's head may pass an input that has been waiting since
+// the claiming input's last grant; every other claim, and an input's return to the round
+// robin, waits for such inputs, so an input that requests in every cycle is passed by each
+// other input at most once per its own grant.
 module gwf_arbiter
   import gwf_pkg::*;
 (
@@ -15,6 +15,7 @@ module gwf_arbiter
   input  logic [NUM_PORTS-1:0] request,
   input  logic [NUM_PORTS-1:0] request_head,
   input  logic [NUM_PORTS-1:0] claim,
+  input  logic [NUM_PORTS-1:0] mark,
   output logic [NUM_PORTS-1:0] grant
 );
 
@@ -26,12 +27,19 @@ module gwf_arbiter
   logic [NUM_PORTS-1:0] round_grant;
   logic [NUM_PORTS-1:0] next_mask;
 
-  // served[r][c]: input c granted since input r's last grant
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] served;
-  logic [NUM_PORTS-1:0] off_pointer;
-  logic [NUM_PORTS-1:0] was_eligible;
-  logic [NUM_PORTS-1:0] may_claim;
+  // passed[r][c]: r granted while c waited, and c neither granted nor idle since
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] passed;
+  logic [NUM_PORTS-1:0]                may_claim;
+  logic [NUM_PORTS-1:0]                off_pointer;
+
+  // roll-back marks and their order
+  logic [NUM_PORTS-1:0]                marked;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] older;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] ahead;
+  logic [NUM_PORTS-1:0]                fresh;
+
   logic [NUM_PORTS-1:0] claim_request;
+  logic [NUM_PORTS-1:0] claim_grant;
   logic                 claimed;
   logic                 out_of_turn;
 
@@ -44,29 +52,45 @@ module gwf_arbiter
     end
   endfunction
 
-  // inputs whose grant now would be the first since each eligible input's last grant
+  // claim order from registers: marked inputs by age, then the rest by number
   always_comb begin
     for (int r = 0; r < NUM_PORTS; r++) begin
-      logic [NUM_PORTS-1:0] row;
-      row = served[r];
-      may_claim[r] = 1'b1;
+      may_claim[r] = ~|passed[r];
       for (int c = 0; c < NUM_PORTS; c++) begin
-        if (c != r && was_eligible[c] && !row[c]) begin
-          may_claim[r] = 1'b0;
+        if (c == r) begin
+          ahead[c][r] = 1'b0;
+        end else if (marked[c] != marked[r]) begin
+          ahead[c][r] = marked[c];
+        end else if (marked[c]) begin
+          ahead[c][r] = older[c][r];
+        end else begin
+          ahead[c][r] = (c < r);
         end
       end
     end
   end
 
   // claims first, then the round robin over inputs on the pointer
-  assign claim_request = request & may_claim & (claim | (off_pointer & ~request_head));
+  assign claim_request = request & (claim | (may_claim & (marked | (off_pointer & ~request_head))));
   assign claimed = |claim_request;
+
+  always_comb begin
+    for (int r = 0; r < NUM_PORTS; r++) begin
+      logic beaten;
+      beaten = 1'b0;
+      for (int c = 0; c < NUM_PORTS; c++) begin
+        beaten = beaten | (claim_request[c] & ahead[c][r]);
+      end
+      claim_grant[r] = claim_request[r] & ~beaten;
+    end
+  end
+
   assign round_request = request & ~(off_pointer & ~may_claim);
   assign masked_request = round_request & priority_mask;
   assign masked_grant = lowest_set(masked_request);
   assign unmasked_grant = lowest_set(round_request);
   assign round_grant = (|masked_request) ? masked_grant : unmasked_grant;
-  assign grant = claimed ? lowest_set(claim_request) : round_grant;
+  assign grant = claimed ? claim_grant : round_grant;
   assign out_of_turn = claimed && (grant != round_grant);
 
   // inputs above the granted one
@@ -91,15 +115,45 @@ module gwf_arbiter
   // grant history and the inputs off the pointer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      served <= '1;
+      passed <= '0;
       off_pointer <= '0;
-      was_eligible <= '0;
     end else begin
       for (int r = 0; r < NUM_PORTS; r++) begin
-        served[r] <= grant[r] ? '0 : (served[r] | grant);
+        for (int c = 0; c < NUM_PORTS; c++) begin
+          if (c == r || grant[c] || !request[c]) begin
+            passed[r][c] <= 1'b0;
+          end else if (grant[r]) begin
+            passed[r][c] <= 1'b1;
+          end
+        end
       end
       off_pointer <= (out_of_turn ? grant : '0) | (off_pointer & ~may_claim);
-      was_eligible <= request;
+    end
+  end
+
+  // A new mark is the youngest, and marks of one cycle are ordered by input number. A mark
+  // that is set again before its input is granted keeps its age.
+  assign fresh = mark & ~(marked & ~grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marked <= '0;
+      older <= '0;
+    end else begin
+      marked <= mark | (marked & ~grant);
+      for (int r = 0; r < NUM_PORTS; r++) begin
+        for (int c = 0; c < NUM_PORTS; c++) begin
+          if (c == r) begin
+            older[r][c] <= 1'b0;
+          end else if (fresh[r] && fresh[c]) begin
+            older[r][c] <= (r < c);
+          end else if (fresh[r]) begin
+            older[r][c] <= 1'b0;
+          end else if (fresh[c]) begin
+            older[r][c] <= 1'b1;
+          end
+        end
+      end
     end
   end
 

@@ -7,7 +7,9 @@
 // A head that is refused waits here for its output VC: while any input waits for a VC, only
 // the first waiting input in that VC's turn may take it. Once the VC is free with a credit, that
 // input's head claims it past the round robin, and the input's requests on other VCs of this
-// output are refused until then, so its own traffic cannot keep it from claiming.
+// output are refused until then, so its own traffic cannot keep it from claiming. A request
+// that is refused here and rolled back marks its input, and the arbiter serves marked inputs
+// first, in the order of their marks.
 module gwf_output_port
   import gwf_pkg::*;
 (
@@ -21,6 +23,7 @@ module gwf_output_port
   input  logic [NUM_PORTS-1:0]         request_tail,
   input  logic [NUM_PORTS-1:0]         request_control,
   input  logic [NUM_PORTS*VC_W-1:0]    request_vc,
+  input  logic [NUM_PORTS-1:0]         request_repeat,
   output logic [NUM_PORTS-1:0]         grant,
   output logic [SELECT_COPIES-1:0][NUM_PORTS-1:0] select,
   output logic [VC_W-1:0]              select_vc,
@@ -58,6 +61,10 @@ module gwf_output_port
   logic [NUM_VC-1:0][NUM_PORTS-1:0]    turn_next;
   logic [NUM_PORTS-1:0]                above_grant;
   logic [NUM_VC-1:0]                   claim_ready;
+
+  // requests refused in the cycle before, and those rolled back
+  logic [NUM_PORTS-1:0]                refused_data;
+  logic [NUM_PORTS-1:0]                rolled_back;
 
   logic                                granted_head;
   logic                                granted_tail;
@@ -142,8 +149,20 @@ module gwf_output_port
     .request      (eligible),
     .request_head (request_head),
     .claim        (claim),
+    .mark         (rolled_back),
     .grant        (grant)
   );
+
+  // A refused request that its input does not repeat in the next cycle is rolled back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused_data <= '0;
+    end else begin
+      refused_data <= request & ~request_control & ~grant;
+    end
+  end
+
+  assign rolled_back = refused_data & ~request_repeat;
 
   // The VC decode is done on the requests, so the grant only passes an AND-OR to the state.
   always_comb begin

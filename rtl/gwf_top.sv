@@ -179,6 +179,7 @@ module gwf_top
   logic [NUM_LINKS-1:0]           request_dependent;
   logic [NUM_PORTS-1:0]           request_control;
   logic [NUM_LINKS-1:0]           request_substitute;
+  logic [NUM_PORTS-1:0]           request_repeat;
   logic [NUM_LINKS*PORT_W-1:0]    held_port;
   logic [NUM_LINKS*VC_W-1:0]      held_vc;
   logic [NUM_LINKS-1:0]           held_head;
@@ -739,6 +740,7 @@ module gwf_top
   // are never used.
   for (genvar i = 0; i < NUM_LINKS; i++) begin : gen_effective
     assign request_substitute[i] = request_dependent[i] & ~grant_valid[i];
+    assign request_repeat[i] = request_valid[i] & request_substitute[i];
     assign effective_port[i*PORT_W +: PORT_W] = request_substitute[i] ? held_port[i*PORT_W +: PORT_W] : request_port[i*PORT_W +: PORT_W];
     assign effective_vc[i*VC_W +: VC_W] = request_substitute[i] ? held_vc[i*VC_W +: VC_W] : request_vc[i*VC_W +: VC_W];
     assign effective_head[i] = request_substitute[i] ? held_head[i] : request_head[i];
@@ -764,6 +766,9 @@ module gwf_top
   assign effective_head[HOST_PORT] = request_head[HOST_PORT];
   assign effective_tail[HOST_PORT] = request_tail[HOST_PORT];
 
+  // The host input presents a refused flit again in the next cycle.
+  assign request_repeat[HOST_PORT] = 1'b1;
+
   // requests that stand in this cycle, by output
   for (genvar o = 0; o < NUM_PORTS; o++) begin : gen_request_decode
     for (genvar i = 0; i < NUM_PORTS; i++) begin : gen_input
@@ -784,6 +789,7 @@ module gwf_top
       .request_tail    (effective_tail),
       .request_control (request_control),
       .request_vc      (effective_vc),
+      .request_repeat  (request_repeat),
       .grant           (grant[o]),
       .select          (select[o*SELECT_COPIES*NUM_PORTS +: SELECT_COPIES*NUM_PORTS]),
       .select_vc       (select_vc[o*VC_W +: VC_W]),
