@@ -296,6 +296,14 @@ module gwf_tb;
     cycle <= cycle + 1;
   end
 
+  // last cycle that ended with the core reset pin low
+  longint core_reset_seen = 0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_seen <= cycle;
+    end
+  end
+
   //--------------------------------------------------------------------------
   // failures
   //--------------------------------------------------------------------------
@@ -553,6 +561,7 @@ module gwf_tb;
     int           out_vc;
     int           out_seq;
     longint       out_time;
+    longint       tail_time;
     bit           cut_ok;
     bit           lost_ok;
     int           lost_ports;
@@ -853,6 +862,7 @@ module gwf_tb;
 
   function automatic void finish_packet(packet_c p, int port);
     p.state = 2;
+    p.tail_time = cycle;
     live_packets--;
     delivered_packets++;
   endfunction
@@ -4254,6 +4264,314 @@ module gwf_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // a waiting VC that only loses the arbiter
+  //--------------------------------------------------------------------------
+
+  // A waiting VC that is eligible at its output and only loses the arbiter is
+  // granted at its first presentation after that refusal, and its input
+  // presents it at least once per retry period while other VCs keep the input
+  // busy. A two-flit packet then leaves within the latency limit plus a retry
+  // period and the request pipeline for each flit.
+  localparam int LATENCY_LIMIT = 15;
+  localparam int LOST_PER_FLIT = RETRY_PERIOD + REQUEST_PIPELINE;
+  localparam int LOST_BOUND = LATENCY_LIMIT + 2 * LOST_PER_FLIT;
+  localparam int LOST_TRIALS = 8;
+  localparam int LOST_BACKLOG = 700;
+  localparam int LOST_STREAM = 500;
+
+  // Link 0 drains a backlog on VC 0 to output 2, so it has a flit ready in
+  // every cycle, while links 1 and 2 alternate back to back on output 3 VCs 1
+  // and 3. A packet on link 0 VC 1 then wants output 3 VC 2, which is free and
+  // has its credits, and loses only the arbiter.
+  task automatic run_lostarbiter();
+    int head_worst;
+    int tail_worst;
+    int late;
+    string waits;
+    power_on();
+    configure(127, 16'hFFFF);
+    head_worst = 0;
+    tail_worst = 0;
+    late = 0;
+    waits = "";
+    for (int k = 0; k < LOST_TRIALS; k++) begin
+      int id;
+      int head_wait;
+      int tail_wait;
+      int backlog_left;
+      bit stream_dry;
+      longint start;
+      longint give_up;
+
+      // backlog on link 0 VC 0 behind output 2
+      start = cycle;
+      set_stall(2, 1'b1);
+      at_negedge();
+      for (int n = 0; n < LOST_BACKLOG; n++) begin
+        void'(send_routed(0, 0, 2, 1, 2));
+      end
+
+      // streams into output 3 VCs 1 and 3
+      while (cycle < start + 40 + k) at_negedge();
+      set_stall(2, 1'b0);
+      for (int n = 0; n < LOST_STREAM; n++) begin
+        void'(send_routed(1, 0, 2, 1, 3));
+        void'(send_routed(2, 2, 2, 1, 3));
+      end
+
+      // packet for output 3 VC 2
+      while (cycle < start + 140 + 4 * k) at_negedge();
+      id = send_routed(0, 1, 2, 1, 3);
+      give_up = cycle + 4000;
+      backlog_left = -1;
+      stream_dry = 1'b0;
+      while (!(packets.exists(id) && packets[id].state == 2) && cycle < give_up) begin
+        at_negedge();
+        if (source_vc_queued(1, 0) == 0 || source_vc_queued(2, 2) == 0) begin
+          stream_dry = 1'b1;
+        end
+        if (backlog_left < 0 && packets.exists(id) && cycle > packets[id].arrival + LOST_BOUND) begin
+          backlog_left = source_vc_queued(0, 0);
+        end
+      end
+      if (backlog_left < 0) begin
+        backlog_left = source_vc_queued(0, 0);
+      end
+
+      // waits against the bound
+      if (!packets.exists(id) || packets[id].state != 2) begin
+        fail($sformatf("trial %0d: the packet from link 0 VC 1 did not leave output 3 within 4000 cycles", k));
+        late++;
+      end else begin
+        head_wait = int'(packets[id].out_time - packets[id].arrival);
+        tail_wait = int'(packets[id].tail_time - packets[id].arrival);
+        waits = {waits, $sformatf(" %0d/%0d", head_wait, tail_wait)};
+        if (head_wait > head_worst) head_worst = head_wait;
+        if (tail_wait > tail_worst) tail_worst = tail_wait;
+        if (tail_wait > LOST_BOUND) begin
+          late++;
+          fail($sformatf("trial %0d: the packet from link 0 VC 1 left output 3 VC 2 after %0d cycles (head %0d), bound %0d",
+                         k, tail_wait, head_wait, LOST_BOUND));
+        end
+      end
+      if (stream_dry) begin
+        fail($sformatf("bench: trial %0d: a stream of link 1 or 2 ran dry before the packet from link 0 left", k));
+      end
+      if (backlog_left == 0) begin
+        fail($sformatf("bench: trial %0d: link 0 VC 0 ran out of backlog within %0d cycles of the packet", k, LOST_BOUND));
+      end
+      wait_idle(6000, $sformatf("lost arbiter trial %0d", k));
+    end
+    $display("note: packets from link 0 VC 1 beside its VC 0 backlog left output 3 after (head/tail)%s cycles", waits);
+    $display("note: worst head wait %0d, worst tail wait %0d cycles, bound %0d, %0d of %0d trials late",
+             head_worst, tail_worst, LOST_BOUND, late, LOST_TRIALS);
+    check_settled("lost arbiter");
+    for (int s = 0; s < NUM_LINKS; s++) begin
+      check_counters(s, 0, 0, 0, "lost arbiter");
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // hand-over of a claimed output VC
+  //--------------------------------------------------------------------------
+
+  // With one VC of the output claimed, the input in turn presents its head
+  // within four retry turns and the request pipeline of the VC becoming free,
+  // and that presentation is granted.
+  localparam int HANDOVER_BOUND = 4 * RETRY_PERIOD + REQUEST_PIPELINE;
+  localparam int HANDOVER_BLOCKED = 16;
+  localparam int HANDOVER_FIRST_ARRIVAL = 171;
+
+  typedef struct {
+    int len;
+    int skew;
+    int link4_at;
+  } handover_t;
+
+  // Link 0 keeps VCs 2 and 3 blocked behind outputs 1 and 3, which return no
+  // credit, and VC 0 busy toward output 2, so its VC 1 is presented only at
+  // its retry turns. Its head for output 5 VC 1 is refused while link 1's
+  // stream owns that VC, and link 0 is then the input in turn. Link 4's head
+  // for the free output VC 3 arrives in each cycle of one retry period, so in
+  // some trial it first becomes eligible just before link 0's presentation.
+  task automatic run_handover();
+    handover_t trials [$];
+    int worst [2][4];
+    int worst_at [2][4];
+    int overall;
+    int overall_trial;
+    int late;
+    int stuck;
+    power_on();
+    configure(127, 16'hFFFF);
+
+    // A packet that arrives in the first 64 cycles after its link came up
+    // again may be lost without blame, and the blocked packets are counted
+    // below, so they wait until the links are settled.
+    clocks(64);
+
+    // blocked VCs on link 0
+    set_stall(1, 1'b1);
+    set_stall(3, 1'b1);
+    at_negedge();
+    for (int n = 0; n < HANDOVER_BLOCKED; n++) begin
+      void'(send_routed(0, 2, 2, 1, 1));
+      void'(send_routed(0, 3, 2, 1, 3));
+    end
+    clocks(200);
+    stuck = unfinished();
+    if (held_flits(1, 3) != VC_DEPTH || held_flits(3, 3) != VC_DEPTH || stuck != HANDOVER_BLOCKED) begin
+      fail($sformatf("bench: link 0 VCs 2 and 3 are not blocked (%0d and %0d flits held, %0d packets waiting)",
+                     held_flits(1, 3), held_flits(3, 3), stuck));
+    end
+
+    // trials
+    for (int len = 2; len <= 3; len++) begin
+      for (int skew = 0; skew < 4; skew++) begin
+        worst[len - 2][skew] = -1;
+        worst_at[len - 2][skew] = -1;
+        for (int at = HANDOVER_FIRST_ARRIVAL; at < HANDOVER_FIRST_ARRIVAL + RETRY_PERIOD; at++) begin
+          trials.push_back('{len: len, skew: skew, link4_at: at});
+        end
+      end
+    end
+    overall = -1;
+    overall_trial = -1;
+    late = 0;
+    foreach (trials[t]) begin
+      int figure;
+      int len;
+      int skew;
+      len = trials[t].len;
+      skew = trials[t].skew;
+      handover_trial(trials[t], stuck, figure);
+      if (figure > worst[len - 2][skew]) begin
+        worst[len - 2][skew] = figure;
+        worst_at[len - 2][skew] = trials[t].link4_at;
+      end
+      if (figure > overall) begin
+        overall = figure;
+        overall_trial = t;
+      end
+      if (figure > HANDOVER_BOUND) begin
+        late++;
+        fail($sformatf("link 0 took output 5 VC 1 %0d cycles after it became free, bound %0d (%0d-flit packets on link 1, streams %0d cycles late, link 4 at cycle %0d)",
+                       figure, HANDOVER_BOUND, len, skew, trials[t].link4_at));
+      end
+    end
+
+    // worst hand-overs
+    for (int len = 2; len <= 3; len++) begin
+      for (int skew = 0; skew < 4; skew++) begin
+        $display("note: %0d-flit packets on link 1, streams %0d cycles late: worst hand-over %0d cycles (link 4 at cycle %0d)",
+                 len, skew, worst[len - 2][skew], worst_at[len - 2][skew]);
+      end
+    end
+    if (overall_trial < 0) begin
+      fail("bench: no hand-over of output 5 VC 1 was measured");
+    end else begin
+      $display("note: %0d hand-overs of output 5 VC 1 to link 0, worst %0d cycles (%0d-flit packets on link 1, streams %0d cycles late, link 4 at cycle %0d), bound %0d, %0d late",
+               trials.size(), overall, trials[overall_trial].len, trials[overall_trial].skew,
+               trials[overall_trial].link4_at, HANDOVER_BOUND, late);
+    end
+
+    // release the blocked VCs
+    set_stall(1, 1'b0);
+    set_stall(3, 1'b0);
+    wait_idle(3000, "hand-over");
+    check_settled("hand-over");
+    for (int s = 0; s < NUM_LINKS; s++) begin
+      check_counters(s, 0, 0, 0, "hand-over");
+    end
+  endtask
+
+  // The retry counter runs freely from the core reset. Each trial starts a
+  // whole number of retry periods after it, so the retry turns fall on the
+  // same cycles of every trial and of every seed.
+  task automatic align_to_retry();
+    at_negedge();
+    while ((cycle - core_reset_seen) % RETRY_PERIOD != 0) at_negedge();
+  endtask
+
+  // One trial. The figure runs from the tail of the last packet on output 5
+  // VC 1 before link 0's head to that head, both at the output pins, and is
+  // -1 when the trial could not be measured.
+  task automatic handover_trial(handover_t trial, int stuck, output int figure);
+    int id;
+    int owners [$];
+    int stream_left;
+    longint start;
+    longint give_up;
+    longint freed;
+    figure = -1;
+
+    // link 0 VC 0 behind output 2
+    align_to_retry();
+    start = cycle;
+    set_stall(2, 1'b1);
+    at_negedge();
+    for (int n = 0; n < 160; n++) begin
+      void'(send_routed(0, 0, 2, 1, 2));
+    end
+    while (cycle < start + 40) at_negedge();
+    set_stall(2, 1'b0);
+
+    // streams into output 5 VCs 1, 0 and 2
+    while (cycle < start + 43 + trial.skew) at_negedge();
+    for (int n = 0; n < 60; n++) begin
+      owners.push_back(send_routed(1, 1, trial.len, 1, 5));
+      void'(send_routed(2, 0, 2, 1, 5));
+      void'(send_routed(3, 2, 2, 1, 5));
+    end
+
+    // the waiting head and link 4's head
+    while (cycle < start + 70) at_negedge();
+    id = send_routed(0, 1, 2, 1, 5);
+    while (cycle < start + trial.link4_at) at_negedge();
+    void'(send_routed(4, 2, 2, 1, 5));
+
+    give_up = cycle + 3000;
+    stream_left = -1;
+    while (!(packets.exists(id) && packets[id].state != 0) && cycle < give_up) begin
+      at_negedge();
+    end
+    if (packets.exists(id) && packets[id].state != 0) begin
+      stream_left = source_vc_queued(1, 1);
+    end
+
+    // drain down to the blocked packets
+    give_up = cycle + 3000;
+    while ((traffic_left() != 0 || unfinished() != stuck) && cycle < give_up) begin
+      clocks(16);
+    end
+    clocks(32);
+    if (traffic_left() != 0 || unfinished() != stuck) begin
+      fail($sformatf("hand-over trial: traffic did not drain in 3000 cycles (%0d packets left)", unfinished() - stuck));
+      return;
+    end
+
+    // the figure
+    if (stream_left < 0) begin
+      fail("hand-over trial: the head from link 0 did not leave output 5");
+      return;
+    end
+    freed = -1;
+    foreach (owners[i]) begin
+      if (packets[owners[i]].tail_time < packets[id].out_time && packets[owners[i]].tail_time > freed) begin
+        freed = packets[owners[i]].tail_time;
+      end
+    end
+    if (freed < 0) begin
+      fail("bench: hand-over trial: the head from link 0 took output 5 VC 1 before any packet of link 1");
+      return;
+    end
+    if (stream_left == 0) begin
+      fail("bench: hand-over trial: the stream of link 1 had ended when the head from link 0 left");
+    end
+    figure = int'(packets[id].out_time - freed);
+  endtask
+
+  //--------------------------------------------------------------------------
   // main
   //--------------------------------------------------------------------------
 
@@ -4335,6 +4653,8 @@ module gwf_tb;
           "owedcredit": directed.push_back(4);
           "waitinghead": directed.push_back(5);
           "waitingshare": directed.push_back(6);
+          "lostarbiter": directed.push_back(7);
+          "handover": directed.push_back(8);
           default: begin
             if (main_test != "") begin
               fail($sformatf("run %s names two main tests", list));
@@ -4362,11 +4682,11 @@ module gwf_tb;
     endcase
   endtask
 
-  // The host port, blocked-VC, owed-credit and waiting-head tests run in a
-  // process of their own. Verilator makes each process one C++ function, whose
-  // compile time grows much faster than its length: with these tests inside the main
-  // process and its test list read in a loop, the compile at -O1 took 43
-  // minutes instead of 8.
+  // The host port, blocked-VC, owed-credit, waiting-head, lost-arbiter and
+  // hand-over tests run in a process of their own. Verilator makes each
+  // process one C++ function, whose compile time grows much faster than its
+  // length: with these tests inside the main process and its test list read
+  // in a loop, the compile at -O1 took 43 minutes instead of 8.
   int directed_test = 0;
 
   task automatic run_directed(int which);
@@ -4383,7 +4703,9 @@ module gwf_tb;
         3: run_blockedvc();
         4: run_owedcredit();
         5: run_waitinghead();
-        default: run_waitingshare();
+        6: run_waitingshare();
+        7: run_lostarbiter();
+        default: run_handover();
       endcase
       directed_test = 0;
     end
