@@ -72,6 +72,7 @@
       "+test=workload",
       "+test=latency",
       "+test=arbitration,blockedvc,waitinghead,waitingshare",
+      "+test=lostarbiter,handover",
       "+test=headqueue",
       "+test=congestion",
       "+test=stampwrap",

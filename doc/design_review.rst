@@ -192,7 +192,7 @@ rules are in the specification and the interface document.
      - An input's VCs wait at outputs whose partners return no credit, and its last VC streams to a free output. Each blocked head is refused in its round-robin turn and costs the input a cycle, so the free output ran at 666, 333 and 250 permille with one, two and three VCs blocked.
      - serious
      - A refused VC waits behind the other VCs until it is granted, with one retry turn every 32 cycles.
-     - ``blockedvc``, in the run ``+test=arbitration,blockedvc,waitinghead,waitingshare,lostarbiter,handover``
+     - ``blockedvc``, in the run ``+test=arbitration,blockedvc,waitinghead,waitingshare``
    * - R29
      - A granted stream on VC 0 leaves a deferred credit owed on VC 0 in every owed turn, and owed credits left lowest VC first, so the credits of discarded flits on VCs 2 and 3 waited up to 683 cycles.
      - minor
@@ -202,19 +202,19 @@ rules are in the specification and the interface document.
      - Link 0 keeps a backlog on VC 0 and sends one packet on VC 1 for output 3's VC 2, which link 1 holds with back-to-back packets. The waiting head reaches the arbiter only at its input's retry turns, at a fixed phase, and the other input's next head takes the VC in the cycle after each tail, so with 2- or 4-flit packets the head waited about 1,375 cycles, until link 0's VC 0 ran dry.
      - serious
      - The output marks a refused head's input as waiting for its VC and keeps the freed VC for the waiting input in turn, whose head then claims it ahead of the round robin (R31).
-     - ``waitinghead``, in the run ``+test=arbitration,blockedvc,waitinghead,waitingshare,lostarbiter,handover``
+     - ``waitinghead``, in the run ``+test=arbitration,blockedvc,waitinghead,waitingshare``
    * - R31
      - Links 0 and 4 keep their inputs busy on VC 0 and queue packets for output 3's VC 2, which is kept for one of them most of the time, while links 1 and 2 stream back to back into output 3 on its VCs 1 and 3. The arbiter's pointer stood at the waiting input in every cycle in which the kept VC was free, so the arbiter ranked every other input from there. In 1,200 cycles link 1 got 1,085 to 1,088 flits and link 2 37 or 38, and link 2 was passed over by up to 31 grants in a row.
      - serious
      - The waiting head's claim is granted ahead of the round robin without moving the pointer, and the claiming input's other requests to the output are refused until then. The rest of its packet, and its return to the round robin, wait for every input that has waited since its grant (R33).
-     - ``waitingshare``, in the run ``+test=arbitration,blockedvc,waitinghead,waitingshare,lostarbiter,handover``
+     - ``waitingshare``, in the run ``+test=arbitration,blockedvc,waitinghead,waitingshare``
    * - R32
      - Link 0 streams on VC 0 to output 2 and sends one packet on VC 1 to output 3, whose VC 2 is free, while links 1 and 2 stream back to back into output 3 on its VCs 1 and 3. The head, or the tail after its head, only lost the arbiter, was rolled back and came back at link 0's retry turns, where links 1 and 2's alternating grants left the pointer after link 1 each time. In 4 of 8 trials the packet waited 1,314 to 1,341 cycles, until link 0's VC 0 ran dry, owning output 3's VC 2 for that time when the head had left.
      - serious
      - An output marks an input whose request there is refused and rolled back, and serves marked inputs ahead of the round robin, oldest mark first, so such a request is granted at its next presentation unless an older claim comes first.
-     - ``lostarbiter``, in the run ``+test=arbitration,blockedvc,waitinghead,waitingshare,lostarbiter,handover``
+     - ``lostarbiter``, in the run ``+test=lostarbiter,handover``
    * - R33
      - Link 0's head waits for output 5's VC 1 and is presented only at its retry turns, while links 1 to 3 stream into output 5. Link 4's head for output 5's VC 3 became eligible in the cycle before link 0's presentation. The claim waited for every input eligible in the cycle before to have been granted, fell back to the round robin and lost to link 4, so the hand-over took 187 cycles against the 131 stated.
      - serious
      - The kept VC's head is granted at its presentation unless a claim with an older mark comes first. Other claims wait only for inputs that have been eligible in every cycle since the claiming input's last grant without being granted.
-     - ``handover``, in the run ``+test=arbitration,blockedvc,waitinghead,waitingshare,lostarbiter,handover``
+     - ``handover``, in the run ``+test=lostarbiter,handover``
