@@ -27,16 +27,26 @@ module gwf_arbiter
   logic [NUM_PORTS-1:0] round_grant;
   logic [NUM_PORTS-1:0] next_mask;
 
+  // Grant history and marks are kept a cycle behind and brought up to date
+  // from the registered grant and requests, so the grant and request nets
+  // drive no state beyond these two registers.
+  logic [NUM_PORTS-1:0]                last_grant;
+  logic [NUM_PORTS-1:0]                last_request;
+  logic [NUM_PORTS-1:0]                last_mark;
+
   // passed[r][c]: r granted while c waited, and c neither granted nor idle since
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] passed_kept;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] passed;
   logic [NUM_PORTS-1:0]                may_claim;
   logic [NUM_PORTS-1:0]                off_pointer;
 
   // roll-back marks and their order
+  logic [NUM_PORTS-1:0]                marked_kept;
   logic [NUM_PORTS-1:0]                marked;
+  logic [NUM_PORTS-1:0]                fresh;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] older_kept;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] older;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] ahead;
-  logic [NUM_PORTS-1:0]                fresh;
 
   logic [NUM_PORTS-1:0] claim_request;
   logic [NUM_PORTS-1:0] claim_grant;
@@ -51,6 +61,44 @@ module gwf_arbiter
       seen = seen | bits[i];
     end
   endfunction
+
+  // history and marks after the last cycle's grant
+  always_comb begin
+    for (int r = 0; r < NUM_PORTS; r++) begin
+      for (int c = 0; c < NUM_PORTS; c++) begin
+        if (c == r || last_grant[c] || !last_request[c]) begin
+          passed[r][c] = 1'b0;
+        end else if (last_grant[r]) begin
+          passed[r][c] = 1'b1;
+        end else begin
+          passed[r][c] = passed_kept[r][c];
+        end
+      end
+    end
+    marked = last_mark | (marked_kept & ~last_grant);
+  end
+
+  // A new mark is the youngest, and marks of one cycle are ordered by input number. A mark
+  // that is set again before its input is granted keeps its age.
+  assign fresh = last_mark & ~(marked_kept & ~last_grant);
+
+  always_comb begin
+    for (int r = 0; r < NUM_PORTS; r++) begin
+      for (int c = 0; c < NUM_PORTS; c++) begin
+        if (c == r) begin
+          older[r][c] = 1'b0;
+        end else if (fresh[r] && fresh[c]) begin
+          older[r][c] = (r < c);
+        end else if (fresh[r]) begin
+          older[r][c] = 1'b0;
+        end else if (fresh[c]) begin
+          older[r][c] = 1'b1;
+        end else begin
+          older[r][c] = older_kept[r][c];
+        end
+      end
+    end
+  end
 
   // claim order from registers: marked inputs by age, then the rest by number
   always_comb begin
@@ -112,48 +160,23 @@ module gwf_arbiter
     end
   end
 
-  // grant history and the inputs off the pointer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      passed <= '0;
+      last_grant <= '0;
+      last_request <= '0;
+      last_mark <= '0;
+      passed_kept <= '0;
+      marked_kept <= '0;
+      older_kept <= '0;
       off_pointer <= '0;
     end else begin
-      for (int r = 0; r < NUM_PORTS; r++) begin
-        for (int c = 0; c < NUM_PORTS; c++) begin
-          if (c == r || grant[c] || !request[c]) begin
-            passed[r][c] <= 1'b0;
-          end else if (grant[r]) begin
-            passed[r][c] <= 1'b1;
-          end
-        end
-      end
+      last_grant <= grant;
+      last_request <= request;
+      last_mark <= mark;
+      passed_kept <= passed;
+      marked_kept <= marked;
+      older_kept <= older;
       off_pointer <= (out_of_turn ? grant : '0) | (off_pointer & ~may_claim);
-    end
-  end
-
-  // A new mark is the youngest, and marks of one cycle are ordered by input number. A mark
-  // that is set again before its input is granted keeps its age.
-  assign fresh = mark & ~(marked & ~grant);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      marked <= '0;
-      older <= '0;
-    end else begin
-      marked <= mark | (marked & ~grant);
-      for (int r = 0; r < NUM_PORTS; r++) begin
-        for (int c = 0; c < NUM_PORTS; c++) begin
-          if (c == r) begin
-            older[r][c] <= 1'b0;
-          end else if (fresh[r] && fresh[c]) begin
-            older[r][c] <= (r < c);
-          end else if (fresh[r]) begin
-            older[r][c] <= 1'b0;
-          end else if (fresh[c]) begin
-            older[r][c] <= 1'b1;
-          end
-        end
-      end
     end
   end
 

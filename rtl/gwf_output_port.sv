@@ -62,8 +62,9 @@ module gwf_output_port
   logic [NUM_PORTS-1:0]                above_grant;
   logic [NUM_VC-1:0]                   claim_ready;
 
-  // requests refused in the cycle before, and those rolled back
-  logic [NUM_PORTS-1:0]                refused_data;
+  // last cycle's data requests and grant, and the requests rolled back
+  logic [NUM_PORTS-1:0]                last_data_request;
+  logic [NUM_PORTS-1:0]                last_grant;
   logic [NUM_PORTS-1:0]                rolled_back;
 
   logic                                granted_head;
@@ -156,13 +157,15 @@ module gwf_output_port
   // A refused request that its input does not repeat in the next cycle is rolled back.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      refused_data <= '0;
+      last_data_request <= '0;
+      last_grant <= '0;
     end else begin
-      refused_data <= request & ~request_control & ~grant;
+      last_data_request <= request & ~request_control;
+      last_grant <= grant;
     end
   end
 
-  assign rolled_back = refused_data & ~request_repeat;
+  assign rolled_back = last_data_request & ~last_grant & ~request_repeat;
 
   // The VC decode is done on the requests, so the grant only passes an AND-OR to the state.
   always_comb begin
