@@ -72,9 +72,8 @@
       "+test=workload",
       "+test=latency",
       "+test=arbitration,blockedvc,waitinghead,waitingshare",
-      "+test=lostarbiter,handover",
-      "+test=headqueue",
-      "+test=congestion",
+      "+test=headqueue,handover",
+      "+test=congestion,lostarbiter",
       "+test=stampwrap",
       "+test=resets,hostresume",
       "+test=registers,owedcredit",

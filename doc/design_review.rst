@@ -212,9 +212,9 @@ rules are in the specification and the interface document.
      - Link 0 streams on VC 0 to output 2 and sends one packet on VC 1 to output 3, whose VC 2 is free, while links 1 and 2 stream back to back into output 3 on its VCs 1 and 3. The head, or the tail after its head, only lost the arbiter, was rolled back and came back at link 0's retry turns, where links 1 and 2's alternating grants left the pointer after link 1 each time. In 4 of 8 trials the packet waited 1,314 to 1,341 cycles, until link 0's VC 0 ran dry, owning output 3's VC 2 for that time when the head had left.
      - serious
      - An output marks an input whose request there is refused and rolled back, and serves marked inputs ahead of the round robin, oldest mark first, so such a request is granted at its next presentation unless an older claim comes first.
-     - ``lostarbiter``, in the run ``+test=lostarbiter,handover``
+     - ``lostarbiter``, in the run ``+test=congestion,lostarbiter``
    * - R33
      - Link 0's head waits for output 5's VC 1 and is presented only at its retry turns, while links 1 to 3 stream into output 5. Link 4's head for output 5's VC 3 became eligible in the cycle before link 0's presentation. The claim waited for every input eligible in the cycle before to have been granted, fell back to the round robin and lost to link 4, so the hand-over took 187 cycles against the 131 stated.
      - serious
      - The kept VC's head is granted at its presentation unless a claim with an older mark comes first. Other claims wait only for inputs that have been eligible in every cycle since the claiming input's last grant without being granted.
-     - ``handover``, in the run ``+test=lostarbiter,handover``
+     - ``handover``, in the run ``+test=headqueue,handover``

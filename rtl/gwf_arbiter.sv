@@ -30,23 +30,23 @@ module gwf_arbiter
   // Grant history and marks are kept a cycle behind and brought up to date
   // from the registered grant and requests, so the grant and request nets
   // drive no state beyond these two registers.
-  logic [NUM_PORTS-1:0]                last_grant;
-  logic [NUM_PORTS-1:0]                last_request;
-  logic [NUM_PORTS-1:0]                last_mark;
+  logic [NUM_PORTS-1:0]           last_grant;
+  logic [NUM_PORTS-1:0]           last_request;
+  logic [NUM_PORTS-1:0]           last_mark;
 
-  // passed[r][c]: r granted while c waited, and c neither granted nor idle since
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] passed_kept;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] passed;
-  logic [NUM_PORTS-1:0]                may_claim;
-  logic [NUM_PORTS-1:0]                off_pointer;
+  // passed[r*NUM_PORTS+c]: r granted while c waited, and c neither granted nor idle since
+  logic [NUM_PORTS*NUM_PORTS-1:0] passed_kept;
+  logic [NUM_PORTS*NUM_PORTS-1:0] passed;
+  logic [NUM_PORTS-1:0]           may_claim;
+  logic [NUM_PORTS-1:0]           off_pointer;
 
   // roll-back marks and their order
-  logic [NUM_PORTS-1:0]                marked_kept;
-  logic [NUM_PORTS-1:0]                marked;
-  logic [NUM_PORTS-1:0]                fresh;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] older_kept;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] older;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] ahead;
+  logic [NUM_PORTS-1:0]           marked_kept;
+  logic [NUM_PORTS-1:0]           marked;
+  logic [NUM_PORTS-1:0]           fresh;
+  logic [NUM_PORTS*NUM_PORTS-1:0] older_kept;
+  logic [NUM_PORTS*NUM_PORTS-1:0] older;
+  logic [NUM_PORTS*NUM_PORTS-1:0] ahead;
 
   logic [NUM_PORTS-1:0] claim_request;
   logic [NUM_PORTS-1:0] claim_grant;
@@ -67,11 +67,11 @@ module gwf_arbiter
     for (int r = 0; r < NUM_PORTS; r++) begin
       for (int c = 0; c < NUM_PORTS; c++) begin
         if (c == r || last_grant[c] || !last_request[c]) begin
-          passed[r][c] = 1'b0;
+          passed[r*NUM_PORTS+c] = 1'b0;
         end else if (last_grant[r]) begin
-          passed[r][c] = 1'b1;
+          passed[r*NUM_PORTS+c] = 1'b1;
         end else begin
-          passed[r][c] = passed_kept[r][c];
+          passed[r*NUM_PORTS+c] = passed_kept[r*NUM_PORTS+c];
         end
       end
     end
@@ -86,15 +86,15 @@ module gwf_arbiter
     for (int r = 0; r < NUM_PORTS; r++) begin
       for (int c = 0; c < NUM_PORTS; c++) begin
         if (c == r) begin
-          older[r][c] = 1'b0;
+          older[r*NUM_PORTS+c] = 1'b0;
         end else if (fresh[r] && fresh[c]) begin
-          older[r][c] = (r < c);
+          older[r*NUM_PORTS+c] = (r < c);
         end else if (fresh[r]) begin
-          older[r][c] = 1'b0;
+          older[r*NUM_PORTS+c] = 1'b0;
         end else if (fresh[c]) begin
-          older[r][c] = 1'b1;
+          older[r*NUM_PORTS+c] = 1'b1;
         end else begin
-          older[r][c] = older_kept[r][c];
+          older[r*NUM_PORTS+c] = older_kept[r*NUM_PORTS+c];
         end
       end
     end
@@ -103,16 +103,16 @@ module gwf_arbiter
   // claim order from registers: marked inputs by age, then the rest by number
   always_comb begin
     for (int r = 0; r < NUM_PORTS; r++) begin
-      may_claim[r] = ~|passed[r];
+      may_claim[r] = ~|passed[r*NUM_PORTS +: NUM_PORTS];
       for (int c = 0; c < NUM_PORTS; c++) begin
         if (c == r) begin
-          ahead[c][r] = 1'b0;
+          ahead[c*NUM_PORTS+r] = 1'b0;
         end else if (marked[c] != marked[r]) begin
-          ahead[c][r] = marked[c];
+          ahead[c*NUM_PORTS+r] = marked[c];
         end else if (marked[c]) begin
-          ahead[c][r] = older[c][r];
+          ahead[c*NUM_PORTS+r] = older[c*NUM_PORTS+r];
         end else begin
-          ahead[c][r] = (c < r);
+          ahead[c*NUM_PORTS+r] = (c < r);
         end
       end
     end
@@ -127,7 +127,7 @@ module gwf_arbiter
       logic beaten;
       beaten = 1'b0;
       for (int c = 0; c < NUM_PORTS; c++) begin
-        beaten = beaten | (claim_request[c] & ahead[c][r]);
+        beaten = beaten | (claim_request[c] & ahead[c*NUM_PORTS+r]);
       end
       claim_grant[r] = claim_request[r] & ~beaten;
     end
