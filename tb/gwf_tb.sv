@@ -4275,14 +4275,18 @@ module gwf_tb;
   localparam int LATENCY_LIMIT = 15;
   localparam int LOST_PER_FLIT = RETRY_PERIOD + REQUEST_PIPELINE;
   localparam int LOST_BOUND = LATENCY_LIMIT + 2 * LOST_PER_FLIT;
-  localparam int LOST_TRIALS = 8;
+  localparam int LOST_TRIALS = 16;
   localparam int LOST_BACKLOG = 700;
   localparam int LOST_STREAM = 500;
 
-  // Link 0 drains a backlog on VC 0 to output 2, so it has a flit ready in
-  // every cycle, while links 1 and 2 alternate back to back on output 3 VCs 1
-  // and 3. A packet on link 0 VC 1 then wants output 3 VC 2, which is free and
-  // has its credits, and loses only the arbiter.
+  // The waiting input drains a backlog on VC 0 to output 2, so it has a flit
+  // ready in every cycle, while two other links alternate back to back on
+  // output 3 VCs 1 and 3. A packet on the waiting input's VC 1 then wants
+  // output 3 VC 2, which is free and has its credits, and loses only the
+  // arbiter. Link 0 waits beside links 1 and 2, then link 1 beside links 0
+  // and 2, so that the waiting input sits below and between the streams.
+  // Each trial starts at the same retry phase, and the trials move the
+  // streams and the packet across it.
   task automatic run_lostarbiter();
     int head_worst;
     int tail_worst;
@@ -4294,77 +4298,86 @@ module gwf_tb;
     tail_worst = 0;
     late = 0;
     waits = "";
-    for (int k = 0; k < LOST_TRIALS; k++) begin
-      int id;
-      int head_wait;
-      int tail_wait;
-      int backlog_left;
-      bit stream_dry;
-      longint start;
-      longint give_up;
+    for (int pass = 0; pass < 2; pass++) begin
+      int waiter;
+      int streams [2];
+      waiter = pass;
+      streams = (pass == 0) ? '{1, 2} : '{0, 2};
+      waits = {waits, $sformatf(" link %0d:", waiter)};
+      for (int k = 0; k < LOST_TRIALS; k++) begin
+        int id;
+        int head_wait;
+        int tail_wait;
+        int backlog_left;
+        bit stream_dry;
+        longint start;
+        longint give_up;
 
-      // backlog on link 0 VC 0 behind output 2
-      start = cycle;
-      set_stall(2, 1'b1);
-      at_negedge();
-      for (int n = 0; n < LOST_BACKLOG; n++) begin
-        void'(send_routed(0, 0, 2, 1, 2));
-      end
-
-      // streams into output 3 VCs 1 and 3
-      while (cycle < start + 40 + k) at_negedge();
-      set_stall(2, 1'b0);
-      for (int n = 0; n < LOST_STREAM; n++) begin
-        void'(send_routed(1, 0, 2, 1, 3));
-        void'(send_routed(2, 2, 2, 1, 3));
-      end
-
-      // packet for output 3 VC 2
-      while (cycle < start + 140 + 4 * k) at_negedge();
-      id = send_routed(0, 1, 2, 1, 3);
-      give_up = cycle + 4000;
-      backlog_left = -1;
-      stream_dry = 1'b0;
-      while (!(packets.exists(id) && packets[id].state == 2) && cycle < give_up) begin
+        // backlog on the waiting input's VC 0 behind output 2
+        align_to_retry();
+        start = cycle;
+        set_stall(2, 1'b1);
         at_negedge();
-        if (source_vc_queued(1, 0) == 0 || source_vc_queued(2, 2) == 0) begin
-          stream_dry = 1'b1;
+        for (int n = 0; n < LOST_BACKLOG; n++) begin
+          void'(send_routed(waiter, 0, 2, 1, 2));
         end
-        if (backlog_left < 0 && packets.exists(id) && cycle > packets[id].arrival + LOST_BOUND) begin
-          backlog_left = source_vc_queued(0, 0);
-        end
-      end
-      if (backlog_left < 0) begin
-        backlog_left = source_vc_queued(0, 0);
-      end
 
-      // waits against the bound
-      if (!packets.exists(id) || packets[id].state != 2) begin
-        fail($sformatf("trial %0d: the packet from link 0 VC 1 did not leave output 3 within 4000 cycles", k));
-        late++;
-      end else begin
-        head_wait = int'(packets[id].out_time - packets[id].arrival);
-        tail_wait = int'(packets[id].tail_time - packets[id].arrival);
-        waits = {waits, $sformatf(" %0d/%0d", head_wait, tail_wait)};
-        if (head_wait > head_worst) head_worst = head_wait;
-        if (tail_wait > tail_worst) tail_worst = tail_wait;
-        if (tail_wait > LOST_BOUND) begin
-          late++;
-          fail($sformatf("trial %0d: the packet from link 0 VC 1 left output 3 VC 2 after %0d cycles (head %0d), bound %0d",
-                         k, tail_wait, head_wait, LOST_BOUND));
+        // streams into output 3 VCs 1 and 3
+        while (cycle < start + 40 + k) at_negedge();
+        set_stall(2, 1'b0);
+        for (int n = 0; n < LOST_STREAM; n++) begin
+          void'(send_routed(streams[0], 0, 2, 1, 3));
+          void'(send_routed(streams[1], 2, 2, 1, 3));
         end
+
+        // packet for output 3 VC 2
+        while (cycle < start + 140 + 2 * k) at_negedge();
+        id = send_routed(waiter, 1, 2, 1, 3);
+        give_up = cycle + 4000;
+        backlog_left = -1;
+        stream_dry = 1'b0;
+        while (!(packets.exists(id) && packets[id].state == 2) && cycle < give_up) begin
+          at_negedge();
+          if (source_vc_queued(streams[0], 0) == 0 || source_vc_queued(streams[1], 2) == 0) begin
+            stream_dry = 1'b1;
+          end
+          if (backlog_left < 0 && packets.exists(id) && cycle > packets[id].arrival + LOST_BOUND) begin
+            backlog_left = source_vc_queued(waiter, 0);
+          end
+        end
+        if (backlog_left < 0) begin
+          backlog_left = source_vc_queued(waiter, 0);
+        end
+
+        // waits against the bound
+        if (!packets.exists(id) || packets[id].state != 2) begin
+          fail($sformatf("trial %0d: the packet from link %0d VC 1 did not leave output 3 within 4000 cycles", k, waiter));
+          late++;
+        end else begin
+          head_wait = int'(packets[id].out_time - packets[id].arrival);
+          tail_wait = int'(packets[id].tail_time - packets[id].arrival);
+          waits = {waits, $sformatf(" %0d/%0d", head_wait, tail_wait)};
+          if (head_wait > head_worst) head_worst = head_wait;
+          if (tail_wait > tail_worst) tail_worst = tail_wait;
+          if (tail_wait > LOST_BOUND) begin
+            late++;
+            fail($sformatf("trial %0d: the packet from link %0d VC 1 left output 3 VC 2 after %0d cycles (head %0d), bound %0d",
+                           k, waiter, tail_wait, head_wait, LOST_BOUND));
+          end
+        end
+        if (stream_dry) begin
+          fail($sformatf("bench: trial %0d: a stream of link %0d or %0d ran dry before the packet from link %0d left",
+                         k, streams[0], streams[1], waiter));
+        end
+        if (backlog_left == 0) begin
+          fail($sformatf("bench: trial %0d: link %0d VC 0 ran out of backlog within %0d cycles of the packet", k, waiter, LOST_BOUND));
+        end
+        wait_idle(6000, $sformatf("lost arbiter trial %0d", k));
       end
-      if (stream_dry) begin
-        fail($sformatf("bench: trial %0d: a stream of link 1 or 2 ran dry before the packet from link 0 left", k));
-      end
-      if (backlog_left == 0) begin
-        fail($sformatf("bench: trial %0d: link 0 VC 0 ran out of backlog within %0d cycles of the packet", k, LOST_BOUND));
-      end
-      wait_idle(6000, $sformatf("lost arbiter trial %0d", k));
     end
-    $display("note: packets from link 0 VC 1 beside its VC 0 backlog left output 3 after (head/tail)%s cycles", waits);
+    $display("note: packets on VC 1 beside the input's VC 0 backlog left output 3 after (head/tail)%s cycles", waits);
     $display("note: worst head wait %0d, worst tail wait %0d cycles, bound %0d, %0d of %0d trials late",
-             head_worst, tail_worst, LOST_BOUND, late, LOST_TRIALS);
+             head_worst, tail_worst, LOST_BOUND, late, 2 * LOST_TRIALS);
     check_settled("lost arbiter");
     for (int s = 0; s < NUM_LINKS; s++) begin
       check_counters(s, 0, 0, 0, "lost arbiter");
