@@ -274,14 +274,15 @@ inputs take that VC before it: one whose head won the VC in the arbiter
 before the mark was set, and one for each other input ahead of it in the
 turn. Each time the VC is free with a credit, the input in turn presents
 its head within 131 cycles (four retry turns and the three cycles of the
-request pipeline) and is granted at that presentation unless a claim with
-an older mark comes first. With one VC of the output claimed and no older
-mark at the output a hand-over therefore takes at most 131 cycles, and with
-all four VCs claimed at most 524, since each of the other three heads can
-come first once. Each older mark of an input that does not wait for a VC
-adds at most one presentation. A stream of packets on the VC from another
-input pauses for at most one hand-over per waiting head, whatever the
-length of its packets.
+request pipeline). The bound of a hand-over is 131 cycles with one VC of
+the output claimed and 524 cycles with all four, since each of the other
+three heads can come first once. The head is granted at that presentation
+unless a claim with an older mark comes first, so the design meets the
+bound only while no input that does not wait for a VC holds an older mark
+at the output; each such mark can cost the head one more presentation, up
+to 131 cycles, and the design then misses the bound. A stream of packets
+on the VC from another input pauses for at most one hand-over per waiting
+head, whatever the length of its packets.
 
 Each output has a round-robin arbiter over the seven inputs in the
 programmable-priority-encoder form: a one-hot priority pointer, a thermometer

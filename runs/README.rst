@@ -768,6 +768,28 @@ the cause and the fix.
      - -
      - 37,752 synthesized cells
      - layout-claim-2.rst
+   * - layout-marks-1
+     - top
+     - make top-cts; stopped in the tree's repair once 023fea9 had placed
+     - RTL 46d0046, TOP_CORES=10
+     - -114.2 placed
+     - -76,877.8 placed
+     - -
+     - -
+     - -
+     - 36,603 synthesized cells
+     - layout-marks-1.rst
+   * - layout-marks-1b
+     - top
+     - make top-place, then make top-cts, stopped in the tree's setup repair after 53 minutes, not converging
+     - RTL 023fea9, TOP_CORES=8
+     - -92.6 placed; -133.2 at the start of the tree's repair, -111.6 when stopped
+     - -47,971.3 placed; -102,323.0 when stopped
+     - -
+     - -
+     - -
+     - 37,191 synthesized cells
+     - layout-marks-1.rst
    * - slice-trial-11
      - slice
      - build to abstract; sign-off stopped after its first checks; not adopted

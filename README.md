@@ -31,20 +31,21 @@ mode (setup -35.2 ps from the top into the slices, hold -27.0 ps from
 measured figure, with the run and the commit that produced it;
 signoff/pending lists every open item with its figure.
 
-The RTL of commit ebfcd1e mends two more faults of the top's output ports
-(design review rows R30 and R31): a head refused for its output VC waited
-as long as another input streamed into that VC, and the first mend, which
-held the arbiter's pointer at the waiting input, ranked every other
-request of the output from that input. Each output now keeps the freed VC
-for the waiting input in turn, whose head claims it ahead of the round
-robin (specification, Switch requests and arbitration), and the directed
-tests ``waitinghead`` and ``waitingshare`` check both. The change is in
-the top's output ports and arbiters alone. The top has not been laid out
-to a final layout with it: its global route ended at -84.6 ps of setup,
-against -17.7 ps for c47118e, so the run was stopped before detailed
-routing (runs/layout-claim-1.rst; the runs on the first mend are in
-runs/layout-turn-1.rst). Every layout figure below is of layout-mends-3,
-whose top RTL is that of c47118e.
+The top's output ports and arbiters changed twice after c47118e (design
+review rows R30 to R33; specification, Switch requests and arbitration).
+In ebfcd1e each output keeps a freed VC for the head that waits for it,
+whose claim goes ahead of the round robin. In 023fea9 (with 46d0046) each
+output also marks an input whose request there was refused and rolled back,
+and serves marked inputs first, oldest mark first, so a request that only
+lost the arbiter no longer waits for as long as other inputs stream, and a
+kept VC's head is granted at its presentation within 131 cycles of the VC
+becoming free. The directed tests ``waitinghead``, ``waitingshare``,
+``lostarbiter`` and ``handover`` check these rules. The slices are
+unchanged. No layout of these RTLs has been finished. The last finished
+layout is layout-mends-3, whose top RTL is that of c47118e, and every
+layout figure below is of it. The top with the RTL of 023fea9 placed at
+-92.6 ps of setup (runs/layout-marks-1.rst), and with that of ebfcd1e at
+-29.6 ps, whose global route ended at -84.6 ps (runs/layout-claim-1.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -52,6 +53,7 @@ whose top RTL is that of c47118e.
 | core clock, slice placed | within 48 ps before the tree | setup +23.8 ps at SS | slice-ci, 9f8546a |
 | core clock, top | as above | sign-off parasitics: setup -7.5 ps at SS in func and bist (13 of 11,560 endpoints, 34.5 ps in all, all from ``u_slice5/req_dependent`` into output ports 0, 1 and 5; flat timing reads the worst at +1.7 ps; see signoff/pending), +116.1 ps at TT, +161.7 ps at FF, shift +869.7 ps at SS; hold +19.4 ps at SS, +10.2 ps at TT, -0.7 ps at FF (``host_in_head`` into two host port entries, in every mode). Global route -16.5 ps (TNS -0.11 ns), hold +7.6 ps, no overflow; detailed route 2 markers after 20 rounds, none after the ECO's route. layout-mends-2 (ECO of ef451bb): setup -29.8 ps from ``scan_in[15]``, hold -0.7 ps. Release-1.0 (RTL before the mends): setup -20.9 ps, hold +3.0 ps | layout-mends-3: RTL c47118e, flow 0c27a8c |
 | sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille; a free VC beside 1 to 3 VCs blocked at outputs without credit: 968 permille on every input link | bench `+test=workload` and `blockedvc`, slice sign-off of layout-mends-1 at 4704cf7 |
+| hand-over of a kept output VC | 131 cycles with one VC of the output claimed, 524 with all four (specification, Switch requests and arbitration) | 96 cycles at most in 256 hand-overs with one VC claimed and another input first eligible around the claim's presentation; by reasoning the bound is missed by up to 131 cycles for each claim with an older roll-back mark, from an input not waiting for a VC, that is presented in the same cycle, a case that no test makes; 524 is not measured | bench `+test=headqueue,handover`, 023fea9 |
 | latency at an idle input | at most 15 cycles | 12 cycles | bench `+test=latency`, layout-mends-1 at 4704cf7 |
 | congestion estimate used 6 cycles after arrival | every decision | all checks pass | bench `+test=congestion`, 9f8546a |
 | BIST of 42 SRAMs | under 4,000 cycles, one flag per SRAM | 2,568 cycles; a stuck bit flags its SRAM alone (route table, history, buffer) | bench `+test=bist` runs, 9f8546a |
@@ -64,8 +66,8 @@ whose top RTL is that of c47118e.
 | slice routing layers | M1 to M5 | met (routing check) | slice-signoff-9, ef7e475 |
 | slice DRC and LVS | no error class beyond a stock block's | pass | slice-signoff-9, ef7e475 |
 | top routing, DRC and LVS | no error class beyond a stock block's, routing to M7 | pass: no routing violation after the ECO's route, lvs without short or open, drc with no marker beyond the 123,559 of rules that stock blocks break too | layout-mends-3 |
-| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 100% control; top 100% lines and branches, 29 of 30 mutants and 100% control (one survivor in the output ports' VC turn, see Open items) | slice: layout-mends-1 at 4704cf7; top: `make coverage-top` and `make mutants-top` at ebfcd1e |
-| control outputs known after reset | none unknown | pass | scripts/xcheck.sh in CI, efefb92 (it failed to compile the crossbar at d23c9fc) |
+| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% of control mutants | slice 100% lines and branches, 28 of 30 mutants, 100% control; top 100% of 1,249 lines and 474 branches, 29 of 30 mutants and 20 of 20 control mutants (one survivor in the output ports' VC turn, see Open items) | slice: layout-mends-1 at 4704cf7; top: `make coverage-top` and `make mutants-top` in CI at 3b65e13 |
+| control outputs known after reset | none unknown | pass | scripts/xcheck.sh in CI, 3b65e13 |
 | flat timing across both levels | every mode closes | fails in every mode: setup at slow -35.2 ps from the top into the slices (``cfg_addr[1]_reg`` into slice 2, ``slice_grant_valid[4]_reg`` into slice 4 at -33.4 ps) and -1.7 ps slice to slice; hold -27.0 ps (slow) and -24.0 ps (fast) from ``host_in_head`` into the host port entries, and -1.1 ps at fast from slice 1 into the update broadcast; every other class passes | scripts/flat_timing.tcl, layout-mends-3 |
 
 ## Release 1.0
@@ -160,26 +162,32 @@ content of their inputs changes. build/ is not part of the repository.
 Every failing sign-off item stands in signoff/pending with its figure.
 Beyond those:
 
-- The top has not been laid out with the RTL of ebfcd1e. Its clock tree
-  read -54.8 ps of setup (-24.7 ps on 7ec518d, -9.4 ps on c47118e) and its
-  global route, which took 74 minutes against 24 for c47118e, -84.6 ps
-  after repair (TNS -5.9 ns, 1,585 endpoints), on the request path from a
-  slice's dependent-request select through the eligibility tables and the
-  arbiter into the grant's state. The claim's third grant source, its
-  grant-history matrix and the turn logic beside the arbiters (34,546
-  synthesized cells against 28,108) cost that depth and the congestion.
-  The run was stopped before detailed routing. Three restructurings of the
-  same logic, tried to placement or the clock tree, were worse
-  (runs/layout-claim-1.rst). A fourth, proven equal to ebfcd1e, flattened
-  the arbiter's encoders and claims into one AND-OR and let the slice's
-  link_up select last: 77 ps better on the synthesized top without wires,
-  but -67.7 ps after the clock tree against -54.8 ps, with 37,752 cells,
-  so it was reverted (runs/layout-claim-2.rst). Its worst paths after the
-  tree are wire-bound, from slice pins 90 to 290 um from the output ports.
-  Synthesis alone maps logically equal forms of the output port to slacks
-  up to 72 ps apart, so a change is judged at placement and the clock
-  tree, not by the synthesized netlist. The sign-off figures,
-  signoff/pending and the hand-off views below are layout-mends-3's.
+- The top has not been laid out with the RTL of ebfcd1e or later. With
+  the RTL of 023fea9 it placed at -92.6 ps of setup (TNS -48.0 ns, 865
+  endpoints; 46d0046 at -114.2 ps), against -29.6 ps for ebfcd1e, with
+  37,191 synthesized cells against 34,546, and the clock tree's setup
+  repair, which started at -133.2 ps, was stopped at -111.6 ps after 53
+  minutes (runs/layout-marks-1.rst).
+  ebfcd1e's own run read -54.8 ps after its clock tree and -84.6 ps after
+  its global route's repair (TNS -5.9 ns, 1,585 endpoints), and was
+  stopped before detailed routing (runs/layout-claim-1.rst). The worst
+  paths run from the slices' ``link_up`` and ``req_dependent`` pins through
+  the eligibility tables, the claims and the arbiter into the grant's state
+  (credit counters, select pipes, owners and turn masks). On 023fea9's
+  placement those slice pins are reached 165 to 203 ps after the clock at
+  SS (``req_vc`` 165 ps, ``req_dependent`` 170 ps, ``req_head`` 180 ps,
+  ``link_up`` 203 ps), although each is a register in the slice, so a
+  fifth of the cycle is spent before the top's logic starts (report on
+  layout-marks-1b's placed database). Four other forms
+  of ebfcd1e's logic were tried to placement or the clock tree and were
+  worse (runs/layout-claim-1.rst, runs/layout-claim-2.rst). Synthesis alone
+  maps logically equal forms of the output port to slacks up to 72 ps
+  apart, so a change is judged at placement and the clock tree, not by the
+  synthesized netlist. The sign-off figures, signoff/pending and the
+  hand-off views below are layout-mends-3's, so none of release 1.0's
+  figures (top hold at every corner, the flat classes that passed, flat
+  setup no worse than -18.7 ps and hold no worse than -9.5 ps) is measured
+  on the current RTL.
 - The mended top misses setup at SS by up to 7.5 ps on 13 endpoints,
   all from ``u_slice5/req_dependent`` through about 22 cells (15 of them
   SLVT on the worst) into output ports 0, 1 and 5 (layout-mends-3). The
@@ -296,31 +304,39 @@ Beyond those:
   twice the requirements' 22,000 and 18,000 (runs/cell-count.rst). The
   measured design is about 139,000 placed cells against the planned
   150,000, and nothing was added to reach it.
-- One mutant survives at the top (mutation run at ebfcd1e): bit 0 of
+- One mutant survives at the top (mutation run in CI at 3b65e13): bit 0 of
   output 1's turn mask for output VC 0 stuck at 1. A local output carries
   VC 0 only for a host packet whose head names VC 0, so only the host
   input can wait for it, and the turn among waiting inputs never reads
   link 0's bit there. By this reasoning the mutant cannot change what the
   pins see; no proof tool was run on it.
 - A VC whose request was refused waits behind the input's other VCs and
-  is tried again once in 32 cycles while they keep the input busy, and the
-  output keeps a freed output VC for it, which its head claims ahead of
-  the round robin (specification, Switch requests and arbitration).
-  `waitinghead` measures one waiting head against one other input's
-  stream of 2-, 3- and 4-flit packets against the bound, and checks the
-  turn at every hand-over among four inputs that wait for one VC of
-  output 3 and of output 6. `waitingshare` checks that two inputs
-  streaming into an output while one of its VCs is kept for two waiting
-  inputs are each passed over by at most six grants (at most 2 seen), and
-  that the waiting heads still take the VC (at most 64 cycles apart). The
-  bound's cycle count with other inputs ahead in the turn, with claims of
-  several VCs of one output in the same cycle, or with the claim's wait
-  for inputs not yet granted, is stated but not measured. The rule that an
+  is tried again once in 32 cycles while they keep the input busy. Each
+  output marks an input whose request there was rolled back and serves
+  marked inputs ahead of the round robin, oldest mark first, and keeps a
+  freed output VC for a head that waits for it (specification, Switch
+  requests and arbitration). `lostarbiter` measures a two-flit packet
+  whose head or tail only lost the arbiter while its input's other VC and
+  two other inputs stream into the output (at most 46 cycles to the head
+  and 49 to the tail against a bound of 85, in 32 trials: 16 with link 0
+  waiting below the two streaming inputs and 16 with link 1 between them). `handover` measures 256 hand-overs of a kept
+  VC in which another input is first eligible around the claim's
+  presentation (at most 96 cycles against 131). `waitinghead` measures one
+  waiting head against another input's stream of 2-, 3- and 4-flit
+  packets, and checks the turn at every hand-over among four inputs that
+  wait for one VC of output 3 and of output 6. `waitingshare` checks that
+  two inputs streaming into an output while one of its VCs is kept for two
+  waiting inputs are each passed over by at most six grants (at most 2
+  seen). Not measured: the bounds with several claims older than a given
+  one at one output (each costs one presentation, by reasoning), with four
+  waiting VCs at the claiming input, or with claims of several VCs of one
+  output in the same cycle (524 cycles with all four). The rule that an
   input on the pointer sees no other input granted twice between two of
-  its grants follows from the arbiter's grant history by reasoning, and
-  the testbench checks it only in these runs. An input off the pointer
-  has no such rule: it waits until every input eligible in the cycle
-  before has been granted since its own last grant.
+  its grants, apart from kept VCs' heads, follows from the arbiter's grant
+  history by reasoning, and the testbench checks it only in these runs.
+  `handover` meets its scenario's one failing case on a9482bf only with
+  each trial aligned to the retry counters, so a change to its set-up can
+  move that case out of its window.
 - Host ingress discards a body or tail that arrives with no host packet
   open, and no counter records it (interface, Host port).
 - The workload figure is measured in two parts of 1,500 cycles, because
