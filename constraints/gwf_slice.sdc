@@ -100,11 +100,20 @@ slice_input 0.72 [get_ports {xbar_in_head xbar_in_tail}] 95
 # The top's arbiter decides within the request's cycle, and the grant drives
 # the staging buffer's read address here, so each side keeps 75% where its
 # logic is.
-slice_output 0.75 [get_ports req_*]
+slice_output 0.75 [get_ports {req_valid req_tail}]
 slice_input 0.25 [get_ports grant_valid] 50
 
+# The top's arbiters read these pins first, through the eligibility
+# tables and the arbiter into the grant's state, and at 0.75 and 0.65 they
+# reached the top 165 to 203 ps after the clock (layout-marks-1b). Their
+# registers drive the pins alone, so they are held to the clock-to-output,
+# the pin's driver and the slice's clock insertion. At 0.85 the slice
+# reached them 143 ps after its mean clock arrival and missed by 28 ps
+# (layout-pins-1).
+slice_output 0.80 [get_ports {req_dependent req_port req_vc req_head link_up}]
+
 # Link state, credits and control flits toward the top
-slice_output 0.65 [get_ports {link_up tx_credit_* ctrl_*}]
+slice_output 0.65 [get_ports {tx_credit_* ctrl_*}]
 
 # Update lanes and time stamp
 slice_input 0.60 [get_ports {upd_* stamp stamp_epoch}]

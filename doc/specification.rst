@@ -1140,6 +1140,14 @@ The budgets now follow what the port registers need:
      - 28%
      - 72%
      - 95
+   * - ``req_dependent``, ``req_port``, ``req_vc``, ``req_head``, ``link_up``
+     - 20% (192 ps)
+     - 80%
+     - -
+   * - ``req_valid``, ``req_tail``
+     - 25%
+     - 75%
+     - -
    * - ``grant_valid``
      - 75%
      - 25%
@@ -1174,6 +1182,22 @@ therefore have a copy of the grant register of their own,
 ``slice_grant_valid``, which drives only the slice's pin, and which the
 flow places at that pin as it does the other single-slice registers. The
 top's register keeps feeding the arbiters. This adds six flops.
+
+The top's arbiters read ``req_dependent``, ``req_port``, ``req_vc``,
+``req_head`` and ``link_up`` first: the request's fields pass the
+eligibility tables, the claims and the arbiter into the grant's state in
+the same cycle. With 25% and 35% kept in the slice they reached the top
+165 to 203 ps after its clock, although each came from a register, because
+each register also fed the slice's own logic and stood beside it (run
+layout-marks-1b, where the top placed at -92.6 ps). Each of these pins
+now has a register of its own that drives only the pin, beside an equal
+register for the slice's logic, and the slice keeps 20% for them, which is
+the register's clock latency and clock-to-output and the pin's driver.
+This adds eight flops to each slice; the flow keeps both registers of each
+pair, since synthesis would merge them. At 15% the slice missed by 28 ps
+on these pins (run layout-pins-1). At 20% their clock-to-output arcs in
+the slice's view fell by 27 to 82 ps, and the top placed at -17.0 ps
+against -92.6 ps (run layout-pins-2).
 
 Each minimum input delay is the earliest arrival at that pin in
 top-route-3 at FF, counted from the slice's clk pin, less the slice's mean

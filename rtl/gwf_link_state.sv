@@ -3,6 +3,8 @@
 // for at least 16 cycles. It goes down when the enable clears, in BIST and when the partner's
 // ready falls. The link is up only while both readys are high, so that a quick disable and
 // enable can never reload credits while an old flit is still on its way.
+// link_up drives the slice pin alone; link_up_local is an equal register for the slice's own
+// logic, so the pin's register can sit at the pin.
 module gwf_link_state
   import gwf_pkg::*;
 (
@@ -17,6 +19,7 @@ module gwf_link_state
   output logic            receiver_ready,
   output logic            partner_ready,
   output logic            link_up,
+  output logic            link_up_local,
   output logic            tx_credit_valid,
   output logic [VC_W-1:0] tx_credit_vc
 );
@@ -57,11 +60,13 @@ module gwf_link_state
     if (!rst_n) begin
       partner_ready <= 1'b0;
       link_up <= 1'b0;
+      link_up_local <= 1'b0;
       tx_credit_valid <= 1'b0;
       tx_credit_vc <= '0;
     end else begin
       partner_ready <= link_in_ready & ~bist_active;
       link_up <= allowed & receiver_ready & link_in_ready;
+      link_up_local <= allowed & receiver_ready & link_in_ready;
       tx_credit_valid <= link_in_credit_valid & ~bist_active;
       tx_credit_vc <= link_in_credit_vc;
     end

@@ -90,6 +90,7 @@ module gwf_slice
 
   // receive side
   logic                               receiver_ready;
+  logic                               link_up_local;
   logic                               partner_ready;
   logic                               buffer_idle;
   logic                               receive_busy;
@@ -199,6 +200,7 @@ module gwf_slice
     .receiver_ready       (receiver_ready),
     .partner_ready        (partner_ready),
     .link_up              (link_up),
+    .link_up_local        (link_up_local),
     .tx_credit_valid      (tx_credit_valid),
     .tx_credit_vc         (tx_credit_vc)
   );
@@ -364,7 +366,7 @@ module gwf_slice
     .xbar_in_tail   (xbar_in_tail),
     .xbar_in_vc     (xbar_in_vc),
     .xbar_in_data   (xbar_in_data),
-    .link_up        (link_up),
+    .link_up        (link_up_local),
     .link_out_valid (link_out_valid),
     .link_out_head  (link_out_head),
     .link_out_tail  (link_out_tail),
@@ -397,7 +399,7 @@ module gwf_slice
     .lfsr_state     (lfsr_state),
     .partner_ready  (partner_ready),
     .receiver_ready (receiver_ready),
-    .link_up        (link_up),
+    .link_up        (link_up_local),
     .vc_holds       (vc_holds),
     .rate_events    (rate_events),
     .cut_event      (cut_event),

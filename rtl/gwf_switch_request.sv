@@ -58,7 +58,13 @@ module gwf_switch_request
   output logic [VC_W-1:0]                     link_out_credit_vc
 );
 
-  // visible request (C6)
+  // visible request (C6). req_dependent, req_port, req_vc and req_head drive the slice pins
+  // alone; the request_ registers are equal copies for this unit's own logic, so the pins'
+  // registers can sit at the pins.
+  logic              request_dependent;
+  logic [PORT_W-1:0] request_port;
+  logic [VC_W-1:0]   request_vc;
+  logic              request_head;
   logic [VC_W-1:0]   request_source;
   logic [PTR_W:0]    request_slot;
 
@@ -110,7 +116,7 @@ module gwf_switch_request
 
   assign granted = pending_valid & grant_valid;
   assign refused = pending_valid & ~grant_valid;
-  assign substitute = req_valid & req_dependent & ~grant_valid;
+  assign substitute = req_valid & request_dependent & ~grant_valid;
   assign roll_back = refused & ~substitute;
 
   // Next flit of each VC and its packet. On a substitution the visible request's flit is next
@@ -124,9 +130,9 @@ module gwf_switch_request
     assign next_slot[v] = resend ? request_slot : slot;
     assign next_packet[v] = (pending_valid & (pending_source == VC_W'(v)) & pending_tail)
                           | (req_valid & (request_source == VC_W'(v)) & req_tail);
-    assign next_port[v] = resend ? req_port : pkt_port[v][next_packet[v]];
-    assign next_out_vc[v] = resend ? req_vc : pkt_out_vc[v][next_packet[v]];
-    assign next_head[v] = resend ? req_head : entry_head[{VC_W'(v), slot[PTR_W-1:0]}];
+    assign next_port[v] = resend ? request_port : pkt_port[v][next_packet[v]];
+    assign next_out_vc[v] = resend ? request_vc : pkt_out_vc[v][next_packet[v]];
+    assign next_head[v] = resend ? request_head : entry_head[{VC_W'(v), slot[PTR_W-1:0]}];
     assign next_tail[v] = resend ? req_tail : entry_tail[{VC_W'(v), slot[PTR_W-1:0]}];
     assign eligible[v] = ~cut_hold[v]
                        & (resend | ((slot != tail_pointer[v])
@@ -201,6 +207,10 @@ module gwf_switch_request
       req_vc <= '0;
       req_head <= 1'b0;
       req_tail <= 1'b0;
+      request_dependent <= 1'b0;
+      request_port <= '0;
+      request_vc <= '0;
+      request_head <= 1'b0;
       request_source <= '0;
       request_slot <= '0;
       last_source <= '0;
@@ -212,6 +222,10 @@ module gwf_switch_request
         req_vc <= next_out_vc[select];
         req_head <= next_head[select];
         req_tail <= next_tail[select];
+        request_dependent <= req_valid & (request_source == select);
+        request_port <= next_port[select];
+        request_vc <= next_out_vc[select];
+        request_head <= next_head[select];
         request_source <= select;
         request_slot <= next_slot[select];
         last_source <= select;
@@ -231,7 +245,7 @@ module gwf_switch_request
       pending_valid <= req_valid;
       pending_source <= request_source;
       pending_slot <= request_slot;
-      pending_head <= req_head;
+      pending_head <= request_head;
       pending_tail <= req_tail;
     end
   end

@@ -32,6 +32,12 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 960
+# The registers of the pins that the top's arbiters read first drive their
+# pins alone, beside equal registers for the slice's own logic. Both of each
+# pair are kept (by their names in their own modules, since the keep comes
+# before the flatten), so that synthesis does not merge them into one flop.
+export SYNTH_KEEP_REGISTERS = req_dependent req_port req_vc req_head link_up \
+  request_dependent request_port request_vc request_head link_up_local
 
 # Corners for every OpenROAD step
 export CORNERS = slow fast
