@@ -5,7 +5,7 @@ The first plan was reviewed against the requirements before any design
 work. Every finding below was shown with a failing case, and each fix is
 now part of the specification. No requirement was eased. Testbench runs
 are named by their plusarg, and every one of them passed in the bench
-runs of both levels in CI at 3b65e13. Other rows name the run in runs/ or the model
+runs of both levels in CI at ff4d6aa. Other rows name the run in runs/ or the model
 that covers them, with its result.
 
 Findings on the plan

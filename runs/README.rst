@@ -790,6 +790,28 @@ the cause and the fix.
      - -
      - 37,191 synthesized cells
      - layout-marks-1.rst
+   * - layout-pins-1
+     - slice and top
+     - make slice-views with the five pins held to 15%, make top-place and make top-cts on its views; the tree's repair stopped, not converging
+     - RTL ff4d6aa, uncommitted 15% budget, SLICE_CORES=8, TOP_CORES=8 and 4
+     - slice -28.3 at global route; top -0.8 placed, -70.2 at the start of the tree's repair, -36.9 at best
+     - top -2.4 placed; -54,716.4 at the start of the tree's repair
+     - -
+     - -
+     - -
+     - 3,349 slice flops, 37,789 synthesized top cells
+     - layout-pins-1.rst
+   * - layout-pins-2
+     - slice and top
+     - make slice-views, make slice-signoff, make top-place and make top-cts on its views
+     - RTL and constraints ff4d6aa, SLICE_CORES=7, TOP_CORES=7 and 8
+     - slice 0.0 at global route, +9.2 at sign-off (SIGNOFF PASS); top -17.0 placed, -78.4 at the start of the tree's repair, -31.8 when stopped
+     - top -1,082.5 placed
+     - slice +3.2
+     - -
+     - -
+     - 3,349 slice flops, 37,789 synthesized top cells
+     - layout-pins-1.rst
    * - slice-trial-11
      - slice
      - build to abstract; sign-off stopped after its first checks; not adopted

@@ -34,26 +34,34 @@ signoff/pending lists every open item with its figure.
 The top's output ports and arbiters changed twice after c47118e (design
 review rows R30 to R33; specification, Switch requests and arbitration).
 In ebfcd1e each output keeps a freed VC for the head that waits for it,
-whose claim goes ahead of the round robin. In 023fea9 (with 46d0046) each
-output also marks an input whose request there was refused and rolled back,
-and serves marked inputs first, oldest mark first, so a request that only
-lost the arbiter no longer waits for as long as other inputs stream, and a
-kept VC's head is granted at its presentation within 131 cycles of the VC
-becoming free. The directed tests ``waitinghead``, ``waitingshare``,
-``lostarbiter`` and ``handover`` check these rules. The slices are
-unchanged. No layout of these RTLs has been finished. The last finished
-layout is layout-mends-3, whose top RTL is that of c47118e, and every
-layout figure below is of it. The top with the RTL of 023fea9 placed at
--92.6 ps of setup (runs/layout-marks-1.rst), and with that of ebfcd1e at
--29.6 ps, whose global route ended at -84.6 ps (runs/layout-claim-1.rst).
+whose claim goes ahead of the round robin. In 023fea9 (with 46d0046, and
+its matrices written as flat vectors in 47e5da1) each output also marks
+an input whose request there was refused and rolled back, and serves
+marked inputs first, oldest mark first, so a request that only lost the
+arbiter no longer waits for as long as other inputs stream, and a kept
+VC's head is granted at its presentation unless a claim with an older mark
+comes first (the hand-over row below). The directed tests
+``waitinghead``, ``waitingshare``, ``lostarbiter`` and ``handover`` check
+these rules. In ff4d6aa each slice's ``req_dependent``, ``req_port``,
+``req_vc``, ``req_head`` and ``link_up`` pins, which the top's arbiters read
+first, got registers that drive only the pins (specification, Slice port
+budgets). The slice with that RTL was laid out in run layout-pins-2
+(runs/layout-pins-1.rst), and signed off there (SIGNOFF PASS, 29 checks,
+setup +9.2 ps at SS, hold +3.2 ps at FF). No top layout of these RTLs
+has been finished. The last finished layout is layout-mends-3, whose top and
+slices carry the RTL of c47118e, and every top and assembled figure below
+is of it. On the slices of layout-pins-2 the top placed at -17.0 ps of
+setup (TNS -1.08 ns), against -92.6 ps for 023fea9 on the old slices
+(runs/layout-marks-1.rst) and -29.6 ps for ebfcd1e, whose global route
+ended at -84.6 ps (runs/layout-claim-1.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +0.16 ps (``drop_vc[1]_reg`` into the packet queue's entry write), hold +4.2 ps in func, bist and shift; SIGNOFF PASS, 28 checks (release-1.0 on the RTL before the mends: +14.5 ps, +1.0 ps, and its `--release` run passed) | layout-mends-3 and layout-mends-2 (views of layout-mends-1, RTL c47118e), 0c27a8c and ef451bb |
+| core clock, slice, SS and FF, 5% OCV | 960 ps, 29 ps setup and 8 ps hold uncertainty | setup +9.2 ps (``grant_valid`` into ``req_tail_reg``), hold +3.2 ps at FF (route-table write data into its SRAM) in func, bist and shift; SIGNOFF PASS, 29 checks, with the pins' registers of ff4d6aa (layout-mends-3, RTL c47118e: +0.16 ps and +4.2 ps; release-1.0: +14.5 ps and +1.0 ps) | layout-pins-2, ff4d6aa |
 | core clock, slice placed | within 48 ps before the tree | setup +23.8 ps at SS | slice-ci, 9f8546a |
 | core clock, top | as above | sign-off parasitics: setup -7.5 ps at SS in func and bist (13 of 11,560 endpoints, 34.5 ps in all, all from ``u_slice5/req_dependent`` into output ports 0, 1 and 5; flat timing reads the worst at +1.7 ps; see signoff/pending), +116.1 ps at TT, +161.7 ps at FF, shift +869.7 ps at SS; hold +19.4 ps at SS, +10.2 ps at TT, -0.7 ps at FF (``host_in_head`` into two host port entries, in every mode). Global route -16.5 ps (TNS -0.11 ns), hold +7.6 ps, no overflow; detailed route 2 markers after 20 rounds, none after the ECO's route. layout-mends-2 (ECO of ef451bb): setup -29.8 ps from ``scan_in[15]``, hold -0.7 ps. Release-1.0 (RTL before the mends): setup -20.9 ps, hold +3.0 ps | layout-mends-3: RTL c47118e, flow 0c27a8c |
 | sustained throughput, worst of 7 outputs | at least 995 permille | 1000 permille; a free VC beside 1 to 3 VCs blocked at outputs without credit: 968 permille on every input link | bench `+test=workload` and `blockedvc`, slice sign-off of layout-mends-1 at 4704cf7 |
-| hand-over of a kept output VC | 131 cycles with one VC of the output claimed, 524 with all four (specification, Switch requests and arbitration) | 96 cycles at most in 256 hand-overs with one VC claimed and another input first eligible around the claim's presentation; by reasoning the bound is missed by up to 131 cycles for each claim with an older roll-back mark, from an input not waiting for a VC, that is presented in the same cycle, a case that no test makes; 524 is not measured | bench `+test=headqueue,handover`, 023fea9 |
+| hand-over of a kept output VC | 131 cycles with one VC of the output claimed, 524 with all four (specification, Switch requests and arbitration) | missed: the design does not meet this bound when a claim with an older roll-back mark, from an input that does not wait for a VC, is presented in the same cycle as the kept VC's head, which then waits one more presentation, up to 131 cycles more for each such claim (by reasoning; no test makes this case). The worst hand-over that a test measures is 96 cycles, in 256 hand-overs with one VC claimed and another input first eligible around the claim's presentation (2-flit packets, streams 2 cycles late, link 4's head at cycle 171); 524 is not measured | bench `+test=headqueue,handover`, 023fea9 |
 | latency at an idle input | at most 15 cycles | 12 cycles | bench `+test=latency`, layout-mends-1 at 4704cf7 |
 | congestion estimate used 6 cycles after arrival | every decision | all checks pass | bench `+test=congestion`, 9f8546a |
 | BIST of 42 SRAMs | under 4,000 cycles, one flag per SRAM | 2,568 cycles; a stuck bit flags its SRAM alone (route table, history, buffer) | bench `+test=bist` runs, 9f8546a |
@@ -163,31 +171,32 @@ Every failing sign-off item stands in signoff/pending with its figure.
 Beyond those:
 
 - The top has not been laid out with the RTL of ebfcd1e or later. With
-  the RTL of 023fea9 it placed at -92.6 ps of setup (TNS -48.0 ns, 865
-  endpoints; 46d0046 at -114.2 ps), against -29.6 ps for ebfcd1e, with
-  37,191 synthesized cells against 34,546, and the clock tree's setup
-  repair, which started at -133.2 ps, was stopped at -111.6 ps after 53
-  minutes (runs/layout-marks-1.rst).
-  ebfcd1e's own run read -54.8 ps after its clock tree and -84.6 ps after
-  its global route's repair (TNS -5.9 ns, 1,585 endpoints), and was
-  stopped before detailed routing (runs/layout-claim-1.rst). The worst
-  paths run from the slices' ``link_up`` and ``req_dependent`` pins through
-  the eligibility tables, the claims and the arbiter into the grant's state
-  (credit counters, select pipes, owners and turn masks). On 023fea9's
-  placement those slice pins are reached 165 to 203 ps after the clock at
-  SS (``req_vc`` 165 ps, ``req_dependent`` 170 ps, ``req_head`` 180 ps,
-  ``link_up`` 203 ps), although each is a register in the slice, so a
-  fifth of the cycle is spent before the top's logic starts (report on
-  layout-marks-1b's placed database). Four other forms
-  of ebfcd1e's logic were tried to placement or the clock tree and were
-  worse (runs/layout-claim-1.rst, runs/layout-claim-2.rst). Synthesis alone
-  maps logically equal forms of the output port to slacks up to 72 ps
-  apart, so a change is judged at placement and the clock tree, not by the
-  synthesized netlist. The sign-off figures, signoff/pending and the
-  hand-off views below are layout-mends-3's, so none of release 1.0's
+  the slices' request and link-state pins on registers of their own
+  (ff4d6aa) it placed at -17.0 ps of setup (TNS -1.08 ns, 205
+  endpoints) on the slices of layout-pins-2, and at -0.8 ps on those of
+  layout-pins-1, whose slice missed its tighter pin budget by 28.3 ps.
+  layout-pins-1's clock tree started its setup repair at -70.2 ps, which
+  reached -36.9 ps and then cycled without converging, and was stopped;
+  layout-pins-2's tree started its repair at -78.4 ps (TNS -64.2 ns) and
+  was stopped at -31.8 ps after 370 passes (runs/layout-pins-1.rst).
+  Before that change the top placed at -92.6 ps with the RTL of 023fea9 (runs/layout-marks-1.rst),
+  because the slices' pins arrived 165 to 203 ps after the clock although
+  each came from a register. ebfcd1e's own run read -54.8 ps after its
+  clock tree and -84.6 ps after its global route's repair (TNS -5.9 ns,
+  1,585 endpoints), and was stopped before detailed routing
+  (runs/layout-claim-1.rst). The worst paths run from the slices'
+  ``req_dependent`` and ``link_up`` pins through the eligibility tables,
+  the claims and the arbiter into the grant's state (credit counters,
+  select pipes, owners and turn masks), 130 to 220 um away. Four other
+  forms of ebfcd1e's logic were tried to placement or the clock tree and
+  were worse (runs/layout-claim-1.rst, runs/layout-claim-2.rst). Synthesis
+  alone maps logically equal forms of the output port to slacks up to 72
+  ps apart, so a change is judged at placement and the clock tree, not by
+  the synthesized netlist. The top's sign-off figures, signoff/pending and
+  the hand-off views below are layout-mends-3's, so none of release 1.0's
   figures (top hold at every corner, the flat classes that passed, flat
-  setup no worse than -18.7 ps and hold no worse than -9.5 ps) is measured
-  on the current RTL.
+  setup no worse than -18.7 ps and hold no worse than -9.5 ps) is
+  measured on the current RTL.
 - The mended top misses setup at SS by up to 7.5 ps on 13 endpoints,
   all from ``u_slice5/req_dependent`` through about 22 cells (15 of them
   SLVT on the worst) into output ports 0, 1 and 5 (layout-mends-3). The
